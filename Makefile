@@ -1,0 +1,20 @@
+# choshi_grc
+TOP        := choshi_grc
+BUILD      := build
+NUM_BANKS  ?= 16
+THREADS    ?= 8
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: all help
+all: place
+
+help:
+	@echo "targets: lint bench bench-12 model synth floorplan place cts route final views signoff ci-checks clean"
+
+include $(sort $(wildcard tools/*.mk))
+include $(sort $(wildcard mk/*.mk))
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/*
