@@ -1,0 +1,19 @@
+module grc_reset_sync (
+  input  logic clk,
+  input  logic reset_n,
+  input  logic test_mode,
+  output logic reset
+);
+
+  logic stage_first;
+  logic stage_last;
+
+  // assertion is sampled too, so the clock must run while the pin is low
+  always_ff @(posedge clk) begin
+    stage_first <= ~reset_n;
+    stage_last  <= stage_first;
+  end
+
+  assign reset = test_mode ? ~reset_n : stage_last;
+
+endmodule
