@@ -1,0 +1,181 @@
+============================
+choshi_grc Design Review
+============================
+
+The plan was reviewed before any design work by reviewers who had taken no
+part in it and had only the requirements and the plan. Each finding below was
+shown with a failing case, and the design carries all the fixes. A second review
+of the fixed plan found four more cases, listed after the first.
+
+In the last column, ``test=NAME`` is a run of the top-level testbench. The
+physical runs are the placement run, the floorplan check in CI, the early
+sign-off (``signoff --early``) in CI, the full sign-off run, and bench-12, a
+short testbench run with ``NUM_BANKS`` at 12.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - DR-1
+     - With ``dr_ready`` registered at its pin, the edge that takes group 0
+       sees only the previous cycle's ready, so group 0 is sent twice or
+       dropped when ready dips, and a vector takes 32 cycles.
+     - high
+     - ``dr_ready`` is used unregistered within its 450 ps budget for the
+       output clock-gate enables, the staging read enables and the group
+       counter. The macros' held read data is the second entry behind the
+       output register.
+     - ``test=workload`` (16 cycles per vector with ``dr_ready`` high),
+       ``test=drain_backpressure`` (ready dropped for one, two and random
+       cycles at every group)
+   * - DR-2
+     - Element-valid bits cleared at the staging read reach the pins already
+       cleared when ``dr_ready`` is low for a cycle, so written elements are
+       marked invalid.
+     - medium
+     - The output register takes the bitmap bits when it loads, and a
+       group's bits are cleared when its beat is accepted.
+     - ``test=drain_backpressure``, ``dr_elem_valid`` of every beat
+       compared with the model
+   * - DR-3
+     - Grant registers alone at edge 3 read the next line's offset, size and
+       row from the list register, so line B's words land in line A's slots.
+     - medium
+     - The pass registers carry per bank the granted row, offset and size,
+       and the line's vector ID, line ID, last-pass flag and data.
+     - ``test=conflicts``, back-to-back lines sharing banks with different
+       offsets and sizes
+   * - DR-4
+     - Below 16 banks eight vectors need more than 128 rows (144 at 15
+       banks), and ``dr_group`` cannot number the groups.
+     - medium
+     - Rows per vector and vector capacity are derived from ``NUM_BANKS``. A
+       list at or above the capacity is dropped with ``ERR[3]``. Each group
+       is read in two passes, so a vector drains in 32 cycles.
+     - bench-12 (``NUM_BANKS`` 12), elaboration at 12
+   * - DR-5
+     - A dropped list leaves its line waiting indefinitely, so ``lr_ready``
+       stays low, and a dropped list's ``el_last`` leaves its vector open.
+     - high
+     - A line waits for its list only across the one-cycle list write and
+       is otherwise discarded with ``ERR[0]``. A list dropped for a busy
+       line ID still opens and closes its vector. An empty list is legal.
+     - ``test=errors``, every error followed by traffic that must complete
+   * - DR-6
+     - After a core reset alone, L2 still holds a response for line 37,
+       which meets the new list for line 37 and writes old data into a new
+       vector without a flag.
+     - high
+     - The flush state with ``lr_idle`` (second review, R2-1) replaces the
+       plan's rule that the return network be empty at release.
+     - ``test=core_reset``, ``test=review_cases``
+   * - DR-7
+     - Synchronous resets behind clock gates get no clock edge while the
+       functional enables are low, so bitmaps, list-valid bits and counts
+       survive a reset.
+     - medium
+     - The clock-gate enable of each register group with a reset value
+       includes the reset.
+     - ``test=core_reset``, reset with state non-zero, then a full vector
+       without error
+   * - DR-8
+     - A one-cycle fabric reset clears the request and the acknowledge
+       synchronizer while the core's acknowledge is high, so the next read
+       returns the previous read's data.
+     - medium
+     - The fabric side raises a request only while the synchronized
+       acknowledge is low, and that synchronizer has no reset. Each reset is
+       held for at least 8 cycles of its clock.
+     - ``test=fabric_reset``, a read in the first cycle after the reset
+       checked for its own data
+   * - DR-9
+     - ``lr_ready`` and ``el_ready`` stay high for up to three cycles after
+       ``rst_n`` falls, so the plan's wording of reset entry was wrong.
+     - low
+     - The specification states entry at the third edge, drops all
+       transfers accepted until then, and holds all ready and valid outputs low
+       from that edge.
+     - ``test=core_reset``, no transfer accepted while the reset is
+       asserted
+   * - DR-10
+     - The macro's Liberty already charges about 5.9 mW per macro, so adding
+       the assumed 3 and 4 mW counts each twice, and the staging-row drop
+       reaches 3.8% with pad feeds and 10% with point feeds.
+     - high
+     - No macro power is added. Each bump feeds the M7 strap points under a
+       16 um pad, and the grid over the staging row is sized from the
+       sign-off figure.
+     - full sign-off run, IR drop with the workload's activity and a run
+       record with the drop map
+   * - DR-11
+     - 46% of the trial area gives about 187 x 125 um, not 205 x 137 um, so
+       the bands and staging channels did not fit as drawn.
+     - medium
+     - The outline comes from the trial synthesis area, and the band heights
+       and channel widths from the outline, before RTL freeze.
+     - placement run with the trial area, floorplan check in CI
+   * - DR-12
+     - Cells in staging channels of 7 to 9 um get no tap within 30 um, and
+       each macro input needs about 50 ps of hold delay, some 3,000 inputs
+       in all.
+     - medium
+     - The channels carry routing only under hard placement blockages. The
+       macros' clock pins are tapped about 60 ps ahead of the launching
+       flip-flops.
+     - ``signoff --early`` in CI (tap rule), full sign-off run (hold at the
+       fast corner, hold buffers counted in the run record)
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - R2-1
+     - After a core reset, a stale line that arrives after its line ID's new
+       list is written into the new vector without a flag.
+     - high
+     - After release the block is in a flush state. ``lr_ready`` is high,
+       every line is discarded and counted in ``FLUSHED``, and ``el_ready``
+       is low until a registered ``lr_idle`` is seen high.
+     - ``test=core_reset``, ``test=review_cases``
+   * - R2-2
+     - An empty list that closes a vector is dropped because its unused
+       ``el_line_id`` matches a line ID with a valid list, so the vector
+       never closes.
+     - high
+     - An empty list ignores ``el_line_id``. It only opens a free vector and
+       closes it with ``el_last``. A vector closed with nothing listed
+       drains 16 beats with no valid element.
+     - ``test=review_cases``, ``test=errors``
+   * - R2-3
+     - A vector completed by a write and another completed by ``el_last`` in
+       the same cycle meet a queue that takes one entry, so one vector is
+       never drained.
+     - high
+     - The drain queue takes up to two entries a cycle, the vector completed
+       by the write first, and never queues one vector twice.
+     - ``test=review_cases``
+   * - R2-4
+     - An AHB address phase in the cycles after ``hresetn`` rises, while the
+       internal reset is still asserted, is lost, so the master sees the
+       transfer end with no access done.
+     - medium
+     - The address-phase registers have no reset and load whenever
+       ``ahb_hready`` is 1. A phase captured during the internal reset keeps
+       HREADYOUT low until the reset ends and is then performed.
+     - ``test=fabric_reset``, ``test=review_cases``

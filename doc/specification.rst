@@ -1,0 +1,796 @@
+========================
+choshi_grc Specification
+========================
+
+choshi_grc is the indexed-gather return coalescer of one vector core. The
+request side of the core has already merged the elements of a gather into
+64-byte line requests. For each request it sends this block an element list,
+which names the elements of one vector that the line supplies, and the L2
+return network later delivers the line itself. The block writes each line's
+32-bit words into the element slots that its list names and drains each
+completed 256-element vector to the vector register file at 16 elements a
+cycle. Line-free and vector-done credits tell the request side when a line ID
+or a vector ID can be used again.
+
+The block is built flat in ASAP7 on a seven-layer metal stack. It runs on one
+core clock ``clk`` of 909 ps (1.1 GHz at the slow corner, SS, 0.63 V, 100 C)
+and has an AHB-Lite register port on the fabric clock ``hclk`` (400 MHz,
+asynchronous to ``clk``). It contains 20 two-port 128x64 register-file macros.
+Four hold the element lists of 128 outstanding lines and sixteen hold the
+staged vectors. The bank count ``NUM_BANKS`` (12 to 16, planned 16) sets the
+size of the staging store and of everything that follows from it.
+
+Interfaces
+==========
+
+Every interface except the register port is on ``clk``. The ports, their
+budgets and the registers are specified in the choshi_grc Interface
+Specification, which governs what is seen at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 58
+
+   * - Interface
+     - Edge
+     - Clock
+     - Contents
+   * - Line response in
+     - south
+     - clk
+     - 512-bit line, 7-bit line ID, valid and ready, and ``lr_idle``
+   * - Element list in
+     - south
+     - clk
+     - line ID, 3-bit vector ID, last flag, 16 records of element index (8
+       bits), word offset (4 bits) and size (32 or 64 bits)
+   * - Drain out
+     - north
+     - clk
+     - 16 elements of 64 bits, 16 element-valid bits, vector ID, group
+   * - Line-free and vector-done credits
+     - west
+     - clk
+     - one-cycle pulses with an ID, no ready
+   * - Registers
+     - west
+     - hclk
+     - AHB-Lite slave, 32-bit
+   * - Clocks, resets, test
+     - west
+     -
+     - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``scan_en``,
+       ``test_mode``, 16 scan inputs and outputs
+
+Normal operation
+================
+
+The request side owns 128 line IDs and up to 8 vector IDs. A line's element
+list is sent before the line's request goes to L2, so a line normally finds
+its list already stored. It reuses a line ID only after that line's
+line-free credit and a vector ID only after that vector's vector-done credit.
+
+Element lists
+-------------
+
+An element list is registered at the port when it is accepted (edge *k*).
+In the next cycle the list acts on its vector and, when it is taken, is
+written at edge *k* + 1 into entry ``el_line_id`` of the element-list store.
+The store is four macros side by side, giving 256 bits per entry, of which
+228 are used (vector ID, last flag and 16 records of 14 bits). The list-valid
+bit of that line ID is set by the same edge.
+
+A list is taken when its line ID has no valid list, its vector is free or
+open, and its vector ID is below the vector capacity. The line-ID check uses
+the list-valid bit as it stands after edge *k*, so a bit that a line's last
+write clears at edge *k* no longer blocks it. A taken list adds
+its number of valid records to the vector's listed count.
+
+Any accepted list whose vector is free or open acts on the vector, even if
+the list itself is dropped because its line ID is busy. A free vector becomes
+open, and a list with ``el_last`` set closes it. A list whose vector is
+closed or draining, or whose vector ID is at or above the capacity, is
+dropped whole and its ``el_last`` is ignored.
+
+A list with no valid record is legal and is called an empty list. Its
+``el_line_id`` is ignored, so it gets no list-valid check, no store write and
+no list-valid bit, and it raises no error for its line ID. It opens a free
+vector and, with ``el_last``, closes it. The request side uses an empty list
+to close a vector whose last list went out without ``el_last``.
+
+Line pipeline
+-------------
+
+An accepted line goes through the stages below. Edge *n* is the clock edge *n*
+cycles after the edge that accepts the line (edge 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Edge
+     - Register loaded
+     - Unit
+   * - 0
+     - line buffer entry (two entries), straight from the pins
+     - intake
+   * - 1
+     - list-store read address (the macros capture it), list-valid bit checked
+     - intake
+   * - 2
+     - list register (read data of the four list macros)
+     - intake
+   * - 3
+     - pass registers: per bank the granted record's row, offset and size,
+       with the line's vector ID, line ID, last-pass flag and 512-bit data
+     - resolver
+   * - 4
+     - bank write registers, word selection done
+     - bank slice
+   * - 5
+     - staging macro write, written count, line-free credit register
+     - bank slice, completion
+
+The last element of a conflict-free line is written at edge 5, and its
+line-free credit is registered at the same edge. The write latency seen at
+the ports is the number of cycles from acceptance to ``lf_valid`` less one,
+which is 5 for a conflict-free line. Edge 6 is held in reserve for one
+transport stage in the crossbar should placement call for it, which still
+meets the bound of six cycles.
+
+A line whose list-store read would fall on the edge at which the store writes
+the same entry waits one cycle in the line buffer, because a macro must never
+read and write one address in the same cycle. This happens only when a line
+is accepted at the same edge as its own list.
+
+A line whose list-valid bit is clear at the list read is discarded with an
+error flag and returns no credit. A line that finds its list valid returns
+its line-free credit at its last write, and the list-valid bit of its line ID
+is cleared at the same edge.
+
+The line buffer holds two lines. ``lr_ready`` comes straight from a
+flip-flop and falls when the buffer cannot take another line, which happens
+while the resolver replays a line with bank conflicts.
+
+Conflict resolver
+-----------------
+
+Element *e* belongs to bank *e* mod ``NUM_BANKS``. The resolver starts each
+line with a pending mask equal to the list's valid records. In each pass it
+grants, in each bank, the lowest-numbered pending record of that bank and
+removes the granted records from the mask. A pass takes one cycle. A line
+whose busiest bank holds *P* records takes *P* passes, which load the pass
+registers at edges 3 to 2 + *P*. Its last element is written at edge 4 + *P*,
+and the last pass carries the last-pass flag. The next line's first pass
+follows in the cycle after the last pass of the line ahead, so lines whose
+elements fall in distinct banks are accepted at one a cycle.
+
+The pass registers carry everything the later stages need (row, offset and
+size per bank, and the line's vector ID, line ID and data), because the list
+register loads the next line's list at the same edge.
+
+Write crossbar
+--------------
+
+Word *w* of a line is ``lr_data[32w+31:32w]``. For a granted record with word
+offset *o*, the bank write register takes word *o* as the low half of the
+64-bit element slot. A 64-bit record also takes word *o* + 1 as the high
+half, and a 32-bit record writes zeros into the high half, so each write
+replaces the whole slot. A 64-bit record at offset 15 has no word 16, so its
+high half is written with zeros and an error flag is raised. Several records
+may take the same word of a line.
+
+Staging address map
+-------------------
+
+Bank *b* holds the elements whose index modulo ``NUM_BANKS`` is *b*. With
+ROWS = ceil(256 / ``NUM_BANKS``) rows per vector, element *e* of vector *v*
+sits in bank *e* mod ``NUM_BANKS`` at row *v* x ROWS + floor(*e* /
+``NUM_BANKS``). At 16 banks this is bank ``e[3:0]`` at row ``{v, e[7:4]}``,
+and the 8 vectors use all 128 rows.
+
+Each bank slice keeps an element-valid bitmap of 128 flip-flops, one per
+row. A write sets the bit of its row. The bits of a group are cleared when
+the drain beat that carries them is accepted. A write that finds its bit
+already set is an element written twice. It is performed, so the later write
+holds the slot, and it raises an error flag. Within one line the higher
+numbered record is written last, and between lines the later line is.
+
+Completion
+----------
+
+The completion unit keeps, for each vector, a state (free, open, closed or
+draining) and 9-bit listed and written counts. The written count is raised
+by each element write, double writes included, so a vector completes when
+its number of writes reaches its number of listed records. A vector is
+complete when it is closed and its written count equals its listed count.
+It completes either at a write (the last element of a closed vector) or at
+the list with ``el_last`` that closes it (an empty list, or a list dropped
+for a busy line ID, when all earlier elements are written). A vector closed
+with nothing listed and nothing written completes at once.
+
+A complete vector goes into the drain queue, a FIFO of 8 vector IDs. The
+queue takes up to two entries a cycle, because one vector can complete at a
+write while another completes at its closing list. The vector completed at
+the write goes ahead of the one completed by ``el_last``. A vector is never
+queued twice, and if a write and the closing list complete the same vector
+in one cycle it is queued once. The queue cannot overflow because it holds
+as many entries as there are vector IDs.
+
+Drain
+-----
+
+The drain takes the vector at the head of the queue and sends its groups 0 to
+15 in order. For each group *g* it broadcasts the read address of group *g*
+of vector *v* to all staging macros and loads their data into the drain
+output registers, one per bank, which drive the pins. Lane *d* of a beat
+(``dr_data[64d+63:64d]`` with ``dr_elem_valid[d]``) is element 16 *g* + *d*
+of the vector. The output register takes the group's bitmap bits when it
+loads, and those bits are cleared when the beat is accepted. The data of a
+lane whose valid bit is 0 is undefined.
+
+``dr_ready`` is used as it arrives, without a register, for the clock-gate
+enables of the output registers, the staging read enables and the group
+counter. The staging macros hold their read data until the next read, so the
+held data is a second entry behind the output register and the drain sends a
+beat in every cycle in which ``dr_ready`` is high, under any pattern of
+``dr_ready``. At 16 banks a vector drains in 16 consecutive cycles while
+``dr_ready`` is high, and the next queued vector may start in the following
+cycle.
+
+The vector-done credit is registered at the edge that accepts group 15, so
+``vd_valid`` is high in the next cycle. The vector is free from that edge.
+Vectors drain in the order in which they complete.
+
+Registers
+---------
+
+The AHB-Lite slave runs on ``hclk`` and passes each access to the register
+file in the core domain by a four-phase request and acknowledge through
+two-flop synchronizers. HREADYOUT stays low until the acknowledge returns.
+The address, write data and read data are held stable while the request
+stands, and register values are read in the core domain at that time. The
+fabric side raises a request only while the synchronized acknowledge is low,
+and the acknowledge synchronizer has no reset. The register map and the
+response rules are in the Interface Specification.
+
+Error rules
+===========
+
+No error stops the pipeline or a port. Each error sets a sticky flag in the
+``ERR`` register and adds one to ``ERR_COUNT`` for each event. A list that
+meets two rules sets both flags and counts twice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 46 18
+
+   * - Case
+     - Outcome
+     - ``ERR`` bit
+   * - line whose list is not valid at the list read
+     - discarded, no write, no credit, not counted in ``LINES``
+     - 0
+   * - list (not empty) for a line ID whose list is still valid
+     - dropped, records not counted, no store write. It still acts on a
+       free or open vector.
+     - 1
+   * - list for a closed or draining vector
+     - dropped whole, ``el_last`` ignored
+     - 2
+   * - list for a vector ID at or above the vector capacity
+     - dropped whole, ``el_last`` ignored
+     - 3
+   * - element written twice
+     - written again, counted in ``ELEMENTS`` and in the written count
+     - 4
+   * - 64-bit record at word offset 15
+     - high half written with zeros
+     - 5
+
+A line that waits for a list written in the same cycle is not an error. An
+empty list is checked only against the vector rules (bits 2 and 3).
+
+Reset
+=====
+
+Every flip-flop has a synchronous reset or none, because the scan flip-flops
+of the kit have no asynchronous reset. Each domain has a two-flop
+reset synchronizer, so each reset needs its clock running and must be held
+for at least 8 cycles of that clock. The clock-gate enable of every register
+group with a reset value includes that group's reset, so gated state is
+cleared as well.
+
+Core reset
+----------
+
+The synchronizer samples ``rst_n``, so the internal core reset takes effect
+at the third ``clk`` edge after ``rst_n`` falls. At that edge all registers
+take their reset values. Everything in flight is dropped, including transfers
+accepted at that edge or before it: lines in the buffer and the pipeline,
+lists not yet written, list-valid bits, vector states and counts, bitmaps,
+the drain queue and the beat on the drain port. No credit is sent for any of
+them. The register file returns to its reset values. The macros keep their
+contents, which are unreachable because no list-valid bit or bitmap bit
+survives.
+
+From that edge until the internal reset ends, ``lr_ready``, ``el_ready``,
+``dr_valid``, ``lf_valid`` and ``vd_valid`` are low. The internal reset ends
+likewise at the third ``clk`` edge after ``rst_n`` rises (the release edge),
+which is the first edge at which the registers load anything but their reset
+values.
+
+After the release edge the block is in the flush state, shown in
+``OCCUPANCY[24]``. In the flush state ``lr_ready`` is high and ``el_ready``
+is low. The input ``lr_idle`` is high while L2 and the return network hold
+no response for this core. It is first registered in a flip-flop that is
+reset with the core, and the flush ends at the first edge that finds this
+flip-flop at 1. Since the flip-flop still holds 0 when the release edge
+comes, the earliest end of the flush is the edge after the release edge.
+
+Every line accepted at an edge that finds the flush state set, including the
+edge that ends it, is discarded with no write, no credit and no error flag,
+and is counted in ``FLUSHED`` instead of ``LINES``. Normal operation starts
+at the edge that ends the flush, and ``el_ready`` is high from the cycle that
+follows it. The return network may therefore still hold responses for this
+core when ``rst_n`` is released.
+
+An AHB access while the core is in reset gets the ERROR response (see
+Register access during a core reset).
+
+Fabric reset
+------------
+
+The internal fabric reset takes effect and ends at the third ``hclk`` edge
+after ``hresetn`` falls and rises. It resets the AHB transfer state machine
+and the request, and leaves the core running. An access that had already
+reached the core completes there, and its response is lost.
+
+The address-phase registers (valid, address, write and size) have no reset.
+They load whenever ``ahb_hready`` is 1, with valid set to ``ahb_hsel`` and
+``ahb_htrans[1]``. HREADYOUT is low while a captured phase is valid and not
+yet done. While the internal fabric reset is asserted the transfer state
+machine stays idle, so an address phase captured in the cycles after
+``hresetn`` rises, before the internal reset ends, keeps HREADYOUT low until
+the reset ends and is then performed. The acknowledge synchronizer has no
+reset, and the ``hclk`` copy of the core's reset state has none either, so
+the first access after a fabric reset sees neither a stale acknowledge nor a
+stale core reset.
+
+Register access during a core reset
+-----------------------------------
+
+The core's internal reset is synchronized into ``hclk``. An access whose
+address phase finds that copy asserted gets the two-cycle ERROR response
+(HREADYOUT low with HRESP high, then HREADYOUT high with HRESP high). If the
+core enters reset while a request is outstanding, the fabric side drops the
+request and returns ERROR, unless the acknowledge arrives first, in which
+case the access ends with OKAY.
+
+Test mode and scan
+==================
+
+The design is full scan. After the floorplan the flow swaps all flip-flops
+for scan flip-flops (SDFHx*), and after the first global placement it
+stitches 16 chains by location. Chain 15 holds the ``hclk`` flip-flops and
+chains 0 to 14 the ``clk`` flip-flops, balanced within one flip-flop of each
+other. SDFH has only an inverted output (QN), so each flip-flop in a chain
+inverts. A chain of *L* flip-flops gives back its ``scan_in`` bit *L* shift
+cycles later, inverted when *L* is odd. The macros are not on the chains.
+``scan_out`` is tied to 0 in the RTL, and the stitching connects it.
+
+In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
+10 ns. ``scan_en`` is the test enable of all clock gates, so all gates are
+open while shifting. With ``test_mode`` set each internal reset follows its
+pin directly (the active-high internal reset is the inverted pin), so the
+resets are controlled from the pins during test.
+
+Clocks and clock gating
+=======================
+
+``clk`` (909 ps) and ``hclk`` (2.5 ns) are asynchronous to each other. The
+crossings are the AHB request and acknowledge, each through a two-flop
+synchronizer, the data bundled with them (address, write data and read data,
+stable while the request stands), the core's reset state into ``hclk``, and
+the two reset synchronizers. The synchronizers sit behind ``grc_sync`` or
+``grc_reset_sync``.
+
+Every register group with an enable is clocked through ``grc_clock_gate``,
+which instantiates ICGx1_ASAP7_75t_R with ``scan_en`` as its test enable.
+The enable of a group with a reset value includes that reset. The staging
+and list macros have ``rclk`` and ``wclk`` both on ``clk`` and are not
+gated.
+
+Memories
+========
+
+Each macro sits in a ``grc_regfile_128x64`` wrapper around ``fakeregfile_128x64``
+(8.36 x 33.6 um, signal pins on M4 along the left edge). The kit ships no
+usable model for this macro, so the project writes its own for simulation
+only. Read data is registered at ``rclk`` when the read enable is 1 and held
+otherwise, so the output changes only after a read. A write takes place
+under the bit mask at ``wclk`` when the write enable is 1. The design never
+reads and writes one address in the same cycle, and the model returns X for
+the read data if it happens.
+
+The macro has a typical timing view only: clock-to-output 218 ps, setup and
+hold 50 ps on all inputs. Timing applies a 10% derate to it at all corners,
+giving 240 ps and 55 ps. A timing or power figure that rests on this
+view is an estimate.
+
+The macro's Liberty charges 1.345 pJ on each edge, rising and falling, of
+each of its two clock pins. Since both clock pins run at 1.1 GHz, a macro
+draws about 5.9 mW at any activity. This already exceeds the 3 mW per staging
+macro and 4 mW per list macro that the requirements assume, so power and IR
+drop are computed from the Liberty with no added macro power, which errs on
+the safe side.
+
+Sizing with NUM_BANKS
+=====================
+
+The RTL, the reference model and the testbench derive the staging geometry
+from ``NUM_BANKS``. ROWS is ceil(256 / ``NUM_BANKS``) and the vector capacity
+is floor(128 / ROWS). There are ``NUM_BANKS`` staging macros and bank slices.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 18 16 18
+
+   * - ``NUM_BANKS``
+     - ROWS
+     - Vector capacity
+     - Drain cycles per vector
+     - Writes per cycle at most
+     - ``CONFIG``
+   * - 12
+     - 22
+     - 5
+     - 32
+     - 12
+     - 0x0005160C
+   * - 13
+     - 20
+     - 6
+     - 32
+     - 13
+     - 0x0006140D
+   * - 14
+     - 19
+     - 6
+     - 32
+     - 14
+     - 0x0006130E
+   * - 15
+     - 18
+     - 7
+     - 32
+     - 15
+     - 0x0007120F
+   * - 16
+     - 16
+     - 8
+     - 16
+     - 16
+     - 0x00081010
+
+Below 16 banks a group of 16 consecutive elements can hold two elements of
+one bank, so each group is read in two passes and a vector drains in 32
+cycles. ``dr_group`` and the lane map are unchanged. Vector IDs from the
+capacity up to 7 are refused with an error flag. The drain of 16 cycles, the
+8 vectors in flight and 16 writes per cycle hold at 16 banks only.
+``NUM_BANKS`` is chosen after the trial synthesis to come nearest 50,000
+instances, and 16 is planned. The physical plan below is drawn for 16 banks.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 46 20
+
+   * - Unit
+     - Module
+     - Contents
+     - Cells (plan's estimate)
+   * - intake
+     - ``grc_intake``
+     - line buffer, list-valid bits, list read, list register
+     - 2,500
+   * - element-list store
+     - ``grc_list_store``
+     - port register, 4 macros
+     - 500
+   * - resolver
+     - ``grc_resolver``
+     - pending mask, grant per bank, replay
+     - 3,500
+   * - line pipeline
+     - ``grc_line_pipe``
+     - line registers and the 512-bit word bus
+     - 2,500
+   * - bank slice (16)
+     - ``grc_bank``
+     - word select, write register, bitmap, drain output register
+     - 1,400 each
+   * - staging
+     - ``grc_staging``
+     - 16 macros
+     -
+   * - completion
+     - ``grc_completion``
+     - vector states, counts, drain queue, vector-done credit
+     - 1,500
+   * - drain
+     - ``grc_drain``
+     - group sequencing, read address, handshake
+     - 300
+   * - registers
+     - ``grc_csr``, ``grc_ahb_slave``
+     - core register file, AHB slave, handshake
+     - 2,000
+
+The logic comes to about 35,000 cells by the plan's estimate, about 8,300 of
+them flip-flops, and to about 42,000 to 50,000 instances with repair buffers
+and the clock tree. These counts are estimates until the trial synthesis.
+
+Physical plan
+=============
+
+Outline
+-------
+
+The outline is a rectangle with an aspect ratio of 1.5 to 1, long sides north
+and south, at 46% utilization. Utilization counts the standard cells after
+scan insertion, the well taps and the macros over the core area. With
+*A*\ :sub:`cells` the cell area and *A*\ :sub:`taps` the tap area from the
+trial synthesis, the core is
+
+  *A* = (*A*\ :sub:`cells` + *A*\ :sub:`taps` + 20 x 8.36 um x 33.6 um) / 0.46
+
+  *W* = sqrt(1.5 *A*), *H* = *W* / 1.5
+
+with *H* rounded to whole rows of 0.27 um and *W* to the site width of
+0.054 um. The macros take 5,618 um\ :sup:`2`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Plan's estimate (35,000 cells)
+     - Trial synthesis
+   * - cell and tap area
+     - about 5,130 um\ :sup:`2`
+     - entered at RTL freeze
+   * - core area *A*
+     - about 23,400 um\ :sup:`2`
+     - entered at RTL freeze
+   * - width *W* x height *H*
+     - about 187 x 125 um
+     - entered at RTL freeze
+
+The final figures come from the trial synthesis and are fixed at RTL freeze,
+when the outline joins the sign-off limits. The figures below use the plan's
+estimate and are recomputed from the same rules.
+
+Bands
+-----
+
+Data flows from south to north through four bands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Band
+     - Height (estimate)
+     - Contents
+   * - drain (north)
+     - about 12 um
+     - drain output registers under the ``dr_data`` pins, bank *b*'s 64 bits
+       above macro *b*, completion and drain control in the middle
+   * - staging row
+     - 33.6 um
+     - 16 macros in 8 mirrored pairs
+   * - resolver and crossbar
+     - about 40 um
+     - resolver in the middle, the 512-bit word bus, bank *b*'s select
+       logic, write register and bitmap under macro *b*
+   * - intake (south)
+     - 39.0 um
+     - line buffer and list port register in the south rows, word *w* of the
+       line under bank *w*, the four list macros as two mirrored pairs in
+       the middle above them
+
+The heights follow from the outline. The staging row is one macro high
+(33.6 um). The intake band is one macro high plus a strip of 20 rows (5.4 um)
+along the south edge, so that the list macros do not cover the element-list
+pins in the middle of that edge. The strip holds the line buffer and the list
+port register, about 1,280 flip-flops, which as SDFHx1 (0.3645 um\ :sup:`2`)
+fill about 46% of it. The rest of the height, *H* - 72.6 um (52.4 um at the
+estimate), is shared between the crossbar band and the drain band in
+proportion to their cell counts. By the plan's unit estimates, with about 300
+of each bank slice's cells (the drain output register) in the drain band and
+the register block split evenly, these are about 24,600 and 7,600 cells, which
+gives about 40 um and 12 um. The placement run confirms the split.
+
+The AHB slave, the register file, the synchronizers and the credit outputs
+sit at the west end of the crossbar and drain bands, beside their pins.
+
+Staging row
+-----------
+
+The 16 staging macros stand in 8 mirrored pairs, bank 0 at the west end. The
+left macro of a pair is placed MY and the right one R0, so the pins of both
+face a channel between them that two banks share. The pairs abut back to
+back, and the outer macros meet the west and east core edges. The channel
+width is
+
+  *c* = (*W* - 16 x 8.36 um) / 8
+
+which is about 6.7 um at the estimate. Rows shorter than 14 um beside a macro
+get no well taps, so each channel is covered by a hard placement blockage and
+carries routing only. Bank logic sits in the bands above and below the row.
+Macros stay in R0 or MY because their pins are on M4 along one side edge.
+They obstruct M1 to M4 only, so the word bus, the drain wires and the grid
+pass over them on M5 to M7.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 16 60
+
+   * - Edge
+     - Pins
+     - Layers
+     - Placement and mean pitch per layer
+   * - north
+     - 1,049
+     - M3, M5
+     - bank *b*'s 65 pins (64 data bits and one valid bit) above macro *b*,
+       control in the middle, about 0.36 um per layer at *W* = 187 um
+   * - south
+     - 759
+     - M3, M5
+     - word *w* of ``lr_data`` under bank *w*, element-list pins in the
+       middle, about 0.49 um per layer and about 0.26 um in the middle
+   * - west
+     - 163
+     - M4
+     - registers, credits, clocks, resets and scan, within the crossbar and
+       drain bands, about 0.33 um
+   * - east
+     - none
+     -
+     -
+
+The mean pitch per layer is twice the edge length over the pin count. Each
+figure is several tracks (M3 0.036 um, M4 and M5 0.048 um).
+
+Metal stack
+-----------
+
+A build-time script derives the technology LEF from the installed ASAP7
+platform by removing M8, M9, V7, V8 and all layers above them. It writes the
+result under ``build/`` and runs from a clean checkout. Signals and the grid
+use M1 to M7, and the GDS holds no shape above M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - cell rails
+   * - M3
+     - north and south pins, local routing
+   * - M4
+     - macro pins, west pins, east-west word bus
+   * - M5
+     - north and south pins, vertical runs of the word bus, grid straps
+   * - M6
+     - east-west word bus, grid straps
+   * - M7
+     - vertical runs of the word bus, grid straps, the block's supply pins
+
+Power grid
+----------
+
+The grid has rails on M1 and M2 along the rows and straps on M5, M6 and M7.
+The block's supply pins are its M7 straps. Sign-off feeds them at assumed
+bump sites. Each rail has a bump on a 50 um square pitch, with VDD at (25 +
+50 *i*, 25 + 50 *j*) um and VSS at (50 + 50 *i*, 50 + 50 *j*) um from the
+core's lower-left corner, so VDD and VSS are offset by 25 um in both
+directions. Each site whose 16 um pad lies inside the core is used (8 VDD
+and 6 VSS at the estimated outline), and each bump feeds the M7 strap points
+under its pad. The M7 straps of each net are placed so that at least one
+lies under each pad of that net.
+
+The static IR drop is at most 3% of the supply on each rail, at the typical
+corner with the activity of the workload run. The macro power is taken from
+the macro's Liberty as described under Memories, about 5.9 mW per macro, so
+the staging row draws about 95 mW in a strip 34 um high and the grid is
+densest there. Over the crossbar band the grid is sparser, because the word
+bus needs M6 and M7 tracks for its long runs. The M5 straps over the macros
+reach the macros' M4 supply stripes.
+
+Clock tree
+----------
+
+``clk`` and ``hclk`` enter on the west edge. The staging and list macros hang
+on the register tree, with no tree of their own, and their clock pins are
+tapped about 60 ps ahead of the flip-flops that launch into them. This covers
+the macros' derated 55 ps input hold, with the 8 ps hold uncertainty, at all
+corner without delay chains, as long as the launching flip-flop's
+clock-to-output and wire add at least 3 ps. It costs the write and address
+paths into the macros 60 ps of setup, of which they have plenty, and gives
+the read paths out of the macros 60 ps. The registers on port paths stay
+within the sign-off's window around the mean clock arrival, and hold also
+closes at the fast corner. The number of hold buffers is recorded in each run
+record.
+
+Stage budgets
+-------------
+
+The budgets below hold at the slow corner with 5% derates, early and late,
+on cells and nets, 10% on the macros, and a setup uncertainty of 27 ps.
+Port budgets count from the mean clock arrival at the registers. *t*\
+:sub:`su` is the setup time of the capturing cell and *t*\ :sub:`cq` the
+clock-to-output of the launching flip-flop. The derates take 5% of the data
+path and of the clock branches that the launch and capture do not share,
+which the available time below must also cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Path
+     - Time available
+     - Plan's estimate of the path
+   * - ``lr_data``, ``lr_line_id``, ``lr_valid``, ``lr_idle`` to their
+       flip-flops
+     - 909 - 590 - 27 - *t*\ :sub:`su`
+     - about 250 ps left for the wire from the pin, so the flip-flops sit
+       beside their pins
+   * - ``lr_ready`` from its flip-flop
+     - 909 - 590 - 27 = 292 ps
+     - about 145 ps
+   * - element-list inputs to the port register
+     - 909 - 400 - 27 - *t*\ :sub:`su` = 482 ps - *t*\ :sub:`su`
+     -
+   * - ``el_ready``, credits from flip-flops
+     - 909 - 400 - 27 = 482 ps
+     -
+   * - list read, list macros to the list register
+     - 909 + 60 - 27 - *t*\ :sub:`su` = 942 ps - *t*\ :sub:`su`
+     - about 300 ps, of which 240 ps is the macro
+   * - resolver, list register to pass registers
+     - 909 - 27 - *t*\ :sub:`cq` - *t*\ :sub:`su`
+     - one 16-way priority pick and select per bank
+   * - crossbar, pass registers to bank write registers
+     - 909 - 27 - *t*\ :sub:`cq` - *t*\ :sub:`su`
+     - about 500 ps with repeated bus runs, with edge 6 in reserve
+   * - staging write, bank write registers to the macros
+     - 909 - 60 - 27 - 55 = 767 ps for *t*\ :sub:`cq` and wire
+     - over 600 ps of slack
+   * - drain read, staging macros to the drain output registers
+     - 909 + 60 - 27 - *t*\ :sub:`su` = 942 ps - *t*\ :sub:`su`
+     - about 350 ps, of which 240 ps is the macro
+   * - ``dr_ready`` to clock-gate enables and group counter
+     - 909 - 450 - 27 = 432 ps, less the enable's setup
+     - about 430 ps available by the plan
+   * - ``dr_ready`` to the staging read enables
+     - 909 - 450 - 27 - 60 - 55 = 317 ps
+     - the tightest branch of ``dr_ready``
+   * - drain outputs from the drain output registers
+     - 909 - 450 - 27 = 432 ps
+     -
+   * - AHB inputs and outputs on ``hclk``
+     - 2,500 - 1,000 - 27 = 1,473 ps
+     -
+
+The macro figures rest on its typical-only view and are estimates. Measured
+slack is recorded per run.
