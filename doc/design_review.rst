@@ -34,7 +34,7 @@ First review
        counter. The macros' held read data is the second entry behind the
        output register.
      - ``test=workload`` (16 cycles per vector with ``dr_ready`` high),
-       ``test=drain_backpressure`` (ready dropped for one, two and random
+       ``test=drain`` (ready dropped for one, two and random
        cycles at every group)
    * - DR-2
      - Element-valid bits cleared at the staging read reach the pins already
@@ -43,7 +43,7 @@ First review
      - medium
      - The output register takes the bitmap bits when it loads, and a
        group's bits are cleared when its beat is accepted.
-     - ``test=drain_backpressure``, ``dr_elem_valid`` of every beat
+     - ``test=drain``, ``dr_elem_valid`` of every beat
        compared with the model
    * - DR-3
      - Grant registers alone at edge 3 read the next line's offset, size and
@@ -76,7 +76,7 @@ First review
      - high
      - The flush state with ``lr_idle`` (second review, R2-1) replaces the
        plan's rule that the return network be empty at release.
-     - ``test=core_reset``, ``test=review_cases``
+     - ``test=core_reset``, ``test=cases``
    * - DR-7
      - Synchronous resets behind clock gates get no clock edge while the
        functional enables are low, so bitmaps, list-valid bits and counts
@@ -152,7 +152,7 @@ Second review
      - After release the block is in a flush state. ``lr_ready`` is high,
        every line is discarded and counted in ``FLUSHED``, and ``el_ready``
        is low until a registered ``lr_idle`` is seen high.
-     - ``test=core_reset``, ``test=review_cases``
+     - ``test=core_reset``, ``test=cases``
    * - R2-2
      - An empty list that closes a vector is dropped because its unused
        ``el_line_id`` matches a line ID with a valid list, so the vector
@@ -161,7 +161,7 @@ Second review
      - An empty list ignores ``el_line_id``. It only opens a free vector and
        closes it with ``el_last``. A vector closed with nothing listed
        drains 16 beats with no valid element.
-     - ``test=review_cases``, ``test=errors``
+     - ``test=cases``, ``test=errors``
    * - R2-3
      - A vector completed by a write and another completed by ``el_last`` in
        the same cycle meet a queue that takes one entry, so one vector is
@@ -169,7 +169,7 @@ Second review
      - high
      - The drain queue takes up to two entries a cycle, the vector completed
        by the write first, and never queues one vector twice.
-     - ``test=review_cases``
+     - ``test=cases``
    * - R2-4
      - An AHB address phase in the cycles after ``hresetn`` rises, while the
        internal reset is still asserted, is lost, so the master sees the
@@ -178,4 +178,4 @@ Second review
      - The address-phase registers have no reset and load whenever
        ``ahb_hready`` is 1. A phase captured during the internal reset keeps
        HREADYOUT low until the reset ends and is then performed.
-     - ``test=fabric_reset``, ``test=review_cases``
+     - ``test=fabric_reset``, ``test=cases``

@@ -373,7 +373,9 @@ that was written since the vector was last drained or reset. The data of a
 lane whose valid bit is 0 is undefined. A vector closed with nothing listed
 sends its 16 beats with ``dr_elem_valid`` all zero and then its vector-done
 credit. At 16 banks the 16 beats of a vector take 16 consecutive cycles while
-``dr_ready`` is high, and below 16 banks they take 32. The latency from
+``dr_ready`` is high. Below 16 banks a beat comes every second cycle, so the
+16 beats span 31 cycles from the first through the last, and the drain spends
+32 cycles on each vector. The latency from
 completion to the first beat is not specified.
 
 Registers
