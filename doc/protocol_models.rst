@@ -167,12 +167,12 @@ verifier built with ``cc -O2 -mcx16``.
    * - grc_messages
      - 345,256
      - 1,500,251
-     - 13 s
+     - 12 s
      - no error found
    * - grc_pipeline
      - 811,036
      - 2,492,893
-     - 170 s
+     - 143 s
      - no error found
 
 No run found a fault in the plan as amended. The models did show that the
