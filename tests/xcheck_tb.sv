@@ -1,0 +1,258 @@
+`timescale 1ns / 1ps
+
+module xcheck_tb #(
+  parameter int NUM_BANKS = 16
+);
+  localparam real CORE_PERIOD_NS = 0.909;
+  localparam real FABRIC_PERIOD_NS = 2.5;
+  localparam int RESET_CYCLES = 16;
+  localparam int REPORTS_PER_SIGNAL = 3;
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  logic lr_valid = 1'b0;
+  logic [6:0] lr_line_id = '0;
+  logic [511:0] lr_data = '0;
+  logic lr_idle = 1'b1;
+  wire lr_ready;
+  logic el_valid = 1'b0;
+  logic [6:0] el_line_id = '0;
+  logic [2:0] el_vector_id = '0;
+  logic el_last = 1'b0;
+  logic [15:0] el_rec_valid = '0;
+  logic [127:0] el_rec_index = '0;
+  logic [63:0] el_rec_offset = '0;
+  logic [15:0] el_rec_size = '0;
+  wire el_ready;
+  wire dr_valid;
+  wire [1023:0] dr_data;
+  wire [15:0] dr_elem_valid;
+  wire [2:0] dr_vector_id;
+  wire [3:0] dr_group;
+  logic dr_ready = 1'b1;
+  wire lf_valid;
+  wire [6:0] lf_line_id;
+  wire vd_valid;
+  wire [2:0] vd_vector_id;
+  logic ahb_hsel = 1'b0;
+  logic [31:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'b010;
+  logic [2:0] ahb_hburst = '0;
+  logic [3:0] ahb_hprot = 4'b0011;
+  logic [31:0] ahb_hwdata = '0;
+  wire ahb_hready;
+  wire ahb_hreadyout;
+  wire [31:0] ahb_hrdata;
+  wire ahb_hresp;
+
+  choshi_grc #(.NUM_BANKS(NUM_BANKS)) dut (
+    .clk, .rst_n, .hclk, .hresetn, .scan_en, .test_mode, .scan_in, .scan_out,
+    .lr_valid, .lr_line_id, .lr_data, .lr_idle, .lr_ready,
+    .el_valid, .el_line_id, .el_vector_id, .el_last, .el_rec_valid, .el_rec_index,
+    .el_rec_offset, .el_rec_size, .el_ready,
+    .dr_valid, .dr_data, .dr_elem_valid, .dr_vector_id, .dr_group, .dr_ready,
+    .lf_valid, .lf_line_id, .vd_valid, .vd_vector_id,
+    .ahb_hsel, .ahb_haddr, .ahb_htrans, .ahb_hwrite, .ahb_hsize, .ahb_hburst, .ahb_hprot,
+    .ahb_hwdata, .ahb_hready, .ahb_hreadyout, .ahb_hrdata, .ahb_hresp
+  );
+
+  always #(CORE_PERIOD_NS / 2) clk = ~clk;
+  always #(FABRIC_PERIOD_NS / 2) hclk = ~hclk;
+
+  // single-slave fabric: HREADY follows HREADYOUT only in a data phase
+  logic data_phase = 1'b0;
+  assign ahb_hready = data_phase ? ahb_hreadyout : 1'b1;
+
+  // reset acts at the third edge after the pin falls
+  int core_edges_in_reset = 0;
+  int fabric_edges_in_reset = 0;
+  bit core_checked = 1'b0;
+  bit fabric_checked = 1'b0;
+  always @(posedge clk) if (!rst_n) begin
+    core_edges_in_reset++;
+    if (core_edges_in_reset >= 3) core_checked = 1'b1;
+  end
+  always @(posedge hclk) if (!hresetn) begin
+    fabric_edges_in_reset++;
+    if (fabric_edges_in_reset >= 3) fabric_checked = 1'b1;
+  end
+
+  int core_samples = 0;
+  int fabric_samples = 0;
+  int unknowns = 0;
+  int reported [string];
+
+  function automatic void expect_known(string name, logic [1023:0] value, bit unknown);
+    if (!unknown) return;
+    unknowns++;
+    if (!reported.exists(name)) reported[name] = 0;
+    if (reported[name] < REPORTS_PER_SIGNAL)
+      $error("xcheck: %s unknown at %0t", name, $time);
+    reported[name]++;
+  endfunction
+
+  always @(negedge clk) if (core_checked) begin
+    core_samples++;
+    expect_known("lr_ready", lr_ready, $isunknown(lr_ready));
+    expect_known("el_ready", el_ready, $isunknown(el_ready));
+    expect_known("dr_valid", dr_valid, $isunknown(dr_valid));
+    expect_known("lf_valid", lf_valid, $isunknown(lf_valid));
+    expect_known("vd_valid", vd_valid, $isunknown(vd_valid));
+    expect_known("scan_out", scan_out, $isunknown(scan_out));
+    if (dr_valid === 1'b1) begin
+      expect_known("dr_elem_valid", dr_elem_valid, $isunknown(dr_elem_valid));
+      expect_known("dr_vector_id", dr_vector_id, $isunknown(dr_vector_id));
+      expect_known("dr_group", dr_group, $isunknown(dr_group));
+      for (int lane = 0; lane < 16; lane++)
+        if (dr_elem_valid[lane] === 1'b1)
+          expect_known($sformatf("dr_data lane %0d", lane), dr_data[64 * lane +: 64],
+                       $isunknown(dr_data[64 * lane +: 64]));
+    end
+    if (lf_valid === 1'b1) expect_known("lf_line_id", lf_line_id, $isunknown(lf_line_id));
+    if (vd_valid === 1'b1) expect_known("vd_vector_id", vd_vector_id, $isunknown(vd_vector_id));
+  end
+
+  int lines_taken = 0;
+  int lists_taken = 0;
+  int beats_taken = 0;
+  int line_credits = 0;
+  int vector_credits = 0;
+  int transfers_started = 0;
+  int transfers_done = 0;
+  always @(posedge clk) begin
+    if (lr_valid && lr_ready === 1'b1) lines_taken++;
+    if (el_valid && el_ready === 1'b1) lists_taken++;
+    if (dr_valid === 1'b1 && dr_ready) beats_taken++;
+    if (lf_valid === 1'b1) line_credits++;
+    if (vd_valid === 1'b1) vector_credits++;
+  end
+
+  always @(negedge hclk) if (fabric_checked) begin
+    fabric_samples++;
+    expect_known("ahb_hreadyout", ahb_hreadyout, $isunknown(ahb_hreadyout));
+    expect_known("ahb_hresp", ahb_hresp, $isunknown(ahb_hresp));
+  end
+
+  task automatic ahb_transfer(input logic write, input logic [31:0] address, input logic [31:0] value);
+    @(negedge hclk);
+    transfers_started++;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = write;
+    ahb_haddr = address;
+    @(negedge hclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = value;
+    data_phase = 1'b1;
+    for (int cycle = 0; cycle < 400; cycle++) begin
+      @(posedge hclk);
+      if (ahb_hreadyout === 1'b1) begin
+        transfers_done++;
+        if (!write) expect_known("ahb_hrdata", ahb_hrdata, $isunknown(ahb_hrdata));
+        break;
+      end
+    end
+    @(negedge hclk);
+    data_phase = 1'b0;
+  endtask
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic send_list();
+    @(negedge clk);
+    el_valid = 1'b1;
+    el_line_id = 7'd5;
+    el_vector_id = 3'd0;
+    el_last = 1'b1;
+    el_rec_valid = 16'h0001;
+    el_rec_index = 128'h0;
+    el_rec_offset = 64'h3;
+    el_rec_size = 16'h0;
+    for (int cycle = 0; cycle < 200; cycle++) begin
+      @(posedge clk);
+      if (el_ready === 1'b1) break;
+    end
+    @(negedge clk);
+    el_valid = 1'b0;
+  endtask
+
+  task automatic send_line();
+    @(negedge clk);
+    lr_valid = 1'b1;
+    lr_line_id = 7'd5;
+    for (int word = 0; word < 16; word++) lr_data[32 * word +: 32] = 32'h1000_0000 + word;
+    for (int cycle = 0; cycle < 200; cycle++) begin
+      @(posedge clk);
+      if (lr_ready === 1'b1) break;
+    end
+    @(negedge clk);
+    lr_valid = 1'b0;
+  endtask
+
+  initial begin
+    repeat (RESET_CYCLES) @(posedge hclk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge hclk);
+    hresetn = 1'b1;
+    core_cycles(20);
+
+    ahb_transfer(1'b0, 32'h00, 32'h0);
+    ahb_transfer(1'b0, 32'h24, 32'h0);
+    ahb_transfer(1'b1, 32'h04, 32'h7);
+    ahb_transfer(1'b0, 32'h04, 32'h0);
+    send_list();
+    send_line();
+    core_cycles(60);
+    ahb_transfer(1'b0, 32'h20, 32'h0);
+
+    // a second core reset while the fabric runs
+    @(negedge clk);
+    rst_n = 1'b0;
+    fork
+      ahb_transfer(1'b0, 32'h10, 32'h0);
+      core_cycles(RESET_CYCLES);
+    join
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_cycles(40);
+    ahb_transfer(1'b0, 32'h20, 32'h0);
+    core_cycles(10);
+
+    if (core_samples == 0 || fabric_samples == 0)
+      $error("xcheck: FAIL, reset never acted (%0d core and %0d fabric samples)", core_samples, fabric_samples);
+    else if (unknowns != 0)
+      $error("xcheck: FAIL, %0d unknown samples in %s", unknowns, names(reported));
+    else
+      $display("xcheck: PASS, %0d core and %0d fabric cycles sampled after reset, no control output unknown",
+               core_samples, fabric_samples);
+    $display("xcheck: traffic %0d lists, %0d lines, %0d line credits, %0d drain beats, %0d vector credits, %0d of %0d register accesses",
+             lists_taken, lines_taken, line_credits, beats_taken, vector_credits, transfers_done,
+             transfers_started);
+    $finish;
+  end
+
+  function automatic string names(int counts [string]);
+    string result = "";
+    foreach (counts[name]) result = {result, result == "" ? "" : " ", name};
+    return result;
+  endfunction
+
+  initial begin
+    #20us;
+    $error("xcheck: FAIL, time-out");
+    $finish;
+  end
+endmodule
