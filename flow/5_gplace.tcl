@@ -1,0 +1,11 @@
+source flow/open.tcl
+read_db $results/4_scan_swap.odb
+source flow/design.tcl
+
+global_placement -timing_driven -density $place_density
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+write_db $results/5_gplace.odb
+write_def $results/5_gplace.def

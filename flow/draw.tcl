@@ -1,0 +1,8 @@
+source flow/settings.tcl
+
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+read_lef $macro_lef
+read_def $::env(LAYOUT_DEF)
+
+save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(LAYOUT_PNG)

@@ -1,0 +1,71 @@
+set design choshi_grc
+set platform $::env(FLOW_HOME)/platforms/asap7
+set results build/pnr
+
+# technology and libraries
+set tech_lef build/tech/asap7_tech_7layer.lef
+set rc_file build/tech/setRC.tcl
+set tracks_file build/tech/make_tracks.tcl
+set cell_lefs [lmap vt {R L SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_master fakeregfile_128x64
+set macro_lef $platform/lef/$macro_master.lef
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO_VT_SS_nldm_211120.lib.gz INVBUF_VT_SS_nldm_220122.lib.gz OA_VT_SS_nldm_211120.lib.gz
+                   SEQ_VT_SS_nldm_220123.lib SIMPLE_VT_SS_nldm_211120.lib.gz} {
+        lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_[string map [list VT $vt] $group]
+    }
+}
+lappend slow_libs $platform/lib/NLDM/$macro_master.lib
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
+
+# inputs
+set netlist build/synth/choshi_grc.synth.v
+set sdc_file constraints/func.sdc
+
+# floorplan
+set site asap7sc7p5t
+set utilization 0.46
+set aspect_ratio 1.5
+set core_margin 2.16
+set drain_band 14.04
+set list_macro_lift 8.64
+set min_channel 5.0
+set macro_halo {1.08 1.08}
+set short_row 14.0
+set staging_pattern {*staging*}
+set list_pattern {*list*}
+
+# pins
+set edge_layers {M5 M3}
+set west_layer M4
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set m5_strap {0.12 5.4}
+set m6_strap {0.288 10.8}
+set m7_strap {0.544 10.8}
+set macro_m5_strap {0.12 2.16}
+set macro_m6_strap {0.288 2.16}
+set m6_m7_cut_pitch 0.078
+
+# scan
+set scan_chains 16
+set core_clock clk
+set fabric_clock hclk
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set synchronizer_pattern {*sync*stage_first*}
+set scan_band 5.4
+
+# placement
+set place_density 0.62
+set max_fanout 24
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustment 0.25
