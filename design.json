@@ -54,11 +54,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=conflicts",
-      "+test=drain",
+      "+test=conflicts +seed=1",
+      "+test=conflicts +seed=2",
+      "+test=drain +seed=3",
       "+test=errors",
       "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=fabric_reset +seed=4",
       "+test=registers",
       "+test=cases"
     ]
