@@ -93,6 +93,8 @@ module choshi_grc #(
   logic [6:0]                    list_write_line_id;
   logic                          list_set;
   logic [6:0]                    list_set_line_id;
+  logic                          list_clear;
+  logic [6:0]                    list_clear_line_id;
   logic [127:0]                  list_valid_bits;
   logic                          list_read_enable;
   logic [6:0]                    list_read_address;
@@ -182,8 +184,8 @@ module choshi_grc #(
     .list_write_line_id (list_write_line_id),
     .list_set           (list_set),
     .list_set_line_id   (list_set_line_id),
-    .list_clear         (lf_valid),
-    .list_clear_line_id (lf_line_id),
+    .list_clear         (list_clear),
+    .list_clear_line_id (list_clear_line_id),
     .list_valid_bits    (list_valid_bits),
     .list_read_enable   (list_read_enable),
     .list_read_address  (list_read_address),
@@ -316,30 +318,32 @@ module choshi_grc #(
   grc_completion #(
     .NUM_BANKS (NUM_BANKS)
   ) u_completion (
-    .clk              (clk),
-    .reset            (core_reset),
-    .scan_enable      (scan_en),
-    .update_act       (update_act),
-    .update_take      (update_take),
-    .update_last      (update_last),
-    .update_vector    (update_vector),
-    .update_count     (update_count),
-    .pass_valid       (pass_valid),
-    .pass_count       (pass_count),
-    .pass_vector      (pass_vector),
-    .pass_line_id     (pass_line_id),
-    .pass_last        (pass_last),
-    .vector_done      (vd_valid),
-    .vector_done_id   (vd_vector_id),
-    .queue_pop        (queue_pop),
-    .vector_accepting (vector_accepting),
-    .queue_valid      (queue_valid),
-    .queue_vector     (queue_vector),
-    .lf_valid         (lf_valid),
-    .lf_line_id       (lf_line_id),
-    .element_count    (element_count),
-    .vectors_busy     (vectors_busy),
-    .queue_count      (queue_count)
+    .clk                (clk),
+    .reset              (core_reset),
+    .scan_enable        (scan_en),
+    .update_act         (update_act),
+    .update_take        (update_take),
+    .update_last        (update_last),
+    .update_vector      (update_vector),
+    .update_count       (update_count),
+    .pass_valid         (pass_valid),
+    .pass_count         (pass_count),
+    .pass_vector        (pass_vector),
+    .pass_line_id       (pass_line_id),
+    .pass_last          (pass_last),
+    .vector_done        (vd_valid),
+    .vector_done_id     (vd_vector_id),
+    .queue_pop          (queue_pop),
+    .vector_accepting   (vector_accepting),
+    .queue_valid        (queue_valid),
+    .queue_vector       (queue_vector),
+    .list_clear         (list_clear),
+    .list_clear_line_id (list_clear_line_id),
+    .lf_valid           (lf_valid),
+    .lf_line_id         (lf_line_id),
+    .element_count      (element_count),
+    .vectors_busy       (vectors_busy),
+    .queue_count        (queue_count)
   );
 
   // drain

@@ -26,6 +26,8 @@ module grc_completion #(
   output logic [VEC_CAP-1:0] vector_accepting,
   output logic               queue_valid,
   output logic [2:0]         queue_vector,
+  output logic               list_clear,
+  output logic [6:0]         list_clear_line_id,
   output logic               lf_valid,
   output logic [6:0]         lf_line_id,
   output logic [4:0]         element_count,
@@ -59,6 +61,10 @@ module grc_completion #(
     write_line_id <= pass_line_id;
     write_last    <= pass_last;
   end
+
+  // list-valid clear, same edge as the credit
+  assign list_clear         = write_valid & write_last;
+  assign list_clear_line_id = write_line_id;
 
   // line-free credit and touched vectors
   logic       touch_write;
@@ -95,6 +101,7 @@ module grc_completion #(
   logic       write_complete;
   logic       close_complete;
   logic [VEC_CAP-1:0] enqueue_hit;
+  logic [VEC_CAP-1:0] freeing;
 
   // a vector completes only in the cycle after a write or a closing list touches it
   assign write_complete = touch_write
@@ -115,6 +122,7 @@ module grc_completion #(
     logic [1:0] state_q;
     logic [8:0] listed_q;
     logic [8:0] written_q;
+    logic [8:0] listed_base;
 
     assign vector_free   = vector_done & (vector_done_id == 3'(vector));
     assign vector_update = update_act & (update_vector == 3'(vector));
@@ -131,8 +139,11 @@ module grc_completion #(
       .gated_clk   (vector_clock)
     );
 
+    // a list accepted at the credit edge reopens the vector as it is freed
+    assign listed_base = vector_free ? 9'd0 : listed_q;
+
     always_ff @(posedge vector_clock) begin
-      if (reset || vector_free) begin
+      if (reset) begin
         state_q   <= FREE;
         listed_q  <= 9'd0;
         written_q <= 9'd0;
@@ -141,11 +152,17 @@ module grc_completion #(
           state_q <= DRAINING;
         end else if (vector_update) begin
           state_q <= update_last ? CLOSED : OPEN;
+        end else if (vector_free) begin
+          state_q <= FREE;
         end
         if (vector_take) begin
-          listed_q <= listed_q + 9'(update_count);
+          listed_q <= listed_base + 9'(update_count);
+        end else if (vector_free) begin
+          listed_q <= 9'd0;
         end
-        if (vector_write) begin
+        if (vector_free) begin
+          written_q <= 9'd0;
+        end else if (vector_write) begin
           written_q <= written_q + 9'(write_count);
         end
       end
@@ -155,13 +172,14 @@ module grc_completion #(
     assign listed[vector]  = listed_q;
     assign written[vector] = written_q;
 
-    assign vector_accepting[vector] = (state_q == FREE) | (state_q == OPEN);
+    assign freeing[vector]          = vector_free;
+    assign vector_accepting[vector] = (state_q == FREE) | (state_q == OPEN) | vector_free;
   end
 
   always_comb begin
     vectors_busy = 4'd0;
     for (int vector = 0; vector < VEC_CAP; vector++) begin
-      vectors_busy = vectors_busy + {3'd0, state[vector] != FREE};
+      vectors_busy = vectors_busy + {3'd0, (state[vector] != FREE) & ~freeing[vector]};
     end
   end
 
@@ -192,15 +210,35 @@ module grc_completion #(
     end
   end
 
+  // the pop comes late from dr_ready, so the values after a pop are formed and kept before it selects
+  (* keep *) logic [2:0] head_step;
+  (* keep *) logic [3:0] count_kept;
+  (* keep *) logic [3:0] count_taken;
+
+  assign head_step = queue_head + 3'd1;
+
+  always_comb begin
+    if (write_complete && close_complete) begin
+      count_kept  = queue_count + 4'd2;
+      count_taken = queue_count + 4'd1;
+    end else if (write_complete || close_complete) begin
+      count_kept  = queue_count + 4'd1;
+      count_taken = queue_count;
+    end else begin
+      count_kept  = queue_count;
+      count_taken = queue_count - 4'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_head  <= 3'd0;
       queue_tail  <= 3'd0;
       queue_count <= 4'd0;
     end else begin
-      queue_head  <= queue_head + {2'd0, queue_pop};
+      queue_head  <= queue_pop ? head_step : queue_head;
       queue_tail  <= queue_tail + {1'b0, push_count};
-      queue_count <= queue_count + {2'd0, push_count} - {3'd0, queue_pop};
+      queue_count <= queue_pop ? count_taken : count_kept;
     end
   end
 

@@ -40,7 +40,6 @@ module grc_drain #(
   logic [3:0] current_group;
   logic       current_pass;
   logic       current_last;
-  logic       current_load;
 
   // data held in the staging macros
   logic       held_valid;
@@ -50,91 +49,139 @@ module grc_drain #(
   logic       held_last_pass;
 
   // output register
-  logic       output_load;
   logic       partial;
   logic       accept;
 
   assign current_last   = (current_group == 4'hf) & (current_pass == 1'(PASSES - 1));
   assign held_last_pass = held_pass == 1'(PASSES - 1);
   assign accept         = dr_valid & dr_ready;
+  assign read_address   = row_address(current_vector, current_group, current_pass);
 
-  // dr_ready is used as it arrives so that a beat moves every cycle
-  assign output_load  = held_valid & (partial | (drain_enable & (~dr_valid | dr_ready)));
-  assign read_enable  = current_valid & (~held_valid | output_load);
-  assign current_load = queue_valid & (~current_valid | (read_enable & current_last));
-  assign queue_pop    = current_load;
-  assign read_address = row_address(current_vector, current_group, current_pass);
+  // dr_ready is used as it arrives so that a beat moves every cycle. The next state is formed from
+  // registers alone for dr_ready low and for dr_ready high, and kept as nets, so that dr_ready only
+  // selects between the two within its budget.
+  for (genvar ready = 0; ready < 2; ready++) begin : g_ready
+    (* keep *) logic        output_load;
+    (* keep *) logic        read_issue;
+    (* keep *) logic        current_load;
+    (* keep *) logic [33:0] control_next;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      current_valid  <= 1'b0;
-      current_vector <= 3'd0;
-      current_group  <= 4'd0;
-      current_pass   <= 1'b0;
-    end else if (current_load) begin
-      current_valid  <= 1'b1;
-      current_vector <= queue_vector;
-      current_group  <= 4'd0;
-      current_pass   <= 1'b0;
-    end else if (read_enable) begin
-      if (current_last) begin
-        current_valid <= 1'b0;
-      end
-      if (current_pass == 1'(PASSES - 1)) begin
-        current_group <= current_group + 4'd1;
-        current_pass  <= 1'b0;
-      end else begin
-        current_pass  <= 1'b1;
+    logic       current_valid_next;
+    logic [2:0] current_vector_next;
+    logic [3:0] current_group_next;
+    logic       current_pass_next;
+    logic       held_valid_next;
+    logic [2:0] held_vector_next;
+    logic [3:0] held_group_next;
+    logic       held_pass_next;
+    logic [6:0] held_address_next;
+    logic       dr_valid_next;
+    logic       partial_next;
+    logic [2:0] dr_vector_id_next;
+    logic [3:0] dr_group_next;
+
+    assign output_load  = held_valid & (partial | (drain_enable & (~dr_valid | 1'(ready))));
+    assign read_issue   = current_valid & (~held_valid | output_load);
+    assign current_load = queue_valid & (~current_valid | (read_issue & current_last));
+
+    // read position
+    always_comb begin
+      current_valid_next  = current_valid;
+      current_vector_next = current_vector;
+      current_group_next  = current_group;
+      current_pass_next   = current_pass;
+      if (current_load) begin
+        current_valid_next  = 1'b1;
+        current_vector_next = queue_vector;
+        current_group_next  = 4'd0;
+        current_pass_next   = 1'b0;
+      end else if (read_issue) begin
+        if (current_last) begin
+          current_valid_next = 1'b0;
+        end
+        if (current_pass == 1'(PASSES - 1)) begin
+          current_group_next = current_group + 4'd1;
+          current_pass_next  = 1'b0;
+        end else begin
+          current_pass_next  = 1'b1;
+        end
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      held_valid   <= 1'b0;
-      held_vector  <= 3'd0;
-      held_group   <= 4'd0;
-      held_pass    <= 1'b0;
-      held_address <= 7'd0;
-    end else begin
-      held_valid <= read_enable | (held_valid & ~output_load);
-      if (read_enable) begin
-        held_vector  <= current_vector;
-        held_group   <= current_group;
-        held_pass    <= current_pass;
-        held_address <= read_address;
+    // held data
+    always_comb begin
+      held_valid_next   = read_issue | (held_valid & ~output_load);
+      held_vector_next  = held_vector;
+      held_group_next   = held_group;
+      held_pass_next    = held_pass;
+      held_address_next = held_address;
+      if (read_issue) begin
+        held_vector_next  = current_vector;
+        held_group_next   = current_group;
+        held_pass_next    = current_pass;
+        held_address_next = read_address;
       end
     end
-  end
 
-  // output register
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      dr_valid     <= 1'b0;
-      partial      <= 1'b0;
-      dr_vector_id <= 3'd0;
-      dr_group     <= 4'd0;
-    end else begin
-      dr_valid <= (output_load & held_last_pass) | (dr_valid & ~dr_ready);
+    // output register
+    always_comb begin
+      dr_valid_next     = (output_load & held_last_pass) | (dr_valid & ~1'(ready));
+      partial_next      = partial;
+      dr_vector_id_next = dr_vector_id;
+      dr_group_next     = dr_group;
       if (output_load) begin
-        partial      <= ~held_last_pass;
-        dr_vector_id <= held_vector;
-        dr_group     <= held_group;
+        partial_next      = ~held_last_pass;
+        dr_vector_id_next = held_vector;
+        dr_group_next     = held_group;
       end
+    end
+
+    assign control_next = {current_valid_next, current_vector_next, current_group_next, current_pass_next,
+                           held_valid_next, held_vector_next, held_group_next, held_pass_next,
+                           held_address_next, dr_valid_next, partial_next, dr_vector_id_next,
+                           dr_group_next};
+  end
+
+  assign read_enable = dr_ready ? g_ready[1].read_issue : g_ready[0].read_issue;
+  assign queue_pop   = dr_ready ? g_ready[1].current_load : g_ready[0].current_load;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      {current_valid, current_vector, current_group, current_pass,
+       held_valid, held_vector, held_group, held_pass, held_address,
+       dr_valid, partial, dr_vector_id, dr_group} <= 34'd0;
+    end else begin
+      {current_valid, current_vector, current_group, current_pass,
+       held_valid, held_vector, held_group, held_pass, held_address,
+       dr_valid, partial, dr_vector_id, dr_group} <= dr_ready ? g_ready[1].control_next
+                                                              : g_ready[0].control_next;
     end
   end
 
   for (genvar lane = 0; lane < 16; lane++) begin : g_lane
     logic [7:0]  element;
     logic [3:0]  source;
+    logic        lane_match;
     logic        lane_load;
     logic        lane_clock;
     logic [63:0] data_q;
     logic        valid_q;
 
-    assign element   = {held_group, 4'(lane)};
-    assign source    = bank_of(element);
-    assign lane_load = output_load & (pass_of(element) == held_pass);
+    // the bitmap bit and both next values are kept, so that dr_ready selects at the end
+    (* keep *) logic       lane_bit;
+    (* keep *) logic [1:0] lane_load_by;
+    (* keep *) logic [1:0] valid_next;
+
+    assign element    = {held_group, 4'(lane)};
+    assign source     = bank_of(element);
+    assign lane_match = pass_of(element) == held_pass;
+    assign lane_bit   = drain_bits[source];
+
+    assign lane_load_by  = {g_ready[1].output_load, g_ready[0].output_load} & {2{lane_match}};
+    assign valid_next[0] = lane_load_by[0] ? lane_bit : valid_q;
+    assign valid_next[1] = lane_load_by[1] ? lane_bit : valid_q;
+
+    assign lane_load = dr_ready ? lane_load_by[1] : lane_load_by[0];
 
     grc_clock_gate u_gate (
       .clk         (clk),
@@ -150,8 +197,8 @@ module grc_drain #(
     always_ff @(posedge clk) begin
       if (reset) begin
         valid_q <= 1'b0;
-      end else if (lane_load) begin
-        valid_q <= drain_bits[source];
+      end else begin
+        valid_q <= dr_ready ? valid_next[1] : valid_next[0];
       end
     end
 

@@ -96,7 +96,6 @@ module grc_list_store #(
   // list checks
   logic       port_empty;
   logic       capacity_ok;
-  logic       forward;
   logic       accepting;
   logic       line_busy;
   logic       act;
@@ -106,10 +105,7 @@ module grc_list_store #(
   assign port_empty  = ~|port_rec_valid;
   assign capacity_ok = {1'b0, port_vector_id} < 4'(VEC_CAP);
   assign line_busy   = list_valid_bits[port_line_id];
-
-  // the list ahead of this one has not yet reached the vector state
-  assign forward   = update_act & (update_vector == port_vector_id);
-  assign accepting = forward ? ~update_last : vector_accepting[port_vector_id];
+  assign accepting   = vector_accepting[port_vector_id];
 
   assign act  = port_valid & capacity_ok & accepting;
   assign take = act & ~port_empty & ~line_busy;
@@ -126,22 +122,19 @@ module grc_list_store #(
   assign list_set           = take;
   assign list_set_line_id   = port_line_id;
 
+  // vector update
+  assign update_act    = act;
+  assign update_take   = take;
+  assign update_last   = port_last;
+  assign update_vector = port_vector_id;
+  assign update_count  = record_count;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      update_act            <= 1'b0;
-      update_take           <= 1'b0;
-      update_last           <= 1'b0;
-      update_vector         <= 3'd0;
-      update_count          <= 5'd0;
       error_line_busy       <= 1'b0;
       error_vector_closed   <= 1'b0;
       error_vector_capacity <= 1'b0;
     end else begin
-      update_act            <= act;
-      update_take           <= take;
-      update_last           <= port_last;
-      update_vector         <= port_vector_id;
-      update_count          <= record_count;
       error_line_busy       <= port_valid & ~port_empty & line_busy;
       error_vector_closed   <= port_valid & capacity_ok & ~accepting;
       error_vector_capacity <= port_valid & ~capacity_ok;

@@ -14,6 +14,11 @@ module grc_reset_sync (
     stage_last  <= stage_first;
   end
 
-  assign reset = test_mode ? ~reset_n : stage_last;
+  // The bypass stays a gate of its own. Merged into one cell with the mux, the pin would appear to reach
+  // every flip-flop in functional mode.
+  (* keep *) logic bypass;
+
+  assign bypass = test_mode & ~reset_n;
+  assign reset  = bypass | (~test_mode & stage_last);
 
 endmodule

@@ -78,7 +78,6 @@ module grc_resolver #(
   logic [NUM_BANKS-1:0][ROW_BITS-1:0] bank_row;
   logic [NUM_BANKS-1:0][3:0]          bank_offset;
   logic [NUM_BANKS-1:0]               bank_size;
-  logic [4:0]                         grant_count;
 
   always_comb begin
     bank_valid  = '0;
@@ -94,13 +93,6 @@ module grc_resolver #(
           bank_size[bank]   = bank_size[bank] | record_size[record];
         end
       end
-    end
-  end
-
-  always_comb begin
-    grant_count = 5'd0;
-    for (int record = 0; record < 16; record++) begin
-      grant_count = grant_count + {4'd0, granted[record]};
     end
   end
 
@@ -121,7 +113,6 @@ module grc_resolver #(
     pass_vector  <= list_vector;
     pass_line_id <= stage2_line_id;
     pass_last    <= stage2_done;
-    pass_count   <= grant_count;
   end
 
   always_ff @(posedge clk) begin
@@ -131,6 +122,14 @@ module grc_resolver #(
     end else begin
       pass_valid      <= pass_fire;
       pass_bank_valid <= bank_valid;
+    end
+  end
+
+  // records written by the pass, one per bank at most
+  always_comb begin
+    pass_count = 5'd0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      pass_count = pass_count + {4'd0, pass_bank_valid[bank]};
     end
   end
 
