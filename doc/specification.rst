@@ -232,9 +232,10 @@ lane whose valid bit is 0 is undefined.
 ``dr_ready`` is used as it arrives, without a register, for the clock-gate
 enables of the output registers, the staging read enables and the group
 counter. The staging macros hold their read data until the next read, so the
-held data is a second entry behind the output register and the drain sends a
-beat in every cycle in which ``dr_ready`` is high, under any pattern of
-``dr_ready``. At 16 banks a vector drains in 16 consecutive cycles while
+held data is a second entry behind the output register. At 16 banks the drain
+sends a beat in every cycle in which ``dr_ready`` is high, under any pattern of
+``dr_ready``. Below 16 banks each beat takes two reads, so beats come at most
+every second cycle. At 16 banks a vector drains in 16 consecutive cycles while
 ``dr_ready`` is high, and the next queued vector may start in the following
 cycle.
 
