@@ -63,4 +63,5 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 2500 -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
 
+set crossing_bound 909
 source [file join [file dirname [info script]] crossings.sdc]

@@ -29,4 +29,12 @@ set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 3000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
+# resets
+# The tester holds rst_n and hresetn steady while it shifts, and with test_mode at 1 they pass the
+# synchronizers to every flip-flop's functional input, which the scan enable has deselected. Bound them to
+# one shift period and check no hold.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n hresetn}]
+set_false_path -hold -from [get_ports {rst_n hresetn}]
+
+set crossing_bound 10000
 source [file join [file dirname [info script]] crossings.sdc]
