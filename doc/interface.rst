@@ -378,6 +378,11 @@ credit. At 16 banks the 16 beats of a vector take 16 consecutive cycles while
 32 cycles on each vector. The latency from
 completion to the first beat is not specified.
 
+At 16 banks ``dr_data``, ``dr_elem_valid``, ``dr_vector_id`` and ``dr_group``
+change only when a beat is loaded into the output registers, so they hold
+their values while ``dr_valid`` is low. Below 16 banks they are undefined while
+``dr_valid`` is low.
+
 Registers
 =========
 
@@ -513,7 +518,8 @@ The address phase is registered when ``ahb_hready`` is 1. ``ahb_hreadyout``
 is low from the cycle after a valid address phase until the access is done in
 the core and its acknowledge has returned, which takes fewer than 16 ``hclk``
 cycles. The read data is on ``ahb_hrdata`` in the cycle in which
-``ahb_hreadyout`` returns high. A transfer that is not an access completes
+``ahb_hreadyout`` returns high after a read with an OKAY response. In every
+other cycle ``ahb_hrdata`` is undefined. A transfer that is not an access completes
 with no wait state. The response is always OKAY, except for an access that finds
 the core in reset.
 
