@@ -80,11 +80,34 @@ if {[llength $staging] != 16 || [llength $lists] != 4} {
 }
 
 # macro corners on the site grid across, and on the M4 track pitch up, so that the pins sit on tracks;
-# a pair's back sides may then stand a fraction of a site apart
+# a pair's back sides then stand apart by a site or so. The pin edge also needs a vertical M5
+# track just outside it: where the nearest one lay 24 nm or more away, the router could not reach the pins.
 set track_pitch [expr {[[[[ord::get_db] getTech] findLayer M4] getPitch] / double($dbu)}]
+lassign [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]] getGridPatternX 0] m5_origin m5_count m5_step
+proc pin_edge_reaches_track {x orient} {
+    global dbu macro_width m5_origin m5_step
+    set edge [expr {round(($orient eq "MY" ? $x + $macro_width : $x) * $dbu)}]
+    set gap [expr {($edge - $m5_origin) % $m5_step}]
+    if {$orient eq "MY"} { set gap [expr {$m5_step - $gap}] }
+    expr {$gap >= 6 && $gap <= 18}
+}
 proc place_bank_macro {inst x y orient} {
-    global site_width macro_width last_right
-    set x [expr {max(round($x / $site_width), ceil($last_right / $site_width - 1e-6)) * $site_width}]
+    global site_width macro_width last_right core_ux
+    set first [expr {max(round($x / $site_width), ceil($last_right / $site_width - 1e-6))}]
+    set site ""
+    foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+        set x [expr {($first + $shift) * $site_width}]
+        if {$x < $last_right - 1e-6 || $x + $macro_width > $core_ux + 1e-6} continue
+        # back to back, the obstructions abut or keep M1 to M3 spacing
+        set gap [expr {$x - $last_right}]
+        if {$gap > 1e-6 && $gap < 0.05} continue
+        if {[pin_edge_reaches_track $x $orient]} {
+            set site [expr {$first + $shift}]
+            break
+        }
+    }
+    if {$site eq ""} { error "no site near $x gives [$inst getName] an M5 track at its pins" }
+    set x [expr {$site * $site_width}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     set last_right [expr {$x + $macro_width}]
 }

@@ -5,6 +5,7 @@ set results build/pnr
 # technology and libraries
 set tech_lef build/tech/asap7_tech_7layer.lef
 set rc_file build/tech/setRC.tcl
+set rcx_rules $platform/rcx_patterns.rules
 set tracks_file build/tech/make_tracks.tcl
 set cell_lefs [lmap vt {R L SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
 set macro_master fakeregfile_128x64
@@ -19,8 +20,9 @@ foreach vt {RVT LVT SLVT} {
 lappend slow_libs $platform/lib/NLDM/$macro_master.lib
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 
-# inputs
+# inputs and results
 set netlist build/synth/choshi_grc.synth.v
+set final build/final
 set sdc_file constraints/func.sdc
 
 # floorplan
@@ -48,10 +50,11 @@ set tap_distance 25
 set rail_width 0.018
 set m5_strap {0.12 5.4}
 set m6_strap {0.288 10.8}
-set m7_strap {0.544 10.8}
+set m7_strap {0.544 5.4}
 set macro_m5_strap {0.12 2.16}
 set macro_m6_strap {0.288 2.16}
-set m6_m7_cut_pitch 0.078
+set m6_m7_cut_pitch {0.34 0.08}
+set macro_grid_halo 0.3
 
 # scan
 set scan_chains 16
@@ -65,7 +68,29 @@ set scan_band 5.4
 set place_density 0.62
 set max_fanout 24
 
+# corners: the register file has a typical view only, used at both
+set corners {slow fast}
+set fast_libs [string map {_SS_ _FF_} $slow_libs]
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_rule_layers M4:M7
+set max_skew 25
+set gate_fanout 48
+set macro_clock_lead 60
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set setup_margin 20
+set hold_margin 6
+set eco_setup_floor -30
+set eco_port_slack 15
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
+set route_adjustments {M2 0.45 M3 0.25 M4 0.25 M5 0.2 M6 0.1 M7 0.1}
+set physical_cells {TAPCELL* FILLER* DECAP*}
+set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
+                FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -12,3 +12,21 @@ $(TECH_LEF): $(TECH_DIR)/derive.md5
 
 %.png: %.def flow/draw.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$@ openroad -no_init -no_splash -exit flow/draw.tcl > $(@:.png=.draw.log) 2>&1
+
+# GDS of the final layout; the register files have no layout and stay empty cells
+FINAL_DIR := $(BUILD)/final
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: gds
+gds: $(FINAL_DIR)/$(TOP).gds
+
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py --def $< --top $(TOP) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS)) --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	  $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fakeregfile_.*' --out $@
+
+# sign-off's feed points for static IR drop, from the final layout's M7 straps
+.PHONY: bumps
+bumps: $(FINAL_DIR)/$(TOP).def flow/bumps.py
+	python3 flow/bumps.py $< --config $(SIGNOFF_CONFIG)
