@@ -4,14 +4,22 @@ TECH_DIR    := $(BUILD)/tech
 TECH_LEF    := $(TECH_DIR)/asap7_tech_7layer.lef
 PNR_THREADS := 8
 PNR         := laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
-PNR_COMMON  := flow/settings.tcl flow/open.tcl flow/design.tcl $(TECH_LEF) $(wildcard constraints/*.sdc)
+PNR_COMMON  := flow/settings.tcl flow/open.tcl flow/open_corners.tcl flow/design.tcl flow/timing.tcl flow/report.tcl \
+               $(TECH_LEF) $(wildcard constraints/*.sdc)
 
-.PHONY: floorplan gplace place FORCE
+.PHONY: floorplan gplace place cts groute route final eco views FORCE
 FORCE:
 
 floorplan: $(PNR_DIR)/3_pdn.odb
-gplace: $(PNR_DIR)/5_gplace.odb
+gplace: $(PNR_DIR)/5_gplace.odb $(PNR_DIR)/5_check.ok
 place: $(PNR_DIR)/7_place.odb $(PNR_DIR)/7_place.png
+cts: $(PNR_DIR)/8_cts.odb
+groute: $(PNR_DIR)/9_groute.odb
+route: $(PNR_DIR)/10_droute.odb
+final: $(PNR_DIR)/11_final.odb
+	$(MAKE) --no-print-directory gds
+eco: $(PNR_DIR)/12_eco.odb
+	$(MAKE) --no-print-directory gds $(PNR_DIR)/12_eco.png
 
 # $(1) stage, $(2) its inputs besides the script and the common files
 define pnr_stage
@@ -30,5 +38,79 @@ $(eval $(call pnr_stage,2_floorplan,$(BUILD)/synth/$(TOP).synth.v))
 $(eval $(call pnr_stage,3_pdn,$(PNR_DIR)/2_floorplan.odb))
 $(eval $(call pnr_stage,4_scan_swap,$(PNR_DIR)/3_pdn.odb))
 $(eval $(call pnr_stage,5_gplace,$(PNR_DIR)/4_scan_swap.odb))
-$(eval $(call pnr_stage,6_scan_stitch,$(PNR_DIR)/5_gplace.odb))
+$(eval $(call pnr_stage,6_scan_stitch,$(PNR_DIR)/5_gplace.odb $(PNR_DIR)/5_check.ok))
 $(eval $(call pnr_stage,7_place,$(PNR_DIR)/6_scan_stitch.odb))
+$(eval $(call pnr_stage,8_cts,$(PNR_DIR)/7_place.odb))
+$(eval $(call pnr_stage,9_groute,$(PNR_DIR)/8_cts.odb))
+$(eval $(call pnr_stage,10_droute,$(PNR_DIR)/9_groute.odb))
+$(eval $(call pnr_stage,11_final,$(PNR_DIR)/10_droute.odb))
+$(eval $(call pnr_stage,12_eco,$(PNR_DIR)/11_final.odb))
+
+# hand-off views of the final layout: timing views one corner a session, from constraints without the
+# driving cell, which would count into every arc
+VIEWS_DIR := $(BUILD)/views
+VIEW_CONSTRAINTS := $(VIEWS_DIR)/constraints
+
+views: $(PNR_DIR)/12_eco.odb
+	$(MAKE) --no-print-directory gds
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEW_CONSTRAINTS)
+	cp constraints/*.sdc $(VIEW_CONSTRAINTS)/
+	sed -i '/set_driving_cell/d' $(VIEW_CONSTRAINTS)/environment.sdc
+	VIEW_CORNER=slow VIEW_SDC=$(VIEW_CONSTRAINTS)/func.sdc VIEW_LIB=$(VIEWS_DIR)/$(TOP)_slow.lib VIEW_LEF=$(VIEWS_DIR)/$(TOP).lef \
+	  $(PNR) -log $(VIEWS_DIR)/slow.log flow/views.tcl > /dev/null
+	VIEW_CORNER=fast VIEW_SDC=$(VIEW_CONSTRAINTS)/func.sdc VIEW_LIB=$(VIEWS_DIR)/$(TOP)_fast.lib \
+	  $(PNR) -log $(VIEWS_DIR)/fast.log flow/views.tcl > /dev/null
+	for mode in func shift; do \
+	  VIEW_CORNER=slow VIEW_SDC=constraints/$$mode.sdc VIEW_SDC_OUT=$(VIEWS_DIR)/$(TOP).$$mode.sdc \
+	    $(PNR) -log $(VIEWS_DIR)/$$mode.log flow/views.tcl > /dev/null || exit 1; \
+	done
+	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef $(VIEWS_DIR)/
+	ls -l $(VIEWS_DIR)
+
+# checks after global placement: constraints, macros and supplies; the router's timer only warns on a
+# constraint whose object is not found, so its log is searched for those warnings
+SDC_UNMATCHED := \[WARNING STA-[0-9]+\] .*( not found| does nothing)
+FLOW_CHECK_LOG ?= $(PNR_DIR)/5_check.log
+
+.PHONY: flow-check check-flow-faults
+flow-check:
+	@mkdir -p $(dir $(FLOW_CHECK_LOG))
+	@$(PNR) -log $(FLOW_CHECK_LOG) flow/5_check.tcl > /dev/null || { grep -E '^check FAIL|^Error' $(FLOW_CHECK_LOG); exit 1; }
+	@if grep -E '$(SDC_UNMATCHED)' $(FLOW_CHECK_LOG); then echo "check FAIL constraints: a name in the constraints matches nothing"; exit 1; fi
+	@grep '^check PASS' $(FLOW_CHECK_LOG)
+
+$(PNR_DIR)/5_check.md5: flow/5_check.tcl $(PNR_COMMON) $(PNR_DIR)/5_gplace.odb FORCE
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(PNR_DIR)/5_check.ok: $(PNR_DIR)/5_check.md5
+	@$(MAKE) --no-print-directory flow-check
+	@touch $@
+
+# each case in tests/cases/flow must fail the checks: a .sed edits a copy of the constraints, a .tcl edits
+# the placed design in the check's session
+FLOW_FAULTS_DIR := $(BUILD)/checks/faults/flow
+FLOW_CASES := $(sort $(wildcard tests/cases/flow/*.sed tests/cases/flow/*.tcl))
+flow_expect = $(strip $(if $(findstring unmatched,$(1)),a name in the constraints matches nothing,\
+                $(if $(findstring macro-,$(1)),^check FAIL macros,\
+                $(if $(findstring supply-,$(1)),^check FAIL supply,^check FAIL constraints))))
+
+check-flow-faults: $(PNR_DIR)/5_gplace.odb
+	@failed=0; \
+	for case in $(FLOW_CASES); do \
+	  name=$$(basename $$case); name=$${name%.*}; dir=$(FLOW_FAULTS_DIR)/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir; \
+	  case $$case in \
+	  *.sed) cp -r constraints $$dir/; sed -i -f $$case $$dir/constraints/*.sdc; \
+	    if diff -rq constraints $$dir/constraints > /dev/null; then \
+	      echo "check-flow-faults: FAIL $$name no longer changes the constraints"; failed=$$((failed + 1)); continue; fi; \
+	    export CHECK_SDC=$$dir/constraints/func.sdc; unset CHECK_EDIT ;; \
+	  *.tcl) export CHECK_EDIT=$$case; unset CHECK_SDC ;; \
+	  esac; \
+	  case $$name in unmatched*) pattern="$(call flow_expect,unmatched)" ;; macro-*) pattern="$(call flow_expect,macro-)" ;; \
+	    supply-*) pattern="$(call flow_expect,supply-)" ;; *) pattern="$(call flow_expect,other)" ;; esac; \
+	  CHECK_REPORTS=$$dir scripts/expect_failure.sh flow/$$name $$dir/make.log "$$pattern" \
+	    $(MAKE) --no-print-directory flow-check FLOW_CHECK_LOG=$$dir/5_check.log || failed=$$((failed + 1)); \
+	done; \
+	echo "check-flow-faults: $$failed failed"; [ $$failed -eq 0 ]
