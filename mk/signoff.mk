@@ -1,0 +1,17 @@
+# sign-off runs; each run gets its own folder, since a run empties it
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_JOBS   ?= 8
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+
+.PHONY: signoff signoff-function early slack
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
+
+early: $(BUILD)/pnr/5_gplace.def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out $(BUILD)/signoff/early
+
+slack:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only slack,electrical --out $(BUILD)/signoff/slack
+
+signoff: eco
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)
