@@ -114,3 +114,11 @@ check-flow-faults: $(PNR_DIR)/5_gplace.odb
 	    $(MAKE) --no-print-directory flow-check FLOW_CHECK_LOG=$$dir/5_check.log || failed=$$((failed + 1)); \
 	done; \
 	echo "check-flow-faults: $$failed failed"; [ $$failed -eq 0 ]
+
+# netlist of the last stage that CI runs, proved equal to the RTL
+$(PNR_DIR)/5_gplace.v: $(PNR_DIR)/5_gplace.odb flow/write_netlist.tcl
+	$(PNR) -log $(PNR_DIR)/5_gplace_netlist.log flow/write_netlist.tcl > /dev/null
+
+.PHONY: equiv-placed
+equiv-placed: $(PNR_DIR)/5_gplace.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$<
