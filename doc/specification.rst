@@ -542,11 +542,11 @@ Outline
 
 The outline is a rectangle with an aspect ratio of 1.5 to 1, long sides north
 and south, at 46% utilization. Utilization counts the standard cells after
-scan insertion, the well taps and the macros over the core area. With
-*A*\ :sub:`cells` the cell area and *A*\ :sub:`taps` the tap area from the
-trial synthesis, the core is
+scan insertion and the macros over the core area. With *A*\ :sub:`cells` the
+cell area of the netlist with its flip-flops taken as scan flip-flops, the core
+is
 
-  *A* = (*A*\ :sub:`cells` + *A*\ :sub:`taps` + 20 x 8.36 um x 33.6 um) / 0.46
+  *A* = (*A*\ :sub:`cells` + 20 x 8.36 um x 33.6 um) / 0.46
 
   *W* = sqrt(1.5 *A*), *H* = *W* / 1.5
 
@@ -559,20 +559,26 @@ with *H* rounded to whole rows of 0.27 um and *W* to the site width of
 
    * - Figure
      - Plan's estimate (35,000 cells)
-     - Trial synthesis
-   * - cell and tap area
+     - Frozen netlist
+   * - cell area, scan flip-flops included
      - about 5,130 um\ :sup:`2`
-     - entered at RTL freeze
+     - 5,791 um\ :sup:`2` (5,191 plus 601 for the scan swap)
    * - core area *A*
      - about 23,400 um\ :sup:`2`
-     - entered at RTL freeze
-   * - width *W* x height *H*
+     - 24,803 um\ :sup:`2` by the formula, 24,894 um\ :sup:`2` laid out
+   * - core width *W* x height *H*
      - about 187 x 125 um
-     - entered at RTL freeze
+     - 192.888 x 129.060 um
+   * - die (core and a 2.16 um margin)
+     -
+     - 197.208 x 133.380 um, 26,304 um\ :sup:`2`
 
-The final figures come from the trial synthesis and are fixed at RTL freeze,
-when the outline joins the sign-off limits. The figures below use the plan's
-estimate and are recomputed from the same rules.
+The RTL was frozen at commit c4d7768, and the outline above is fixed from its
+netlist (the floorplan of the full sign-off run's layout). The laid-out core
+is slightly larger than the formula gives, because its height and width are
+rounded up to whole rows and sites and the macro row is aligned to the routing
+tracks. The band figures below use the
+plan's estimate and are recomputed from the same rules.
 
 Bands
 -----

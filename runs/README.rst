@@ -1,0 +1,32 @@
+Runs
+====
+
+One row for each run that decided something. Setup is at SS in the functional mode, hold at FF. Flow
+figures use the flow's own timing (ideal clocks before the tree); sign-off figures use sign-off's own
+extraction. Figures that involve the register files rest on their typical-only timing view and are
+estimates.
+
+============================ ================= ========= ========== ======== =============== ====== ============================
+run (record)                 stage reached     WNS (ps)  TNS (ps)   hold     overflow        DRC    area
+============================ ================= ========= ========== ======== =============== ====== ============================
+trial synthesis              synthesis         +11 est.                                             34,657 cells
+placement, bank regions      detailed place    -73.2     -2,242                                     44,102 instances
+(``placement.rst``)
+first placement              detailed place    -27.2     -196                61 edges, free         41,647 instances, 47.8%
+(``placement.rst``)                                                          tracks
+routed, ECO                  ECO after route   -1.0      -1         +3.8     59 edges, free  0      46,327 instances, 49.6%
+(``routing.rst``)                                                            tracks
+first sign-off               sign-off          +11.5     0          +3.4                     0      core 24,894 um2, 49.6%
+(``signoff_first.rst``)
+============================ ================= ========= ========== ======== =============== ====== ============================
+
+The trial synthesis ran on the RTL of commit ff9c562 and the placement runs on the RTL before the timing
+fixes of commit c4d7768. The routed and sign-off runs are on the layout that commit b6a211c builds.
+
+Bank count
+----------
+
+The first synthesis at 16 banks gave 34,657 cells (8,245 flip-flops) against the plan's estimate of
+35,000, and the routed design has 46,327 instances without fill. NUM_BANKS is 16, the highest count
+allowed, which is also the count nearest the planned 50,000 instances, since every lower count gives
+fewer cells.
