@@ -14,8 +14,10 @@ CHECK_THREADS  ?= 2
 
 .PHONY: check-floorplan check-gds check-vt check-faults
 
-check-floorplan: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py $(PLACED_DEF) --settings $(FLOW_SETTINGS)
+OUTLINE_DEF    ?= $(BUILD)/pnr/4_scan_swap.def
+
+check-floorplan: $(PLACED_DEF) $(OUTLINE_DEF)
+	python3 scripts/check_floorplan.py $(PLACED_DEF) --outline-def $(OUTLINE_DEF) --settings $(FLOW_SETTINGS)
 
 check-gds: $(FINAL_GDS)
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(FINAL_GDS)

@@ -9,12 +9,12 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import design_files as files
 
-# The outline is fixed at RTL freeze from the trial synthesis area, and
-# placement repair and the scan swap add cells after that. Macros are about
-# 60% of the used area, so a 10% change in cell area moves utilization by
-# about 2 points: that is the tolerance.
+# The outline is fixed at RTL freeze so that the netlist after the scan swap
+# and the macros fill 46% of the core. Judged on the DEF of that step, only the
+# rounding of the core to whole rows and sites is left, well under a point.
+# Placement repair, port and hold buffers come later and are only reported.
 UTILIZATION_PCT = 46.0
-UTILIZATION_TOLERANCE_PCT = 2.0
+UTILIZATION_TOLERANCE_PCT = 1.0
 
 # The outline is judged on the die. Whether the flow sets 1.5 on the die or
 # on the core, the core margin moves the other ratio by about 1.3%, so the
@@ -95,10 +95,10 @@ def read_settings(path):
     return values
 
 
-def check_utilization(layout, library, scale, report):
+def check_utilization(layout, library, scale, report, item="utilization", judged=True):
     rows = layout["rows"]
     if not rows:
-        report.add("utilization", False, "DEF has no ROWS, so the core area is unknown")
+        report.add(item, False, "DEF has no ROWS, so the core area is unknown")
         return None
     site = library.cells.get(rows[0][0])
     site_width, site_height = SITE_WIDTH_UM, 0.270
@@ -122,11 +122,14 @@ def check_utilization(layout, library, scale, report):
             logic += area
     share = 100.0 * (logic + macros) / core
     with_physical = 100.0 * (logic + macros + physical) / core
+    figures = "cells %.1f + macros %.1f over core %.1f um2; with taps, fill and decap %.2f%%" % (
+        logic, macros, core, with_physical)
+    if not judged:
+        print("%-14s %.2f%% %s (reported, not judged)" % (item, share, figures))
+        return box
     passed = abs(share - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT
-    report.add("utilization", passed,
-               "%.2f%% (target %.0f +- %.0f) cells %.1f + macros %.1f over core %.1f um2; "
-               "with taps, fill and decap %.2f%%" % (share, UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT,
-                                                    logic, macros, core, with_physical))
+    report.add(item, passed, "%.2f%% (target %.0f +- %.0f) %s" % (
+        share, UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT, figures))
     return box
 
 
@@ -362,6 +365,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", help="the flow's settings file")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files (macros)")
+    parser.add_argument("--outline-def", help="DEF right after the scan swap, on which utilization is judged")
     parser.add_argument("--before-stitch", action="store_true",
                         help="the DEF is from before scan stitching, so chains are not judged")
     arguments = parser.parse_args()
@@ -373,7 +377,12 @@ def main():
         scale = layout["units"]
         macros = [dict(component, name=name) for name, component in layout["components"].items()
                   if library.is_macro(component["cell"])]
-        core = check_utilization(layout, library, scale, report)
+        if arguments.outline_def:
+            outline = files.read_def(arguments.outline_def, library)
+            check_utilization(outline, library, outline["units"], report)
+            core = check_utilization(layout, library, scale, report, "placed", judged=False)
+        else:
+            core = check_utilization(layout, library, scale, report)
         check_aspect(layout, core, scale, report)
         check_macros(macros, report)
         check_channels(layout, library, macros, scale, report)
