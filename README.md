@@ -22,13 +22,22 @@ typical-only timing view and are estimates.
 | line rate | 100% | 100% | bench, test=workload |
 | write latency | at most 6 cycles | 5 cycles | bench, test=workload |
 | vector drain | 16 cycles | 16 cycles | bench, test=workload |
-| SLVT share | at most 28% of instances | FILLED_BELOW | check-vt on the final netlist |
+| SLVT share | at most 28% of instances | 2.5% | check-vt on the final netlist |
 | utilization (cells after scan and macros over the core) | 46% at the floorplan | 46% after the scan swap, 49.6% routed | placement and routing runs |
 | outline | 1.5:1, long sides north and south | 193.05 x 129.06 um core (1.50:1) | floorplan check |
-| static IR drop per rail | at most 3% | FILLED_BELOW | full sign-off run |
+| static IR drop per rail | at most 3% | VDD 9.9%, VSS 18.8% (open) | full sign-off run |
 | instances | about 50,000 | 46,327 without fill | routing run |
 | top layer | M7, no shape above | M7 | check-gds |
-| sign-off | SIGNOFF PASS | FILLED_BELOW | full sign-off run |
+| sign-off | SIGNOFF PASS | not signed off: ir open, listed in signoff/pending | full sign-off run |
+
+## Status
+
+The design is not signed off. The whole sign-off passes every check but the static IR drop, which stands
+in `signoff/pending` with its figures. The RTL is frozen at commit c4d7768; the outline that 46%
+utilization gives from its netlist with scan flip-flops and macros is a die of 197.208 x 133.380 um
+(26,304 um2) around a core of 192.888 x 129.060 um, and it is a goal of the sign-off configuration. The
+figures above come from the full sign-off run on the layout that commit b6a211c builds, recorded in
+[runs/signoff_first.rst](runs/signoff_first.rst).
 
 ## Using it
 
