@@ -2,10 +2,9 @@
 choshi_grc Design Review
 ============================
 
-The plan was reviewed before any design work by reviewers who had taken no
-part in it and had only the requirements and the plan. Each finding below was
-shown with a failing case, and the design carries all the fixes. A second review
-of the fixed plan found four more cases, listed after the first.
+The plan was reviewed against the requirements before any design work. Each
+finding below came with a failing case, and the design carries every fix. A
+second review of the fixed plan found four more cases, listed after the first.
 
 In the last column, ``test=NAME`` is a run of the top-level testbench. The
 physical runs are the placement run, the floorplan check in CI, the early

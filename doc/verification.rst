@@ -1,0 +1,120 @@
+=============================
+choshi_grc Verification
+=============================
+
+The top-level testbench (``tb/choshi_grc_tb.sv``) drives every port of
+``choshi_grc`` from a model of the request side, the L2 return network, the
+vector register file and an AHB-Lite master, and checks every drain beat,
+credit and register read against the reference model
+(``model/grc_model_pkg.sv``). Both follow the choshi_grc Specification and the
+choshi_grc Interface Specification, not the RTL. The bench runs in the
+simulator and in Verilator, which is how sign-off runs it. Every run has a
+watchdog and ends with ``BENCH PASS``.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it checks
+   * - ``test=workload``
+     - Conflict-free lines at full rate with ``lr_valid`` held, credits
+       available and ``dr_ready`` held high, then mixed traffic with random
+       ``dr_ready`` and register reads throughout. Prints the three figures
+       below and gives the activity for power.
+   * - ``test=conflicts`` (seeds 1, 2)
+     - 16 records in one bank, several records on one word, 32- and 64-bit
+       mixes, back-to-back lines of two vectors on the same banks, partly
+       filled and empty vectors.
+   * - ``test=drain`` (seed 3)
+     - ``dr_ready`` dropped for one, two and random cycles at every group,
+       sparse and empty vectors, every row of every bank written alone and
+       drained, a group held on the port while ``dr_ready`` stays low.
+   * - ``test=errors``
+     - Each error of the outcome table, each followed by traffic that must
+       complete, with ``ERR`` and ``ERR_COUNT`` checked and cleared.
+   * - ``test=core_reset``
+     - Core reset in mid-traffic, ports held low from the reset edge, AHB
+       ERROR during the reset, stale lines flushed until ``lr_idle``, a
+       transfer in the first cycle after the reset ends, a vector that
+       reuses the old IDs.
+   * - ``test=fabric_reset`` (seed 4)
+     - Fabric reset in mid-access with the core running, a read one to four
+       edges after ``hresetn`` rises checked for its own data, a write whose
+       address phase falls on the first edge after the rise, and a fabric
+       reset in test mode during a data phase.
+   * - ``test=registers``
+     - Reset values, every access type of every register, unmapped
+       addresses, the port enables of ``CTRL``, ERROR during the core reset.
+   * - ``test=cases``
+     - The second review's cases, two completions on one edge over eight
+       spacings, a line on the edge of its own list, lists one edge before, on
+       and after the credit edges, and the protocol models' scenarios.
+
+A local target, ``make bench-12``, runs ``test=errors`` and
+``test=conflicts`` on a copy of the top with ``NUM_BANKS`` at 12, since the
+bench may not override a parameter.
+
+Results
+=======
+
+Figures from the workload in sign-off's bench check, on the frozen RTL.
+
+============================== ========= ======== ==========================
+figure                         goal      result   run
+============================== ========= ======== ==========================
+``bench_line_rate_pct``        100       100      ``test=workload``
+``bench_write_latency_cycles`` at most 6 5        ``test=workload``
+``bench_drain_cycles``         16        16       ``test=workload``
+============================== ========= ======== ==========================
+
+Sign-off's mutant check caught 29 of 30 drawn mutants and 20 of 20 in control
+logic. The survivor is in ``grc_ahb_slave``: the finish condition stuck at 1
+makes ``ahb_hrdata`` load while an ERROR response meets the core reset, or
+while a stale acknowledge is still high after a fabric reset. The Interface
+Specification leaves ``ahb_hrdata`` undefined in those cycles, so no test can
+judge them, and the survivor stands.
+
+Coverage over all runs is 98.7% of lines and 98.3% of branches without
+exclusions, and 100% of both with the two exclusions in the sign-off
+configuration, which cover code that only a bank count below 16 reaches. The
+saturation of ``ERR_COUNT`` is reached only after 2\ :sup:`32` error events and
+is not covered.
+
+The protocol models (choshi_grc Protocol Models) found no fault in the plan.
+Each scenario that they showed, the counterexamples of models with a rule
+removed included, is a scenario of ``test=cases``, ``test=drain`` or
+``test=core_reset``.
+
+Checks beyond sign-off
+======================
+
+============================ ====================================================
+check (make target)          what it holds
+============================ ====================================================
+``check-floorplan``          utilization after the scan swap, outline, macros,
+                             channels, pin sides, layers and the 16 chains of the
+                             placed design
+``xcheck``                   no control output unknown after reset, in a
+                             four-state simulation of the RTL
+``scan-shift``               every chain of the final netlist shifts, with its
+                             length and inversion, in shift mode at 10 ns
+``check-vt``                 SLVT share of the final netlist
+``check-gds``                no shape above M7 in the GDS
+``check-flow-faults``        the flow's checks after global placement
+``check-faults``             each check above fails on its bad input
+============================ ====================================================
+
+On the layout of the first full sign-off run all of them passed: 16 chains of
+545 to 546 flip-flops (63 on ``hclk``) shifted without error, the SLVT share
+was 2.5% and the GDS held nothing above M7.
+
+Not run
+=======
+
+No test checks behaviour across a power-up without reset, since every
+output is judged only after reset has acted. Gate-level simulation runs in
+sign-off without delays, so no timing-annotated simulation was run.

@@ -64,4 +64,5 @@ which tool runs each step.
 - [doc/integration.rst](doc/integration.rst): integration notes
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
 - [doc/protocol_models.rst](doc/protocol_models.rst): the protocol models
+- [doc/verification.rst](doc/verification.rst): the testbench, its results and the checks beyond sign-off
 - [runs/README.rst](runs/README.rst): the table of runs and their records
