@@ -13,5 +13,6 @@ early: $(BUILD)/pnr/5_gplace.def
 slack:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only slack,electrical --out $(BUILD)/signoff/slack
 
-signoff: eco
+signoff: eco views
+	$(MAKE) --no-print-directory check-floorplan check-gds check-vt scan-shift xcheck
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)
