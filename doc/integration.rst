@@ -101,10 +101,16 @@ Power
 
 The block's supply pins are its M7 straps of VDD and VSS. Its grid was
 designed and checked for bumps placed directly over the block, each rail on
-a 50 um square pitch with VDD and VSS offset by 25 um in both directions,
-every bump feeding the M7 strap points under a 16 um pad. The choshi_grc
-Specification (section Power grid) gives the sites. A chip whose bumps are sparser, smaller or placed
-otherwise must check the block's grid again.
+a 50 um square pitch with VSS offset from VDD by 25 um in x and in y. The
+block must be placed on the chip's bump grid so that a VDD bump lies at
+(12, 8) um from the block's lower-left corner. The VDD sites are then at
+(12 + 50 *i*, 8 + 50 *j*) um and the VSS sites at (37 + 50 *i*, 33 + 50 *j*)
+um. Every site whose pad centre lies on or inside the block's edge feeds it,
+at the points of its net's M7 straps under a 16 um pad. On the 197.2 by
+133.4 um outline this gives each rail 12 sites in four columns and three
+rows, with a row of VDD bumps at y = 108 um across the staging row and rows
+of VSS bumps at y = 83 and 133 um on either side of it. A chip whose bumps
+are sparser, smaller or placed otherwise must check the block's grid again.
 
 The static IR drop inside the block is at most 3% of the supply on each rail,
 from its M7 pins at those feed points to each cell and macro, at the typical

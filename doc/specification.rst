@@ -708,13 +708,11 @@ Power grid
 
 The grid has rails on M1 and M2 along the rows and straps on M5, M6 and M7.
 The block's supply pins are its M7 straps. Sign-off feeds them at assumed
-bump sites. Each rail has a bump on a 50 um square pitch, with VDD at (25 +
-50 *i*, 25 + 50 *j*) um and VSS at (50 + 50 *i*, 50 + 50 *j*) um from the
-core's lower-left corner, so VDD and VSS are offset by 25 um in both
-directions. Each site whose 16 um pad lies inside the core is used (8 VDD
-and 6 VSS at the estimated outline), and each bump feeds the M7 strap points
-under its pad. The M7 straps of each net are placed so that at least one
-lies under each pad of that net.
+bump sites, each rail on a 50 um square pitch with VSS 25 um off VDD in x
+and in y, and each bump feeds the M7 strap points under its 16 um pad. The
+integration notes (section Power) give the block's place on that bump grid,
+which puts 12 sites of each rail over the block. The M7 straps of each net
+are placed so that at least one lies under each pad of that net.
 
 The static IR drop is at most 3% of the supply on each rail, at the typical
 corner with the activity of the workload run. The macro power is taken from
