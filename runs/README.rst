@@ -18,6 +18,10 @@ routed, ECO                  ECO after route   -1.0      -1         +3.8     59 
 (``routing.rst``)                                                            tracks
 first sign-off               sign-off          +11.5     0          +3.4                     0      core 24,894 um2, 49.6%
 (``signoff_first.rst``)
+bump origin                  sign-off ir                                                            VDD 11.0%, VSS 11.1% drop
+(``power_grid.rst``)
+grid runs 1 to 5             detailed route                                  42 to 98 edges  17-55  drop est. 2.1 to 2.5%,
+(``power_grid.rst``)                                                                                not routed clean
 ============================ ================= ========= ========== ======== =============== ====== ============================
 
 The trial synthesis ran on the RTL of commit ff9c562 and the placement runs on the RTL before the timing

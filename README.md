@@ -25,7 +25,7 @@ typical-only timing view and are estimates.
 | SLVT share | at most 28% of instances | 2.5% | check-vt on the final netlist |
 | utilization (cells after scan and macros over the core) | 46% at the floorplan | 46% after the scan swap, 49.6% routed | placement and routing runs |
 | outline | 1.5:1, long sides north and south | 193.05 x 129.06 um core (1.50:1) | floorplan check |
-| static IR drop per rail | at most 3% | VDD 9.9%, VSS 18.8% (open) | full sign-off run |
+| static IR drop per rail | at most 3% | VDD 11.0%, VSS 11.1% (open) | power-grid run, bumps at the block's stated origin |
 | instances | about 50,000 | 46,327 without fill | routing run |
 | top layer | M7, no shape above | M7 | check-gds |
 | sign-off | SIGNOFF PASS | not signed off: ir open, listed in signoff/pending | full sign-off run |
