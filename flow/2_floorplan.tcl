@@ -89,6 +89,8 @@ proc pin_edge_reaches_track {x orient} {
     set edge [expr {round(($orient eq "MY" ? $x + $macro_width : $x) * $dbu)}]
     set gap [expr {($edge - $m5_origin) % $m5_step}]
     if {$orient eq "MY"} { set gap [expr {$m5_step - $gap}] }
+    # under an M6 strap the west-facing pins need the outer track 16 nm or more away
+    if {$orient eq "R0"} { return [expr {$gap >= 16 && $gap <= 18}] }
     expr {$gap >= 6 && $gap <= 18}
 }
 proc place_bank_macro {inst x y orient} {

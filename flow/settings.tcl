@@ -50,9 +50,12 @@ set tap_distance 25
 set rail_width 0.018
 set m5_strap {0.12 5.4}
 set m6_strap {0.288 10.8}
-set m7_strap {0.544 5.4}
+set m7_strap {0.544 2.7}
+set list_m6_strap {0.288 2.16}
+set staging_m6_strap {0.16 1.08}
+set drain_m6_strap {0.544 2.16}
 set macro_m5_strap {0.12 2.16}
-set macro_m6_strap {0.288 2.16}
+set macro_m5_offsets {MY 0.5 R0 1.188}
 set m6_m7_cut_pitch {0.34 0.08}
 set macro_grid_halo 0.3
 
