@@ -718,9 +718,16 @@ The static IR drop is at most 3% of the supply on each rail, at the typical
 corner with the activity of the workload run. The macro power is taken from
 the macro's Liberty as described under Memories, about 5.9 mW per macro, so
 the staging row draws about 95 mW in a strip 34 um high and the grid is
-densest there. Over the crossbar band the grid is sparser, because the word
-bus needs M6 and M7 tracks for its long runs. The M5 straps over the macros
-reach the macros' M4 supply stripes.
+densest there. M7 runs north to south, so only M6 can carry the row's current
+east or west from the bumps. M6 straps therefore run unbroken across the die
+over the staging row (0.16 um at a 1.08 um pitch), over the list band (0.288 um
+at 2.16 um) and over the drain band (0.544 um at 2.16 um), and the M7 straps
+stand 2.7 um apart. Over the crossbar band the M6 grid is sparser (0.288 um at
+10.8 um), because the word bus needs M6 and M7 tracks for its long runs. Dense
+M5 straps over each macro reach its M4 supply stripes. With the straps above
+them, the west-facing macros (R0) need the outer M5 track 16 to 18 nm outside
+their pin edge for the router to reach every pin, so the floorplan places them
+to a site that gives it.
 
 Clock tree
 ----------

@@ -22,10 +22,13 @@ bump origin                  sign-off ir                                        
 (``power_grid.rst``)
 grid runs 1 to 5             detailed route                                  42 to 98 edges  17-55  drop est. 2.1 to 2.5%,
 (``power_grid.rst``)                                                                                not routed clean
+grid run 6                   sign-off, part    +8.3      0          -7.3                     0      VDD 2.09%, VSS 2.28% drop,
+(``power_grid.rst``)                                                                                44,412 cells, 49.7%
 ============================ ================= ========= ========== ======== =============== ====== ============================
 
 The trial synthesis ran on the RTL of commit ff9c562 and the placement runs on the RTL before the timing
-fixes of commit c4d7768. The routed and sign-off runs are on the layout that commit b6a211c builds.
+fixes of commit c4d7768. The routed and first sign-off runs are on the layout that commit b6a211c
+builds, and grid run 6 on the layout that commit 41ef0b8 builds.
 
 Bank count
 ----------

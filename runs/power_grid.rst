@@ -114,34 +114,49 @@ took 4 to 8 minutes from the floorplan to the end of the detailed route: floorpl
 swap a few seconds, global placement 25 s, placement 30 s, clock tree 30 s, global route 30 s,
 detailed route 2 to 6 minutes.
 
-Result
-------
+Result of the grid runs
+-----------------------
 
-No grid that meets 3% routed clean, so the grid scripts and settings stay as they were and the
-final layout is the routing run's, with no router violations. Sign-off on it (``--only
-slack,electrical``) passed again at +11.5 ps setup and +3.4 ps hold. Only the bump origin changed,
-and sign-off's ``ir`` on that layout (``--only power,ir``, 144.2 mW) now reads::
+No grid that met 3% routed clean in runs 1 to 5. With the bump origin alone, on the routing run's grid,
+sign-off's ``ir`` (``--only power,ir``, 144.2 mW) read::
 
    fail drop/VDD: 11.009 % (at most 3), 77.1 mV at u_staging.u_regfile[15].u_macro (190.642, 100.512)
    fail drop/VSS: 11.11 % (at most 3), 77.8 mV at u_staging.u_regfile[0].u_macro (6.664, 100.128)
 
-========= ================ ================
-rail      before           after
-========= ================ ================
-VDD       9.90% (69.3 mV)  11.01% (77.1 mV)
-VSS       18.79% (132 mV)  11.11% (77.8 mV)
-========= ================ ================
+These match the solve described under Diagnosis to 0.1 mV. The worst points are the two ends of the
+staging row.
 
-These match the solve described under Diagnosis to 0.1 mV. The worst points are now the two ends of
-the staging row.
+Run 6: pin access under the straps
+----------------------------------
 
-The estimates say that M6 straps running unbroken across the staging row, with 13 to 25% of the
-row's height in metal for each net and a dense drain band or M7 at 2.7 um, bring both rails to 2.1
-to 2.5%. What is missing is pin access at the N macros under those straps. The next run should
-place every N macro
-with its outer M5 track 16 to 18 nm from the pin edge (a shift of one or two 54 nm sites to the
-east for ``u_regfile[1]``, ``[3]``, ``[5]``, ``[11]`` and ``[13]``) and take the grid of run 3 or
-run 5 through the flow again.
+.. image:: power_grid.png
+   :width: 600
 
-Not checked: sign-off ``ir`` on any of the candidate grids, since none routed clean; the figures
-above for them are estimates from the solve described under Diagnosis.
+Run 6 took the grid of run 5 and placed every west-facing (R0) staging macro so that its outer M5
+track lies 16 to 18 nm outside the pin edge, a shift of one or two sites. It routed with no router
+violations, and sign-off on it (``--only power,ir,slack,electrical,routing,placement,grid``, layout of
+commit 41ef0b8) read::
+
+   PASS  ir     drop/VDD: 2.0923 % (at most 3), 14.6 mV at u_staging.u_regfile[15].u_macro (190.642, 100.512)
+                drop/VSS: 2.2839 % (at most 3), 16 mV at u_staging.u_regfile[0].u_macro (6.664, 100.128)
+   FAIL  slack  hold/func/FF: -0.007255 ns (at least 0), lr_data[91] to u_intake.g_entry[0].data_q[91]$_DFF_P_/D;
+                42 of 18333 endpoints miss, by 0.09801 ns in all
+   FAIL  electrical  port_buffers: 1 ports meet logic with no buffer or pad between: el_valid
+
+============================ ================ ================
+figure                       routing run      run 6
+============================ ================ ================
+static drop VDD              11.01% (77 mV)   2.09% (14.6 mV)
+static drop VSS              11.11% (78 mV)   2.28% (16.0 mV)
+setup slack (SS)             +11.5 ps         +8.3 ps
+hold slack (FF)              +3.4 ps          -7.3 ps
+router violations            0                0
+placed cells                 44,322           44,412
+power (workload, TT)         144.2 mW         144.4 mW
+============================ ================ ================
+
+The estimate of 2.1% and 2.3% held. The grid now takes more of M6 and M7, and the hold misses that
+came with it are all on the line port: ``lr_data`` into the line buffer, where the flow's own timing
+read +2.5 ps of hold at FF and sign-off -7.3 ps. The ECO stage needs a larger hold margin on port
+paths, and ``el_valid`` lost its port buffer in that stage. Both stand in ``signoff/pending``, and
+the flow, the picture and the sign-off configuration are now those of run 6.
