@@ -108,9 +108,9 @@ check (make target)          what it holds
 ``check-faults``             each check above fails on its bad input
 ============================ ====================================================
 
-On the layout of the first full sign-off run all of them passed: 16 chains of
-545 to 546 flip-flops (63 on ``hclk``) shifted without error, the SLVT share
-was 2.5% and the GDS held nothing above M7.
+On the layouts of the first whole sign-off and of grid run 6 all of them
+passed: 16 chains of 545 to 546 flip-flops (63 on ``hclk``) shifted without
+error, the SLVT share was 2.5% and 3.0%, and the GDS held nothing above M7.
 
 Not run
 =======

@@ -24,6 +24,8 @@ grid runs 1 to 5             detailed route                                  42 
 (``power_grid.rst``)                                                                                not routed clean
 grid run 6                   sign-off, part    +8.3      0          -7.3                     0      VDD 2.09%, VSS 2.28% drop,
 (``power_grid.rst``)                                                                                44,412 cells, 49.7%
+whole sign-off, run 6        sign-off          +8.3      0          -7.3                     0      SIGNOFF OPEN, drop 2.28%
+(``signoff_run6.rst``)
 ============================ ================= ========= ========== ======== =============== ====== ============================
 
 The trial synthesis ran on the RTL of commit ff9c562 and the placement runs on the RTL before the timing

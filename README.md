@@ -6,38 +6,41 @@ line's element list names, and drains every completed 256-element vector to the 
 elements a cycle. It is built flat in ASAP7 on a seven-layer metal stack (M1 to M7) at 1.1 GHz at the slow
 corner, with 16 staging banks and 20 two-port 128x64 register-file macros.
 
-![routed layout](runs/routed.png)
+![routed layout](runs/power_grid.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column, all on the layout built from the commit given in
-[runs/README.rst](runs/README.rst). Figures that involve the register-file macros rest on their
-typical-only timing view and are estimates.
+Figures come from the runs named in the last column; [runs/README.rst](runs/README.rst) gives the commit
+behind each. The last whole sign-off ran on the layout that commit 41ef0b8 builds (record:
+[runs/signoff_run6.rst](runs/signoff_run6.rst)). Figures that involve the register-file macros rest on
+their typical-only timing view and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (func, shift) | 909 ps, 27 ps uncertainty, 5% OCV | +11.5 ps worst slack | sign-off slack run after the ECO |
-| hold at FF (func, shift) | 8 ps uncertainty | +3.4 ps worst slack | sign-off slack run after the ECO |
-| fabric clock | 2.5 ns | met | sign-off slack run after the ECO |
+| core clock, setup at SS (func, shift) | 909 ps, 27 ps uncertainty, 5% OCV | +8.3 ps worst slack | whole sign-off, grid run 6 |
+| hold at FF (func, shift) | 8 ps uncertainty | -7.3 ps on 42 line-port endpoints (open) | whole sign-off, grid run 6 |
+| fabric clock | 2.5 ns | met | whole sign-off, grid run 6 |
 | line rate | 100% | 100% | bench, test=workload |
 | write latency | at most 6 cycles | 5 cycles | bench, test=workload |
 | vector drain | 16 cycles | 16 cycles | bench, test=workload |
-| SLVT share | at most 28% of instances | 2.5% | check-vt on the final netlist |
-| utilization (cells after scan and macros over the core) | 46% at the floorplan | 46% after the scan swap, 49.6% routed | placement and routing runs |
-| outline | 1.5:1, long sides north and south | 193.05 x 129.06 um core (1.50:1) | floorplan check |
-| static IR drop per rail | at most 3% | VDD 11.0%, VSS 11.1% (open) | power-grid run, bumps at the block's stated origin |
-| instances | about 50,000 | 46,327 without fill | routing run |
-| top layer | M7, no shape above | M7 | check-gds |
-| sign-off | SIGNOFF PASS | not signed off: ir open, listed in signoff/pending | full sign-off run |
+| SLVT share | at most 28% of instances | 3.0% | check-vt, grid run 6 |
+| utilization (cells after scan and macros over the core) | 46% | 45.8% after the scan swap, 49.7% routed | check-floorplan and sign-off, grid run 6 |
+| outline | 1.5:1, long sides north and south | die 197.208 x 133.380 um (1.48:1), core 192.888 x 129.060 um (1.49:1) | check-floorplan |
+| static IR drop per rail | at most 3% | VDD 2.09%, VSS 2.28% | whole sign-off, grid run 6 |
+| instances | about 50,000 | 44,412 placed cells without fill and taps | whole sign-off, grid run 6 |
+| top layer | M7, no shape above | M7 | check-gds, grid run 6 |
+| scan | 16 chains, full scan | 16 chains of 545 to 546 flip-flops, 63 on hclk | scan-shift, grid run 6 |
+| sign-off | SIGNOFF PASS | not signed off: three items open in signoff/pending | whole sign-off, grid run 6 |
 
 ## Status
 
-The design is not signed off. The whole sign-off passes every check but the static IR drop, which stands
-in `signoff/pending` with its figures. The RTL is frozen at commit c4d7768; the outline that 46%
-utilization gives from its netlist with scan flip-flops and macros is a die of 197.208 x 133.380 um
-(26,304 um2) around a core of 192.888 x 129.060 um, and it is a goal of the sign-off configuration. The
-figures above come from the full sign-off run on the layout that commit b6a211c builds, recorded in
-[runs/signoff_first.rst](runs/signoff_first.rst).
+The design is not signed off. On the layout that the committed flow builds, the whole sign-off passes
+every check but two: hold at FF misses by 7.3 ps on 42 paths from `lr_data` into the line buffer, and
+`el_valid` has no port buffer after the ECO stage. Both came with the power grid that brought the static
+drop under 3%, and both stand in `signoff/pending` with their figures; the next ECO round takes them up.
+The RTL is frozen at commit c4d7768. The outline that 46% utilization gives from its netlist with scan
+flip-flops and macros is a die of 197.208 x 133.380 um (26,304 um2) around a core of 192.888 x 129.060
+um, and it is a goal of the sign-off configuration.
 
 ## Using it
 
