@@ -4,7 +4,9 @@ choshi_grc Design Review
 
 The plan was reviewed against the requirements before any design work. Each
 finding below came with a failing case, and the design carries every fix. A
-second review of the fixed plan found four more cases, listed after the first.
+second review of the fixed plan raised five more cases, listed after the
+first. Four of them led to fixes, and the fifth (R2-5) does not hold for the
+design as built.
 
 In the last column, ``test=NAME`` is a run of the top-level testbench. The
 physical runs are the placement run, the floorplan check in CI, the early
@@ -178,3 +180,17 @@ Second review
        ``ahb_hready`` is 1. A phase captured during the internal reset keeps
        HREADYOUT low until the reset ends and is then performed.
      - ``test=fabric_reset``, ``test=cases``
+   * - R2-5
+     - A two-entry line buffer cannot take one line per cycle, so
+       ``lr_ready`` falls while conflict-free lines arrive back to back and
+       the line rate stays below one a cycle.
+     - high
+     - None, the case is wrong for the design as built. A conflict-free line
+       takes one pass and leaves its buffer entry at the list read, one edge
+       after it is taken, so the buffer fills only while the resolver replays
+       a line with bank conflicts. Lines offered back to back from stored
+       lists were each taken on the edge they were offered, 128 full lines
+       in 128 cycles and then about 110 partly filled lines at the same rate,
+       with ``lr_ready`` never low.
+     - ``test=cases``, bursts of conflict-free lines each taken on the edge
+       it is offered, ``test=workload`` (line rate)

@@ -52,7 +52,12 @@ Runs
    * - ``test=cases``
      - The second review's cases, two completions on one edge over eight
        spacings, a line on the edge of its own list, lists one edge before, on
-       and after the credit edges, and the protocol models' scenarios.
+       and after the credit edges, and the protocol models' scenarios. Two
+       bursts of conflict-free lines close the run. The lists of a full load
+       of vectors are stored first, then every line is offered back to back
+       with ``lr_valid`` held, 128 full lines in list order with ``dr_ready``
+       high and then partly filled lines in random order with random
+       ``dr_ready``. Each line must be taken on the edge it is offered.
 
 A local target, ``make bench-12``, runs ``test=errors`` and
 ``test=conflicts`` on a copy of the top with ``NUM_BANKS`` at 12, since the
