@@ -4,6 +4,9 @@ BUILD      := build
 NUM_BANKS  ?= 16
 THREADS    ?= 8
 
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME is not set: point it at the flow scripts' folder that holds platforms/asap7)
+endif
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: all help

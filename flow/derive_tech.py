@@ -112,9 +112,16 @@ def derive_klayout(source, target, removed, lef):
 
 def main():
     parser = argparse.ArgumentParser(description="seven-layer ASAP7 technology")
-    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
+    parser.add_argument("--platform", help="the kit's platform folder (default: $FLOW_HOME/platforms/asap7)")
     parser.add_argument("--out", default="build/tech")
     options = parser.parse_args()
+
+    if options.platform is None:
+        if not os.environ.get("FLOW_HOME"):
+            parser.error("FLOW_HOME is not set and no --platform was given, so the kit can't be found")
+        options.platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+    if not os.path.isfile(os.path.join(options.platform, "lef", "asap7_tech_1x_201209.lef")):
+        parser.error("no ASAP7 technology LEF under %s" % options.platform)
 
     os.makedirs(options.out, exist_ok=True)
     out = os.path.abspath(options.out)
