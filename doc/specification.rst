@@ -621,6 +621,19 @@ of each bank slice's cells (the drain output register) in the drain band and
 the register block split evenly, these are about 24,600 and 7,600 cells, which
 gives about 40 um and 12 um. The placement run confirms the split.
 
+The crossbar band is not filled to its east end. Each bank's select logic
+takes all 16 words of the line from the line buffer, which runs the full
+width of the south edge, so the placer draws that logic toward the middle.
+The standard cells cover about a third of the area that the macros leave
+free, and the placement density target of 0.62 lets the placer pack the band
+instead of spreading it. Spreading it does not pay. In placement runs with
+targets of 0.52 and 0.45 the band filled the width, but the wire length rose
+by 6% and 14% and the worst setup slack after placement fell from 61 ps to
+29 ps and 48 ps. On the routed layout of the closure run, the write paths
+into banks 14 and 15 keep 133 ps and 168 ps of setup slack at the slow
+corner, against 120 ps to 167 ps for the other banks, so the longer wires to
+the east end cost no timing that matters.
+
 The AHB slave, the register file, the synchronizers and the credit outputs
 sit at the west end of the crossbar and drain bands, beside their pins.
 

@@ -19,31 +19,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-# every port meets a buffer, never logic; repairs would take them out again on late port paths, so
-# they are kept
-set clock_ports [list $core_clock $fabric_clock]
-set port_buffers {}
-set port_buffer [lindex $clock_buffers 0]
-set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    set name [$bterm getName]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in $clock_ports} continue
-    set logic 0
-    foreach iterm [$net getITerms] {
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
-    }
-    if {[$bterm getIoType] eq "OUTPUT" && [llength [$net getITerms]] > 1} { set logic 1 }
-    if {!$logic} continue
-    if {[$bterm getIoType] eq "INPUT"} {
-        lappend port_buffers [insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $name]] \
-            -buffer_name port_buffer -net_name port_net]
-    } else {
-        lappend port_buffers [insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $name] \
-            -buffer_name port_buffer -net_name port_net]
-    }
-}
-set_dont_touch $port_buffers
+# port buffers, kept from the repairs that would take them out again on late port paths
+source flow/port_buffers.tcl
+port_buffers [lindex $clock_buffers 0]
 
 detailed_placement
 improve_placement

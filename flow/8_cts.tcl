@@ -171,7 +171,15 @@ report_macro_clocks
 assign_ndr -ndr clock_double -all_clocks
 report_cts
 
-# timing with the built tree: port budgets move to the mean arrival
+# scan chains in the order of the tree's leaves
+source flow/scan_reorder.tcl
+set leaf_hops 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} { incr leaf_hops [reorder_scan_chain $chain] }
+puts "hops between leaves removed: $leaf_hops, buffers left without load removed: [remove_dangling_buffers]"
+
+# timing with the built tree: port budgets move to the mean arrival, whose reference register is picked
+# from the arrivals when the constraints are read, so the wires are estimated first
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -187,7 +195,7 @@ repair_timing -setup -setup_margin $setup_margin
 set cells_before [llength [$block getInsts]]
 unset_dont_use $hold_cells
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $early_hold_margin
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $hold_cells
 puts "hold buffers: [expr {[llength [$block getInsts]] - $cells_before}]"

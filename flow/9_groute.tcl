@@ -15,6 +15,10 @@ global_route -congestion_iterations 50 -congestion_report_file $results/9_groute
 # the seven-layer technology carries no antenna rules, so this counts nothing unless they are added
 check_antennas -report_file $results/9_groute_antenna.rpt
 
+# the constraints again on the routed estimate, since their port budgets take a reference register from
+# the clock arrivals when they are read
+estimate_parasitics -global_routing
+source flow/timing.tcl
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max
@@ -29,7 +33,7 @@ repair_timing -setup -setup_margin $setup_margin
 set cells_before [llength [[ord::get_db_block] getInsts]]
 unset_dont_use $hold_cells
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $early_hold_margin
 set_case_analysis 0 [get_ports scan_en]
 set_dont_use $hold_cells
 puts "hold buffers: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]"

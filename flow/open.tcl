@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/steps.tcl
 
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/steps.tcl
 
 define_corners {*}$corners
 read_lef $tech_lef

@@ -84,8 +84,14 @@ set gate_fanout 48
 set macro_clock_lead 60
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set setup_margin 20
-set hold_margin 6
-set eco_setup_floor -30
+
+# before routing only hold misses beyond 10 ps are repaired, since many delay cells placed there on
+# estimates were not needed once the layout was extracted; the ECO rounds repair the rest on sign-off's
+# extraction, which the flow's timing follows within 0.3 ps, and the repair's estimate of its new wires
+# within 1.5 ps
+set early_hold_margin -10
+set eco_setup_floor 0
+set eco_hold_margin 2
 set eco_port_slack 15
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 

@@ -13,6 +13,13 @@ $(TECH_LEF): $(TECH_DIR)/derive.md5
 %.png: %.def flow/draw.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=$@ openroad -no_init -no_splash -exit flow/draw.tcl > $(@:.png=.draw.log) 2>&1
 
+# parasitics as sign-off extracts them, from the DEF with the kit's cut resistances; the router's own
+# extraction read about a fifth more capacitance on the same layout and rules
+%.spef: %.def flow/extract.tcl flow/settings.tcl $(TECH_LEF)
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@.new openroad -no_init -no_splash -threads $(THREADS) -exit flow/extract.tcl \
+	  > $(@:.spef=.extract.log) 2>&1 || { tail -n 20 $(@:.spef=.extract.log); exit 1; }
+	mv $@.new $@
+
 # GDS of the final layout; the register files have no layout and stay empty cells
 FINAL_DIR := $(BUILD)/final
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
