@@ -136,29 +136,87 @@ chains.
 Hand-off views
 ==============
 
+The views are written from the final database of the layout, its DEF and its
+extracted parasitics. ``make views`` builds them into ``build/views/`` and
+then reads them back. None of them is kept in the repository.
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 30 70
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - routed block, no shape above M7
-   * - LEF
-     - abstract with pins on M3 to M5, supply pins on M7 and obstructions
-       over M1 to M7
-   * - Liberty
-     - timing views at the slow, fast and typical corners, made from the
-       routed block with its extracted parasitics
-   * - netlist
-     - routed Verilog netlist with the scan chains stitched
-   * - SPEF
-     - extracted parasitics at each corner
-   * - SDC
-     - constraints for the functional and shift modes
-   * - technology derivation
-     - the script that derives the seven-layer technology from the installed
-       ASAP7 platform
+   * - ``choshi_grc.gds``
+     - routed block merged with the cells' layouts, no shape above M7; the
+       register-file macros stay empty cells, since the kit has no layout
+       for them
+   * - ``choshi_grc.lef``
+     - abstract of the die (197.208 x 133.380 um) with every signal pin on
+       its edge and layer, VDD and VSS on their M7 straps, and obstructions
+       over M1 to M7 across the whole die
+   * - ``choshi_grc_slow.lib``, ``choshi_grc_fast.lib``
+     - timing models at the slow and fast corners, in the functional mode
+   * - ``choshi_grc.v``
+     - netlist with the scan chains stitched, without tap, fill and decap
+       cells
+   * - ``choshi_grc_slow.spef``, ``choshi_grc_fast.spef``
+     - parasitics of the final layout for the slow and fast RC corners
+   * - ``choshi_grc.func.sdc``, ``choshi_grc.shift.sdc``
+     - constraints of each mode as they apply to the final layout, with no
+       file sourced
+   * - ``readback.txt``
+     - worst slacks of the read-back, beside the final figures of the
+       layout flow
 
-The views are built by the ``views`` target of the Makefile from a clean
-checkout.
+The abstract is read with the seven-layer technology LEF that the flow
+derives from the installed ASAP7 platform (``build/tech``). Its obstructions
+also cover the six threshold implant layers of that LEF over the whole die.
+
+ASAP7 has one set of extraction rules, so the two SPEF files hold the same
+extraction, that of the final layout. The timing models are written in a
+session that loads only their own corner, because with both corners loaded
+the fast model would take the slow clock-to-output delays. They are made
+from the constraints without ``set_driving_cell``, which would otherwise
+count the input driver into every arc, so the chip's timing adds its own
+driver on each input. The models are those of the functional mode:
+``scan_en`` and ``test_mode`` are held at 0 and have no arcs. Exceptions
+that end on pins inside the block are left out of the models, which makes
+them slightly pessimistic on those paths.
+
+Each mode's constraints are written from a session with both corners loaded.
+Every port delay names, by ``-reference_pin``, the clock pin of a register
+whose clock arrival lies near the mean arrival at both corners, so the
+budgets given under Port budgets keep counting from the mean arrival. These
+constraints therefore need the netlist and the parasitics. The parasitics
+must be read before the constraints and again after them, because the
+constraints set the port loads, and a load that is set after the parasitics
+is timed wrongly until they are read again. The driving cells name the cell
+without its library, so that the same file serves both corners.
+
+Read-back
+---------
+
+The last step of ``make views`` times the views in a fresh session for each
+mode and corner. Each session reads the technology and cell LEFs with the
+abstract, the cell libraries of its corner with the timing model, the
+netlist, the corner's SPEF, the mode's constraints and the SPEF again. The
+step fails on any error, on a constraint that matches nothing, on a view
+that is missing or does not match the netlist's ports, and on a constraints
+file that sources another file.
+
+The worst slacks of the read-back on the layout of closure run 11 equal the
+flow's final report to 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Mode
+     - Setup at the slow corner (ps)
+     - Hold at the fast corner (ps)
+   * - functional
+     - +10.1 (final report +10.1)
+     - +2.1 (final report +2.1)
+   * - shift
+     - +5,944.6
+     - +2.1
