@@ -3,8 +3,10 @@ PNR_DIR     := $(BUILD)/pnr
 TECH_DIR    := $(BUILD)/tech
 TECH_LEF    := $(TECH_DIR)/asap7_tech_7layer.lef
 PNR_THREADS := 8
+export FLOW_HOOKS := tools/pnr_hooks.tcl
 PNR         := laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
-PNR_COMMON  := flow/settings.tcl flow/open.tcl flow/open_corners.tcl flow/design.tcl flow/timing.tcl flow/report.tcl \
+PNR_COMMON  := flow/settings.tcl flow/steps.tcl tools/pnr_hooks.tcl flow/open.tcl flow/open_corners.tcl flow/design.tcl \
+               flow/timing.tcl flow/report.tcl \
                $(TECH_LEF) $(wildcard constraints/*.sdc)
 
 .PHONY: floorplan gplace place cts groute route final eco views FORCE
@@ -17,9 +19,8 @@ cts: $(PNR_DIR)/8_cts.odb
 groute: $(PNR_DIR)/9_groute.odb
 route: $(PNR_DIR)/10_droute.odb
 final: $(PNR_DIR)/11_final.odb
-	$(MAKE) --no-print-directory gds
-eco: $(PNR_DIR)/12_eco.odb
-	$(MAKE) --no-print-directory gds $(PNR_DIR)/12_eco.png
+eco: $(PNR_DIR)/14_report.log
+	$(MAKE) --no-print-directory gds $(PNR_DIR)/13_eco.png
 
 # $(1) stage, $(2) its inputs besides the script and the common files
 define pnr_stage
@@ -39,33 +40,76 @@ $(eval $(call pnr_stage,3_pdn,$(PNR_DIR)/2_floorplan.odb))
 $(eval $(call pnr_stage,4_scan_swap,$(PNR_DIR)/3_pdn.odb))
 $(eval $(call pnr_stage,5_gplace,$(PNR_DIR)/4_scan_swap.odb))
 $(eval $(call pnr_stage,6_scan_stitch,$(PNR_DIR)/5_gplace.odb $(PNR_DIR)/5_check.ok))
-$(eval $(call pnr_stage,7_place,$(PNR_DIR)/6_scan_stitch.odb))
-$(eval $(call pnr_stage,8_cts,$(PNR_DIR)/7_place.odb))
+$(eval $(call pnr_stage,7_place,$(PNR_DIR)/6_scan_stitch.odb flow/port_buffers.tcl))
+$(eval $(call pnr_stage,8_cts,$(PNR_DIR)/7_place.odb flow/scan_reorder.tcl))
 $(eval $(call pnr_stage,9_groute,$(PNR_DIR)/8_cts.odb))
 $(eval $(call pnr_stage,10_droute,$(PNR_DIR)/9_groute.odb))
 $(eval $(call pnr_stage,11_final,$(PNR_DIR)/10_droute.odb))
-$(eval $(call pnr_stage,12_eco,$(PNR_DIR)/11_final.odb))
+$(eval $(call pnr_stage,12_eco,$(PNR_DIR)/11_final.odb $(PNR_DIR)/11_final.spef flow/eco_round.tcl flow/port_buffers.tcl))
+$(eval $(call pnr_stage,13_eco,$(PNR_DIR)/12_eco.odb $(PNR_DIR)/12_eco.spef flow/eco_round.tcl flow/port_buffers.tcl))
 
-# hand-off views of the final layout: timing views one corner a session, from constraints without the
-# driving cell, which would count into every arc
+$(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v: $(PNR_DIR)/13_eco.odb ;
+
+# timing of the final layout on the same extraction as sign-off's
+$(PNR_DIR)/14_report.log: flow/14_report.tcl $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).spef $(PNR_COMMON)
+	$(PNR) -log $@.new flow/14_report.tcl > /dev/null || { tail -n 20 $@.new; exit 1; }
+	mv $@.new $@
+
+# hand-off views of the final layout, then a read-back of them in fresh sessions. ASAP7 has one set of
+# extraction rules, so both RC corners get the final SPEF. The timing models are written one corner a
+# session from constraints without the driving cell, which write_timing_model counts into every arc. A
+# mode's SDC is written with both corners loaded, and its driving cells then name the slow library,
+# which a session at the fast corner lacks: the name is taken out.
 VIEWS_DIR := $(BUILD)/views
-VIEW_CONSTRAINTS := $(VIEWS_DIR)/constraints
+VIEW_MODES := func shift
+VIEW_CORNERS := slow fast
+VIEW_FINAL_LOG ?= $(PNR_DIR)/14_report.log
+VIEW_ENV = VIEW_DIR=$(VIEWS_DIR) VIEW_FINAL=$(BUILD)/final VIEW_TECH_LEF=$(TECH_LEF)
+VIEW_SOURCE := (^|[[;{])[[:space:]]*source[[:space:]]
 
-views: $(PNR_DIR)/12_eco.odb
-	$(MAKE) --no-print-directory gds
-	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEW_CONSTRAINTS)
-	cp constraints/*.sdc $(VIEW_CONSTRAINTS)/
-	sed -i '/set_driving_cell/d' $(VIEW_CONSTRAINTS)/environment.sdc
-	VIEW_CORNER=slow VIEW_SDC=$(VIEW_CONSTRAINTS)/func.sdc VIEW_LIB=$(VIEWS_DIR)/$(TOP)_slow.lib VIEW_LEF=$(VIEWS_DIR)/$(TOP).lef \
-	  $(PNR) -log $(VIEWS_DIR)/slow.log flow/views.tcl > /dev/null
-	VIEW_CORNER=fast VIEW_SDC=$(VIEW_CONSTRAINTS)/func.sdc VIEW_LIB=$(VIEWS_DIR)/$(TOP)_fast.lib \
-	  $(PNR) -log $(VIEWS_DIR)/fast.log flow/views.tcl > /dev/null
-	for mode in func shift; do \
-	  VIEW_CORNER=slow VIEW_SDC=constraints/$$mode.sdc VIEW_SDC_OUT=$(VIEWS_DIR)/$(TOP).$$mode.sdc \
-	    $(PNR) -log $(VIEWS_DIR)/$$mode.log flow/views.tcl > /dev/null || exit 1; \
+views: $(addprefix $(BUILD)/final/$(TOP).,odb def v spef gds) $(VIEW_FINAL_LOG)
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/constraints $(VIEWS_DIR)/logs
+	cp $(BUILD)/final/$(TOP).gds $(VIEWS_DIR)/
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(VIEWS_DIR)/$(TOP).gds
+	for corner in $(VIEW_CORNERS); do cp $(BUILD)/final/$(TOP).spef $(VIEWS_DIR)/$(TOP)_$$corner.spef; done
+	cp constraints/*.sdc $(VIEWS_DIR)/constraints/
+	sed -i '/set_driving_cell/d' $(VIEWS_DIR)/constraints/environment.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  log=$(VIEWS_DIR)/logs/$$corner.log; \
+	  VIEW_CORNER=$$corner $(VIEW_ENV) $(PNR) -log $$log flow/views.tcl > /dev/null || { tail -n 20 $$log; exit 1; }; \
 	done
-	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef $(VIEWS_DIR)/
-	ls -l $(VIEWS_DIR)
+	for mode in $(VIEW_MODES); do \
+	  log=$(VIEWS_DIR)/logs/$$mode.log; sdc=$(VIEWS_DIR)/$(TOP).$$mode.sdc; \
+	  VIEW_MODE=$$mode $(VIEW_ENV) $(PNR) -log $$log flow/views_sdc.tcl > /dev/null || { tail -n 20 $$log; exit 1; }; \
+	  sed -i -E 's/^(set_driving_cell) -library [^ ]+/\1/' $$sdc; \
+	  if grep -nE '$(VIEW_SOURCE)' $$sdc; then echo "views: $$sdc sources a file"; exit 1; fi; \
+	done
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  log=$(VIEWS_DIR)/logs/readback_$${mode}_$$corner.log; \
+	  VIEW_MODE=$$mode VIEW_CORNER=$$corner $(VIEW_ENV) $(PNR) -log $$log flow/readback.tcl > /dev/null \
+	    || { tail -n 20 $$log; exit 1; }; \
+	done; done
+	python3 scripts/check_views.py $(VIEWS_DIR) --top $(TOP) --def $(BUILD)/final/$(TOP).def --settings flow/settings.tcl \
+	  --final-log $(VIEW_FINAL_LOG) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
+	  --unmatched '$(SDC_UNMATCHED)' --report $(VIEWS_DIR)/readback.txt
+	cat $(VIEWS_DIR)/readback.txt
+
+# hold buffers of the routed layout, classed by the paths they delay
+.PHONY: hold-buffers
+hold-buffers: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).spef
+	rm -f $(PNR_DIR)/hold_buffers.rpt
+	HOLD_DB=$< HOLD_SPEF=$(BUILD)/final/$(TOP).spef HOLD_REPORT=$(PNR_DIR)/hold_buffers.rpt \
+	  $(PNR) -log $(PNR_DIR)/hold_buffers.log flow/hold_buffers.tcl > /dev/null || { tail -n 20 $(PNR_DIR)/hold_buffers.log; exit 1; }
+	cat $(PNR_DIR)/hold_buffers.rpt
+
+# the flow's hold slack at the fast corner beside sign-off's, endpoint by endpoint, from a sign-off run's
+# timing facts
+SIGNOFF_FACTS ?= $(BUILD)/signoff/$(TOP)/timing/func/FF/sta.tsv
+.PHONY: correlate
+correlate: $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).spef
+	SIGNOFF_FACTS=$(SIGNOFF_FACTS) $(PNR) -log $(PNR_DIR)/correlate.log flow/correlate.tcl > /dev/null \
+	  || { tail -n 20 $(PNR_DIR)/correlate.log; exit 1; }
+	grep -E '^(class|port|internal|largest) ' $(PNR_DIR)/correlate.log
 
 # checks after global placement: constraints, macros and supplies; the router's timer only warns on a
 # constraint whose object is not found, so its log is searched for those warnings
