@@ -1,6 +1,7 @@
 # sign-off runs; each run gets its own folder, since a run empties it
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_JOBS   ?= 8
+SIGNOFF_FLAGS  ?=
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff signoff-function early slack
@@ -15,4 +16,4 @@ slack:
 
 signoff: eco views
 	$(MAKE) --no-print-directory check-floorplan check-gds check-vt scan-shift xcheck
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
