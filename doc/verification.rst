@@ -111,6 +111,10 @@ check (make target)          what it holds
 ``check-gds``                no shape above M7 in the GDS
 ``check-flow-faults``        the flow's checks after global placement
 ``check-faults``             each check above fails on its bad input
+``views``                    the hand-off views read back in fresh sessions, with
+                             their pins, layers, models, SPEF and constraints
+``check-views-faults``       the views check fails on each of seven planted
+                             faults in a copy of the views
 ============================ ====================================================
 
 On the layouts of the first whole sign-off and of grid run 6 all of them

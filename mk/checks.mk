@@ -12,7 +12,7 @@ XCHECK_RTL     ?= rtl
 XCHECK_DIR     ?= $(CHECKS_DIR)/xcheck
 CHECK_THREADS  ?= 2
 
-.PHONY: check-floorplan check-gds check-vt check-faults
+.PHONY: check-floorplan check-gds check-vt check-faults check-views-faults
 
 OUTLINE_DEF    ?= $(BUILD)/pnr/4_scan_swap.def
 
@@ -91,3 +91,19 @@ check-faults: $(XCHECK_FAULT_RTL)
 	else echo "check-faults: FAIL the scan shift fails on the fault-free netlist"; tail -n 3 $(FAULTS_DIR)/scan_reference.log; failed=$$((failed + 1)); fi; \
 	echo "check-faults: $$((total - failed)) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# each planted fault in a copy of the hand-off views must fail its item of the views check
+VIEWS_FAULTS_DIR := $(FAULTS_DIR)/views
+
+check-views-faults: $(VIEWS_DIR)/readback.txt tests/faults/views_cases.py scripts/check_views.py
+	@rm -rf $(VIEWS_FAULTS_DIR) && mkdir -p $(VIEWS_FAULTS_DIR)
+	@python3 tests/faults/views_cases.py $(VIEWS_DIR) $(VIEWS_FAULTS_DIR)
+	@failed=0; total=0; \
+	for entry in $$(python3 tests/faults/views_cases.py --list $(VIEWS_DIR) $(VIEWS_FAULTS_DIR) | tr ' ' ':'); do \
+	  name=$${entry%%:*}; item=$$(echo $${entry#*:} | tr '_' ' '); total=$$((total + 1)); \
+	  scripts/expect_failure.sh views/$$name $(VIEWS_FAULTS_DIR)/$$name.log "^$$item +FAIL" \
+	    python3 scripts/check_views.py $(VIEWS_FAULTS_DIR)/$$name --top $(TOP) --def $(BUILD)/final/$(TOP).def \
+	      --settings flow/settings.tcl --final-log $(VIEW_FINAL_LOG) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
+	      --unmatched '$(SDC_UNMATCHED)' --report $(VIEWS_FAULTS_DIR)/$$name.txt || failed=$$((failed + 1)); \
+	done; \
+	echo "check-views-faults: $$failed of $$total cases failed"; [ $$failed -eq 0 ]

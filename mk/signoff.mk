@@ -15,5 +15,5 @@ slack:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only slack,electrical --out $(BUILD)/signoff/slack
 
 signoff: eco views
-	$(MAKE) --no-print-directory check-floorplan check-gds check-vt scan-shift xcheck
+	$(MAKE) --no-print-directory check-floorplan check-gds check-vt scan-shift xcheck check-views-faults
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
