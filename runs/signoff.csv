@@ -3,16 +3,16 @@ choshi_grc,bench_cycles,3467
 choshi_grc,bench_drain_cycles,16
 choshi_grc,bench_line_rate_pct,100
 choshi_grc,bench_write_latency_cycles,5
-choshi_grc,cell_area_um2,6706.1
+choshi_grc,cell_area_um2,6615.12
 choshi_grc,core_area_um2,24894.1
 choshi_grc,die_area_um2,26303.6
 choshi_grc,excepted_endpoints,6988
 choshi_grc,exceptions,18
-choshi_grc,hold_slack_ns,-0.007255
+choshi_grc,hold_slack_ns,0.001892
 choshi_grc,max_delays_ns,13.409
 choshi_grc,period_ns,0.909
-choshi_grc,power_mw,144.359
-choshi_grc,setup_slack_ns,0.008272
+choshi_grc,power_mw,144.22
+choshi_grc,setup_slack_ns,0.01013
 choshi_grc,synth_cells,34225
 choshi_grc,timed_endpoints,38900
-choshi_grc,wire_length_um,519502
+choshi_grc,wire_length_um,519551
