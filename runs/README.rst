@@ -26,11 +26,22 @@ grid run 6                   sign-off, part    +8.3      0          -7.3        
 (``power_grid.rst``)                                                                                44,412 cells, 49.7%
 whole sign-off, run 6        sign-off          +8.3      0          -7.3                     0      SIGNOFF OPEN, drop 2.28%
 (``signoff_run6.rst``)
+closure run 7                ECO after route   -15.2     -75.5      +9.2                     0      1,365 ECO delay cells
+(``closure.rst``)
+closure runs 8 to 10         ECO after route   -4.4 to   -14.2 to   +7.4 to                  0      3,184 to 4,204 hold buffers
+(``closure.rst``)                              +2.7      0          +9.0
+closure run 11               sign-off, part    +10.1     0          +1.9                     0      1,508 hold buffers,
+(``closure.rst``)                                                                                   44,997 cells, 49.4%
+placement density 0.52,      detailed place    +29.4                                                HPWL +6% and +14%
+0.45 (``closure.rst``)       and +47.9
+clean-checkout sign-off      sign-off          +10.1     0          +1.9                     0      SIGNOFF PASS, drop 2.28%,
+(``signoff_release.rst``)                                                                           42,992 cells, 49.4%
 ============================ ================= ========= ========== ======== =============== ====== ============================
 
 The trial synthesis ran on the RTL of commit ff9c562 and the placement runs on the RTL before the timing
 fixes of commit c4d7768. The routed and first sign-off runs are on the layout that commit b6a211c
-builds, and grid run 6 on the layout that commit 41ef0b8 builds.
+builds, and grid run 6 on the layout that commit 41ef0b8 builds. Closure run 11 is the layout that commit
+17044f3 builds, and the clean-checkout sign-off ran on commit 3317b98, which builds the same layout. From closure run 7 on, the flow's figures are timed on sign-off's extraction.
 
 Bank count
 ----------
