@@ -10,6 +10,82 @@ edge has no pins. The ports and registers are specified in the choshi_grc
 Interface Specification, and the floorplan and power grid in the choshi_grc
 Specification.
 
+Pins
+====
+
+The pin map is that of the final layout of closure run 11, on a die of
+197.208 x 133.380 um. Each position is a pin centre along its edge, measured
+from the die's lower-left corner, so it is an x coordinate on the north and
+south edges and a y coordinate on the west edge. Every signal pin lies on the
+die edge, and the supplies have none there (see Power).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 51 8 8 24
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Span along the edge (um)
+   * - north
+     - ``dr_data``
+     - 1,024
+     - M5
+     - 2.268 to 194.940
+   * - north
+     - ``dr_elem_valid``, ``dr_group``, ``dr_ready``, ``dr_valid``,
+       ``dr_vector_id``
+     - 25
+     - M3
+     - 8.181 to 189.009
+   * - south
+     - ``lr_data``
+     - 512
+     - M5
+     - 2.364 to 194.844
+   * - south
+     - ``lr_idle``, ``lr_line_id``, ``lr_ready``, ``lr_valid``
+     - 10
+     - M3
+     - 40.977 to 45.189
+   * - south
+     - ``el_last``, ``el_line_id``, ``el_ready``, ``el_rec_index``,
+       ``el_rec_offset``, ``el_rec_size``, ``el_rec_valid``, ``el_valid``,
+       ``el_vector_id``
+     - 237
+     - M3
+     - 45.657 to 156.249
+   * - west
+     - ``ahb_haddr``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hrdata``,
+       ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hsel``,
+       ``ahb_hsize``, ``ahb_htrans``, ``ahb_hwdata``, ``ahb_hwrite``
+     - 113
+     - M4
+     - 2.412 to 57.612
+   * - west
+     - ``hclk``, ``hresetn``, ``scan_en``, ``scan_in``, ``scan_out``,
+       ``test_mode``, ``clk``, ``rst_n``
+     - 38
+     - M4
+     - 58.092 to 76.332
+   * - west
+     - ``lf_line_id``, ``lf_valid``, ``vd_valid``, ``vd_vector_id``
+     - 12
+     - M4
+     - 76.812 to 82.236
+   * - east
+     - none
+     - 0
+     -
+     -
+
+The north edge has 1,049 pins, the south edge 759 and the west edge 163,
+1,971 in all. On the north and south edges the M3 control pins lie within
+the span of the M5 data pins. ``hclk`` is at y = 58.092 um and ``clk`` at
+y = 75.852 um. The west pins all lie below the staging row, which starts at
+y = 83.568 um.
+
 Port budgets
 ============
 
@@ -49,6 +125,13 @@ count from the mean clock arrival at the block's registers.
      - every mode
      - 5 fF load
 
+Every port also has a minimum delay of 0 from the same mean arrival, in both
+modes. The block's hold checks therefore assume that no input changes before
+the mean clock arrival, and they hold each output only until that arrival.
+``scan_in[15]``, ``scan_out[15]``, ``hresetn`` and the AHB-Lite port count
+from the mean arrival of ``hclk``, and every other port from that of
+``clk``.
+
 ``dr_ready`` is used inside the block without a register, so it must reach
 the pin within its budget in each cycle, including the first cycle of a
 beat. ``lr_data`` and ``lr_line_id`` go straight into flip-flops beside their
@@ -61,10 +144,38 @@ Resets
 ``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Both are
 active low and asynchronous at the pins, and each is synchronized inside by
 two flip-flops on its clock. Each must be held low for at least 8 cycles
-of that clock with that clock running, since all flip-flops have a
-synchronous reset. The core reset takes effect at the third ``clk`` edge
-after ``rst_n`` falls, and the ports behind it accept nothing from then until
-the reset ends.
+of that clock with that clock running, since the synchronizer samples the
+pin and the flip-flops are reset synchronously. The core reset takes effect
+at the third ``clk`` edge after ``rst_n`` falls, and the ports behind it
+accept nothing from then until the reset ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 30 16 16 16
+
+   * - Reset
+     - Clock
+     - Resets
+     - Held low
+     - Takes effect
+     - Ends
+   * - ``rst_n``
+     - ``clk``
+     - core domain (line, list and drain ports, credits, register file)
+     - at least 8 ``clk`` cycles, ``clk`` running
+     - third ``clk`` edge after the fall
+     - third ``clk`` edge after the rise, then the flush until ``lr_idle``
+       is seen high
+   * - ``hresetn``
+     - ``hclk``
+     - fabric domain (AHB-Lite transfer state machine and request)
+     - at least 8 ``hclk`` cycles, ``hclk`` running
+     - third ``hclk`` edge after the fall
+     - third ``hclk`` edge after the rise
+
+Either reset may be applied alone. Since the pins are asynchronous, each may
+change at any point of its clock's cycle. Its wire is bounded to one period
+of its clock (909 ps and 2.5 ns) and has no hold check.
 
 The request side of the core must be reset together with this block's core
 domain, because the line-free and vector-done credits of everything in flight
@@ -96,6 +207,78 @@ Clocks
 phase relation between them. Both enter on the west edge. In shift mode both
 run at 100 MHz (10 ns).
 
+The insertion delays below are those of the final report of closure run 11,
+on its extracted layout, from each clock pin to the clock pins of the
+registers on a rising edge. The skew is the latest sink less the earliest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 24 24 20
+
+   * - Clock
+     - Corner
+     - Earliest sink (ps)
+     - Latest sink (ps)
+     - Skew (ps)
+   * - ``clk``
+     - slow
+     - 170.86
+     - 339.77
+     - 168.90
+   * - ``clk``
+     - fast
+     - 103.29
+     - 205.45
+     - 102.16
+   * - ``hclk``
+     - slow
+     - 70.66
+     - 83.84
+     - 13.18
+   * - ``hclk``
+     - fast
+     - 38.72
+     - 46.44
+     - 7.72
+
+The earliest sinks of ``clk`` are the clock pins of the register files, which
+are clocked ahead of the flip-flops that launch into them. Most of the skew
+of ``clk`` is that intended lead, not an imbalance between flip-flops, and
+the latest sink is a flip-flop. With the 27 ps setup uncertainty added and
+the common path removed, the final report gives a setup skew of 177.75 ps
+(slow) and 122.25 ps (fast) for ``clk``, each between a flip-flop and a
+register file, and 31.66 ps and 30.14 ps for ``hclk``.
+
+The final report's mean arrival of ``clk`` over the flip-flops is 292.2 ps
+at the slow corner and 175.2 ps at the fast corner. Sign-off's clock check
+in the clean-checkout sign-off of commit 3317b98, on the same layout, measured the mean arrivals
+below. At the slow corner the 2,400 registers of ``clk`` on port paths lay
+within 19.3 ps of the mean (window 45.45 ps) and the 50 of ``hclk`` within
+0.5 ps (window 125 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - Slow, SS (ps)
+     - Typical, TT (ps)
+     - Fast, FF (ps)
+   * - ``clk``
+     - 292.2
+     - 216.3
+     - 175.3
+   * - ``hclk``
+     - 77.3
+     - 54.7
+     - 42.7
+
+The timing models carry the insertion delay in their arcs and give each
+clock pin its ``min_clock_tree_path`` and ``max_clock_tree_path``. A chip that
+balances its clock tree against the block by hand should take the mean
+arrival as the block's insertion delay, because every port budget counts
+from it.
+
 Power
 =====
 
@@ -118,8 +301,114 @@ corner with the workload's activity. The drops of the levels add, so the
 chip's budget for each rail must leave these 3% to the block, and the bumps,
 package and any chip-level grid above the block must share the rest.
 
-The 20 register-file macros draw about 5.9 mW each at 1.1 GHz, as charged by
-their Liberty, whatever the traffic, since their clock pins are not gated.
+The drop was computed with the power that the register files' own Liberty
+charges, with no power added for them. That Liberty charges 1.345 pJ on each
+edge of each of the two clock pins whatever the traffic, since those pins are
+not gated. In the clean-checkout sign-off of commit 3317b98, at the typical corner with the
+workload's activity, each macro drew 6.07 to 6.10 mW, of which 5.92 mW is
+internal and 0.13 mW leakage. The twenty drew 121.7 mW of the block's
+144.2 mW, against the 64 mW that the requirements assume at 3 mW per staging
+macro and 4 mW per element-list macro. The chip's supply budget for the
+block must take the sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Macro
+     - Assumed (mW)
+     - Release sign-off run (mW)
+   * - ``u_staging.u_regfile[0]``
+     - 3
+     - 6.085
+   * - ``u_staging.u_regfile[1]``
+     - 3
+     - 6.084
+   * - ``u_staging.u_regfile[2]``
+     - 3
+     - 6.086
+   * - ``u_staging.u_regfile[3]``
+     - 3
+     - 6.088
+   * - ``u_staging.u_regfile[4]``
+     - 3
+     - 6.085
+   * - ``u_staging.u_regfile[5]``
+     - 3
+     - 6.086
+   * - ``u_staging.u_regfile[6]``
+     - 3
+     - 6.086
+   * - ``u_staging.u_regfile[7]``
+     - 3
+     - 6.087
+   * - ``u_staging.u_regfile[8]``
+     - 3
+     - 6.086
+   * - ``u_staging.u_regfile[9]``
+     - 3
+     - 6.086
+   * - ``u_staging.u_regfile[10]``
+     - 3
+     - 6.089
+   * - ``u_staging.u_regfile[11]``
+     - 3
+     - 6.086
+   * - ``u_staging.u_regfile[12]``
+     - 3
+     - 6.086
+   * - ``u_staging.u_regfile[13]``
+     - 3
+     - 6.084
+   * - ``u_staging.u_regfile[14]``
+     - 3
+     - 6.085
+   * - ``u_staging.u_regfile[15]``
+     - 3
+     - 6.084
+   * - ``u_list_store.u_regfile[0]``
+     - 4
+     - 6.084
+   * - ``u_list_store.u_regfile[1]``
+     - 4
+     - 6.098
+   * - ``u_list_store.u_regfile[2]``
+     - 4
+     - 6.089
+   * - ``u_list_store.u_regfile[3]``
+     - 4
+     - 6.073
+   * - 16 staging macros
+     - 48
+     - 97.4
+   * - 4 element-list macros
+     - 16
+     - 24.3
+   * - all 20 macros
+     - 64
+     - 121.7
+
+The static drop of the clean-checkout sign-off of commit 3317b98, with each rail fed at the bump
+points given above (552 points for VDD and 456 for VSS), is below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Rail
+     - Worst drop
+     - Mean drop
+     - Worst point
+   * - VDD
+     - 2.09% (14.6 mV)
+     - 4.40 mV
+     - ``u_staging.u_regfile[15]`` at (190.642, 100.512) um
+   * - VSS
+     - 2.28% (16.0 mV)
+     - 4.39 mV
+     - ``u_staging.u_regfile[0]`` at (6.664, 100.128) um
+
+The percentages are of the 0.70 V supply at the typical corner.
 
 Scan
 ====
@@ -129,9 +418,42 @@ Chain 15 holds the ``hclk`` flip-flops and is clocked by ``hclk``, and chains
 0 to 14 hold the ``clk`` flip-flops. In shift mode ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 100 MHz. ``test_mode`` makes each
 internal reset follow its pin. The scan flip-flops have an inverted output
-only, so a chain of odd length returns its input inverted. The chain lengths
-are listed in the hand-off with the netlist. The macros are not on the
-chains.
+only, so a chain of odd length returns its input inverted. The macros are
+not on the chains.
+
+The chain lengths below were traced in the final netlist of closure run 11.
+A chain of *L* flip-flops returns its ``scan_in`` bit at ``scan_out`` *L*
+shift cycles later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 24 28
+
+   * - Chains
+     - Clock
+     - Flip-flops per chain
+     - ``scan_out``
+   * - 0 to 3, 5 to 8, 10 to 13
+     - ``clk``
+     - 545
+     - inverted
+   * - 4, 9, 14
+     - ``clk``
+     - 546
+     - not inverted
+   * - 15
+     - ``hclk``
+     - 63
+     - inverted
+
+The chains hold 8,241 flip-flops in all. In shift mode every port has
+3.0 ns each way and a minimum of 0 from the mean arrival. ``scan_in[15]``
+and ``scan_out[15]`` count from ``hclk`` and the other scan ports from
+``clk``. In the functional mode the scan ports have 450 ps each way, and
+``scan_en`` and ``test_mode`` must be held at 0. The tester must hold
+``rst_n`` and ``hresetn`` steady while it shifts, because with ``test_mode``
+at 1 they bypass their synchronizers and reach every flip-flop. Their wires
+are bounded to one shift period (10 ns) with no hold check.
 
 Hand-off views
 ==============
@@ -220,3 +542,75 @@ flow's final report to 0.1 ps.
    * - shift
      - +5,944.6
      - +2.1
+
+Sign-off
+========
+
+The clean-checkout sign-off of commit 3317b98 rebuilt the layout from the repository, and its
+final DEF is identical to that of closure run 11. It ended in SIGNOFF PASS
+with 28 checks passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Release sign-off run
+   * - setup slack, functional mode, SS
+     - +10.1 ps
+   * - hold slack, functional mode, FF
+     - +1.9 ps
+   * - setup slack, shift mode, SS
+     - +5,941.4 ps
+   * - power, workload at TT
+     - 144.2 mW, 121.7 mW of it in the register files
+   * - static drop, VDD and VSS
+     - 2.09%, 2.28%
+   * - router violations, DRC violations
+     - 0, 0
+   * - placed cells, utilization
+     - 42,992, 49.4%
+
+Not checked
+===========
+
+The following were not checked, or were checked only in part.
+
+* The register files have a typical timing view only, which timing derates
+  by 10% at every corner. Every timing figure on a path that touches them is
+  an estimate, and so are their power and the IR drop.
+* Power comes from activity simulated without cell delays, so glitch power
+  is left out. Only the static drop was computed, with ideal supplies at the
+  assumed bump points.
+* The hand-off SPEF is one extraction for both RC corners, because ASAP7 has
+  one set of extraction rules. The slow and fast files are the same, and the
+  wire capacitance is 87.63 pF at both corners in the clean-checkout sign-off of commit 3317b98.
+* The timing models cover the functional mode only. The shift mode has no
+  model, and exceptions that end inside the block are left out.
+* Sign-off's mutant check left one survivor, in ``grc_ahb_slave``. With the
+  finish condition stuck at 1, ``ahb_hrdata`` loads while an ERROR response
+  meets the core reset, or while a stale acknowledge is still high after a
+  fabric reset. The Interface Specification leaves ``ahb_hrdata`` undefined
+  in those cycles, so no test can judge it.
+* The protocol models run at their smallest sizes (two line IDs and two
+  vector IDs) and are not part of CI. The message model leaves out banks,
+  passes, all timing, the register port and the port enables of ``CTRL``.
+  The pipeline model leaves out the core reset and the flush, which the
+  message model covers. It offers a list and an unrelated line only in
+  consecutive cycles, always sends an empty list with ``el_last``, and has
+  no liveness pass.
+* No test checks behaviour across a power-up without reset. The saturation
+  of ``ERR_COUNT`` is not covered.
+* Gate-level simulation ran without delays, so no timing-annotated
+  simulation was run.
+* Equivalence was proved with ``scan_en`` and ``test_mode`` at 0 only, and
+  without the ``scan_out`` outputs. Against the RTL, 9 of 28,739 compare
+  points rest on 20,000 random cycles and not on a proof.
+* The crossing check did not search the shift mode, and it checks structure
+  only. The shift-mode entry for ``rst_n`` is listed with a reason and not
+  verified.
+* DRC ran its deck on 56 of the die's 280 windows, and 36,376 markers in 13
+  rules that stock blocks also break were not judged. ASAP7 has no LVS deck,
+  so LVS traced the metal and vias to the cells' pins and extracted no
+  device. Both took the register files as black boxes, since the kit has no
+  layout for them.

@@ -375,7 +375,10 @@ The design is full scan. After the floorplan the flow swaps all flip-flops
 for scan flip-flops (SDFHx*), and after the first global placement it
 stitches 16 chains by location. Chain 15 holds the ``hclk`` flip-flops and
 chains 0 to 14 the ``clk`` flip-flops, balanced within one flip-flop of each
-other. SDFH has only an inverted output (QN), so each flip-flop in a chain
+other. Once the clock tree is built, each chain is reordered so that the
+flip-flops on one leaf of the tree follow each other, because a shift hop
+between two leaves shares little clock path and needs hold delay. A chain
+keeps its flip-flops, its first and its last. SDFH has only an inverted output (QN), so each flip-flop in a chain
 inverts. A chain of *L* flip-flops gives back its ``scan_in`` bit *L* shift
 cycles later, inverted when *L* is odd. The macros are not on the chains.
 ``scan_out`` is tied to 0 in the RTL, and the stitching connects it.
@@ -590,36 +593,37 @@ Data flows from south to north through four bands.
    :widths: 18 16 66
 
    * - Band
-     - Height (estimate)
+     - Height
      - Contents
    * - drain (north)
-     - about 12 um
+     - 14.04 um
      - drain output registers under the ``dr_data`` pins, bank *b*'s 64 bits
        above macro *b*, completion and drain control in the middle
    * - staging row
      - 33.6 um
      - 16 macros in 8 mirrored pairs
    * - resolver and crossbar
-     - about 40 um
+     - 39.2 um
      - resolver in the middle, the 512-bit word bus, bank *b*'s select
        logic, write register and bitmap under macro *b*
    * - intake (south)
-     - 39.0 um
+     - 42.24 um
      - line buffer and list port register in the south rows, word *w* of the
        line under bank *w*, the four list macros as two mirrored pairs in
        the middle above them
 
 The heights follow from the outline. The staging row is one macro high
-(33.6 um). The intake band is one macro high plus a strip of 20 rows (5.4 um)
-along the south edge, so that the list macros do not cover the element-list
-pins in the middle of that edge. The strip holds the line buffer and the list
-port register, about 1,280 flip-flops, which as SDFHx1 (0.3645 um\ :sup:`2`)
-fill about 46% of it. The rest of the height, *H* - 72.6 um (52.4 um at the
-estimate), is shared between the crossbar band and the drain band in
+(33.6 um). The intake band is one macro high plus a strip of 32 rows
+(8.64 um) along the south edge, so that the list macros do not cover the
+element-list pins in the middle of that edge. The strip holds the line buffer
+and the list port register, about 1,280 flip-flops, which as SDFHx1
+(0.3645 um\ :sup:`2`) fill about 28% of it. The rest of the core height,
+53.2 um, is shared between the crossbar band and the drain band in
 proportion to their cell counts. By the plan's unit estimates, with about 300
 of each bank slice's cells (the drain output register) in the drain band and
 the register block split evenly, these are about 24,600 and 7,600 cells, which
-gives about 40 um and 12 um. The placement run confirms the split.
+gave about 40 um and 12 um. As built, the drain band is 14.04 um and the
+crossbar band 39.2 um.
 
 The crossbar band is not filled to its east end. Each bank's select logic
 takes all 16 words of the line from the line buffer, which runs the full
@@ -635,7 +639,8 @@ corner, against 120 ps to 167 ps for the other banks, so the longer wires to
 the east end cost no timing that matters.
 
 The AHB slave, the register file, the synchronizers and the credit outputs
-sit at the west end of the crossbar and drain bands, beside their pins.
+sit at the west end of the intake and crossbar bands, beside their pins,
+which run from 2.4 um to 82.2 um up the west edge, below the staging row.
 
 Staging row
 -----------
@@ -754,8 +759,9 @@ clock-to-output and wire add at least 3 ps. It costs the write and address
 paths into the macros 60 ps of setup, of which they have plenty, and gives
 the read paths out of the macros 60 ps. The registers on port paths stay
 within the sign-off's window around the mean clock arrival, and hold also
-closes at the fast corner. The number of hold buffers is recorded in each run
-record.
+closes at the fast corner. The hold buffers of the final layout are classed
+by the paths they delay (``make hold-buffers``), and their number is recorded
+in each run record.
 
 Stage budgets
 -------------

@@ -83,11 +83,11 @@ while a stale acknowledge is still high after a fabric reset. The Interface
 Specification leaves ``ahb_hrdata`` undefined in those cycles, so no test can
 judge them, and the survivor stands.
 
-Coverage over all runs is 98.7% of lines and 98.3% of branches without
-exclusions, and 100% of both with the two exclusions in the sign-off
-configuration, which cover code that only a bank count below 16 reaches. The
-saturation of ``ERR_COUNT`` is reached only after 2\ :sup:`32` error events and
-is not covered.
+With the two exclusions in the sign-off configuration, which cover code
+that only a bank count below 16 reaches, coverage over all runs is 99.6% of
+lines (456 of 458) and 99.4% of branches (169 of 170) in the clean-checkout
+sign-off of commit 3317b98. The lines and the branch left are the saturation
+of ``ERR_COUNT``, which is reached only after 2\ :sup:`32` error events.
 
 The protocol models (choshi_grc Protocol Models) found no fault in the plan.
 Each scenario that they showed, the counterexamples of models with a rule
@@ -117,9 +117,11 @@ check (make target)          what it holds
                              faults in a copy of the views
 ============================ ====================================================
 
-On the layouts of the first whole sign-off and of grid run 6 all of them
-passed: 16 chains of 545 to 546 flip-flops (63 on ``hclk``) shifted without
-error, the SLVT share was 2.5% and 3.0%, and the GDS held nothing above M7.
+On the layouts of the first whole sign-off, of grid run 6 and of the
+clean-checkout sign-off of commit 3317b98 all of them passed: 16 chains of
+545 to 546 flip-flops (63 on ``hclk``) shifted without error, the SLVT share
+was 2.5%, 3.0% and 3.16%, and the GDS held nothing above M7. The views check
+and its seven fault cases ran on closure run 11's build of the same layout.
 
 Not run
 =======

@@ -6,41 +6,81 @@ line's element list names, and drains every completed 256-element vector to the 
 elements a cycle. It is built flat in ASAP7 on a seven-layer metal stack (M1 to M7) at 1.1 GHz at the slow
 corner, with 16 staging banks and 20 two-port 128x64 register-file macros.
 
-![routed layout](runs/power_grid.png)
+![routed layout](runs/closure.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column; [runs/README.rst](runs/README.rst) gives the commit
-behind each. The last whole sign-off ran on the layout that commit 41ef0b8 builds (record:
-[runs/signoff_run6.rst](runs/signoff_run6.rst)). Figures that involve the register-file macros rest on
-their typical-only timing view and are estimates.
+The design is signed off. A whole sign-off of commit 3317b98 from a clean checkout ended in SIGNOFF PASS,
+and the project's own checks passed on the same build (record:
+[runs/signoff_release.rst](runs/signoff_release.rst)). Figures below come from that run unless the last
+column names another. Figures that involve the register-file macros rest on their typical-only timing view
+and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS (func, shift) | 909 ps, 27 ps uncertainty, 5% OCV | +8.3 ps worst slack | whole sign-off, grid run 6 |
-| hold at FF (func, shift) | 8 ps uncertainty | -7.3 ps on 42 line-port endpoints (open) | whole sign-off, grid run 6 |
-| fabric clock | 2.5 ns | met | whole sign-off, grid run 6 |
+| core clock, setup at SS (func, shift) | 909 ps, 27 ps uncertainty, 5% OCV | +10.1 ps worst slack | sign-off |
+| hold at FF (func, shift) | 8 ps uncertainty | +1.9 ps worst slack | sign-off |
+| fabric clock | 2.5 ns | met | sign-off |
 | line rate | 100% | 100% | bench, test=workload |
 | write latency | at most 6 cycles | 5 cycles | bench, test=workload |
 | vector drain | 16 cycles | 16 cycles | bench, test=workload |
-| SLVT share | at most 28% of instances | 3.0% | check-vt, grid run 6 |
-| utilization (cells after scan and macros over the core) | 46% | 45.8% after the scan swap, 49.7% routed | check-floorplan and sign-off, grid run 6 |
-| outline | 1.5:1, long sides north and south | die 197.208 x 133.380 um (1.48:1), core 192.888 x 129.060 um (1.49:1) | check-floorplan |
-| static IR drop per rail | at most 3% | VDD 2.09%, VSS 2.28% | whole sign-off, grid run 6 |
-| instances | about 50,000 | 44,412 placed cells without fill and taps | whole sign-off, grid run 6 |
-| top layer | M7, no shape above | M7 | check-gds, grid run 6 |
-| scan | 16 chains, full scan | 16 chains of 545 to 546 flip-flops, 63 on hclk | scan-shift, grid run 6 |
-| sign-off | SIGNOFF PASS | not signed off: three items open in signoff/pending | whole sign-off, grid run 6 |
+| SLVT share | at most 28% of instances | 3.16% | check-vt |
+| utilization (cells after scan and macros over the core) | 46% | 45.8% after the scan swap, 49.4% routed | check-floorplan, sign-off |
+| outline | 1.5:1, long sides north and south | die 197.208 x 133.380 um (1.48:1), core 192.888 x 129.060 um (1.49:1) | check-floorplan, sign-off goal |
+| static IR drop per rail | at most 3% | VDD 2.09%, VSS 2.28% | sign-off |
+| instances | about 50,000 | 42,992 placed cells without fill, taps and decaps; 1,508 of them hold buffers | sign-off, make hold-buffers |
+| top layer | M7, no shape above | M7 | check-gds |
+| scan | 16 chains, full scan | 16 chains of 545 to 546 flip-flops, 63 on hclk | scan-shift |
+| power | | 144.2 mW at TT on the workload, 121.7 mW of it in the macros | sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, nothing in signoff/pending | sign-off |
 
 ## Status
 
-The design is not signed off. On the layout that the committed flow builds, the whole sign-off passes
-every check but two: hold at FF misses by 7.3 ps on 42 paths from `lr_data` into the line buffer, and
-`el_valid` has no port buffer after the ECO stage. Both came with the power grid that brought the static
-drop under 3%, and both stand in `signoff/pending` with their figures; the next ECO round takes them up.
-The RTL is frozen at commit c4d7768. The outline that 46% utilization gives from its netlist with scan
-flip-flops and macros is a die of 197.208 x 133.380 um (26,304 um2) around a core of 192.888 x 129.060
-um, and it is a goal of the sign-off configuration.
+The RTL is frozen at commit c4d7768, and the layout that the committed flow builds passes the whole
+sign-off. The closure after the power grid (record: [runs/closure.rst](runs/closure.rst)) made the flow
+time its ECO rounds on sign-off's extraction, which it now follows within 0.3 ps on hold, kept every port
+buffer, reordered the scan chains by clock-tree leaf and halved the hold buffers. The outline that 46%
+utilization gives from the frozen netlist is a die of 197.208 x 133.380 um (26,304 um2), a goal of the
+specification's limits.
+
+## Release 1.0
+
+Release 1.0 is the first hand-off of the block to chip integration. It contains the RTL and its
+testbench, the constraints for the functional and shift modes, the synthesis, scan, floorplan, power grid,
+placement, clock tree, routing and ECO scripts, the technology derivation script, the sign-off
+configuration and the documents. The hand-off views are built from it and are not committed. The layout
+was signed off at commit 3317b98. Tag `v1.0` marks the release commit, which differs from 3317b98 only in
+documents, run records and the fault cases of the views check.
+
+Known limits:
+
+- The register-file macros have a typical-only timing view and an empty layout, so timing through them,
+  their power and the static drop are estimates.
+- The drop was computed with the macros' Liberty power (6.1 mW each) and with bumps at the origin stated in
+  the integration notes; a chip whose bumps differ must check the grid again.
+- One mutant in `grc_ahb_slave` survives; it changes `ahb_hrdata` only outside a completed read, where the
+  interface leaves it undefined.
+- The pipeline protocol model leaves out the core reset (see doc/protocol_models.rst).
+- The hold slack at FF is +1.9 ps. The flow keeps a margin of 2 ps in its ECO rounds over an extraction
+  that matches sign-off's within 0.3 ps.
+
+## Hand-off views
+
+`make views` writes them into `build/views/` from the final layout and reads them back in fresh sessions;
+`make signoff` builds them too. [doc/integration.rst](doc/integration.rst) describes each view.
+
+| view | file |
+|---|---|
+| GDS, nothing above M7 | `choshi_grc.gds` |
+| abstract | `choshi_grc.lef` |
+| timing models, slow and fast | `choshi_grc_slow.lib`, `choshi_grc_fast.lib` |
+| netlist without physical cells | `choshi_grc.v` |
+| parasitics, both RC corners | `choshi_grc_slow.spef`, `choshi_grc_fast.spef` |
+| constraints per mode, self-contained | `choshi_grc.func.sdc`, `choshi_grc.shift.sdc` |
+| read-back figures | `readback.txt` |
+
+The technology derivation script is `flow/derive_tech.py`; the seven-layer technology LEF it writes is in
+`build/tech/`.
 
 ## Using it
 
@@ -54,8 +94,9 @@ which tool runs each step.
 | `make ci` | the test command: sign-off's lock, design, bench and mutant checks, synthesis, the flow through global placement with its checks, equivalence of the placed netlist to the RTL, sign-off's early check, the floorplan and scan check and the checks' fault cases |
 | `make bench`, `make bench-12` | the testbench with the simulator, at 16 banks and on a 12-bank copy |
 | `make model` | the two protocol models (needs the rumur package) |
-| `make place`, `make eco`, `make views` | the layout through placement, through routing and the ECO, and the hand-off views |
-| `make signoff` | every level from a clean checkout to GDS, then the whole sign-off |
+| `make place`, `make eco`, `make views` | the layout through placement, through routing and the ECO rounds, and the hand-off views with their read-back |
+| `make hold-buffers`, `make correlate` | the hold buffers of the final layout by class, and the flow's hold slack beside a sign-off run's |
+| `make signoff` | every level from a clean checkout to GDS, the views, the project's own checks, then the whole sign-off (`SIGNOFF_FLAGS=--record` records its figures) |
 
 `build/` holds every result and is rebuilt from the committed files.
 
