@@ -8,7 +8,14 @@ minutes on 15 cores and ended in SIGNOFF PASS, with ``signoff/pending`` empty. `
 recorded from it. Its layout is the same as that of closure run 11: the final DEF of both runs has the same
 checksum.
 
-Report lines::
+The release commit 6ee2cac (tag ``v1.0``), which differs from 3317b98 only in documents, run records and
+the fault cases of the views check, was then built the same way from a clean checkout with ``make signoff
+SIGNOFF_JOBS=12``, without ``--record``. It took 47 minutes and ended in SIGNOFF PASS with 29 checks
+passed, among them the record check, which held its 19 figures to ``signoff.csv``. Its final DEF has the
+same checksum again, the views and their read-back passed, and the seven fault cases of the views check
+each failed their item.
+
+Report lines of the run of 3317b98::
 
    PASS  slack        36 of 36 items passed
    PASS  electrical   13 of 13 items passed
@@ -19,7 +26,10 @@ Report lines::
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS choshi_grc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The project's own checks on the same build passed: the views and their read-back (setup +10.1 ps, hold
+The release run printed ``PASS  record  19 of 19 items passed`` and ``SIGNOFF PASS choshi_grc: 29 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults``.
+
+The project's own checks on both builds passed: the views and their read-back (setup +10.1 ps, hold
 +2.1 ps, equal to the final report), check-floorplan (11 items), check-gds (highest metal M7), check-vt
 (SLVT 1,360 of 42,992 instances, 3.16%), scan-shift (16 chains of 545 and 546 flip-flops and one of 63,
 610 shift cycles at 10 ns) and xcheck.
