@@ -27,7 +27,9 @@ Report lines of the run of 3317b98::
    SIGNOFF PASS choshi_grc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The release run printed ``PASS  record  19 of 19 items passed`` and ``SIGNOFF PASS choshi_grc: 29 passed;
-not applicable: frozen, antenna, rebuilt, levels, faults``.
+not applicable: frozen, antenna, rebuilt, levels, faults``. On the same build, ``signoff run
+signoff/choshi_grc.toml -j 12 --release``, which holds the run to the release bars with nothing open, gave
+the same verdict in 34 minutes, and its report is marked as a release.
 
 The project's own checks on both builds passed: the views and their read-back (setup +10.1 ps, hold
 +2.1 ps, equal to the final report), check-floorplan (11 items), check-gds (highest metal M7), check-vt

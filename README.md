@@ -12,8 +12,8 @@ corner, with 16 staging banks and 20 two-port 128x64 register-file macros.
 
 The design is signed off. A whole sign-off of commit 3317b98 from a clean checkout ended in SIGNOFF PASS,
 and the project's own checks passed on the same build. The release commit 6ee2cac (tag `v1.0`) passed
-the same way from a clean checkout, 29 checks with the record of these figures, on the same layout (record:
-[runs/signoff_release.rst](runs/signoff_release.rst)). Figures below come from that run unless the last
+the same way from a clean checkout, 29 checks with the record of these figures, on the same layout, and
+passed again under sign-off's release bars (record: [runs/signoff_release.rst](runs/signoff_release.rst)). Figures below come from that run unless the last
 column names another. Figures that involve the register-file macros rest on their typical-only timing view
 and are estimates.
 
