@@ -64,14 +64,15 @@ VIEWS_DIR := $(BUILD)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := slow fast
 VIEW_FINAL_LOG ?= $(PNR_DIR)/14_report.log
-VIEW_ENV = VIEW_DIR=$(VIEWS_DIR) VIEW_FINAL=$(BUILD)/final VIEW_TECH_LEF=$(TECH_LEF)
+VIEW_FINAL_DIR ?= $(BUILD)/final
+VIEW_ENV = VIEW_DIR=$(VIEWS_DIR) VIEW_FINAL=$(VIEW_FINAL_DIR) VIEW_TECH_LEF=$(TECH_LEF)
 VIEW_SOURCE := (^|[[;{])[[:space:]]*source[[:space:]]
 
-views: $(addprefix $(BUILD)/final/$(TOP).,odb def v spef gds) $(VIEW_FINAL_LOG)
+views: $(addprefix $(VIEW_FINAL_DIR)/$(TOP).,odb def v spef gds) $(VIEW_FINAL_LOG)
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/constraints $(VIEWS_DIR)/logs
-	cp $(BUILD)/final/$(TOP).gds $(VIEWS_DIR)/
+	cp $(VIEW_FINAL_DIR)/$(TOP).gds $(VIEWS_DIR)/
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(VIEWS_DIR)/$(TOP).gds
-	for corner in $(VIEW_CORNERS); do cp $(BUILD)/final/$(TOP).spef $(VIEWS_DIR)/$(TOP)_$$corner.spef; done
+	for corner in $(VIEW_CORNERS); do cp $(VIEW_FINAL_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_$$corner.spef; done
 	cp constraints/*.sdc $(VIEWS_DIR)/constraints/
 	sed -i '/set_driving_cell/d' $(VIEWS_DIR)/constraints/environment.sdc
 	for corner in $(VIEW_CORNERS); do \
@@ -89,7 +90,7 @@ views: $(addprefix $(BUILD)/final/$(TOP).,odb def v spef gds) $(VIEW_FINAL_LOG)
 	  VIEW_MODE=$$mode VIEW_CORNER=$$corner $(VIEW_ENV) $(PNR) -log $$log flow/readback.tcl > /dev/null \
 	    || { tail -n 20 $$log; exit 1; }; \
 	done; done
-	python3 scripts/check_views.py $(VIEWS_DIR) --top $(TOP) --def $(BUILD)/final/$(TOP).def --settings flow/settings.tcl \
+	python3 scripts/check_views.py $(VIEWS_DIR) --top $(TOP) --def $(VIEW_FINAL_DIR)/$(TOP).def --settings flow/settings.tcl \
 	  --final-log $(VIEW_FINAL_LOG) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
 	  --unmatched '$(SDC_UNMATCHED)' --report $(VIEWS_DIR)/readback.txt
 	cat $(VIEWS_DIR)/readback.txt
