@@ -102,7 +102,7 @@ check-views-faults: $(VIEWS_DIR)/readback.txt tests/faults/views_cases.py script
 	for entry in $$(python3 tests/faults/views_cases.py --list $(VIEWS_DIR) $(VIEWS_FAULTS_DIR) | tr ' ' ':'); do \
 	  name=$${entry%%:*}; item=$$(echo $${entry#*:} | tr '_' ' '); total=$$((total + 1)); \
 	  scripts/expect_failure.sh views/$$name $(VIEWS_FAULTS_DIR)/$$name.log "^$$item +FAIL" \
-	    python3 scripts/check_views.py $(VIEWS_FAULTS_DIR)/$$name --top $(TOP) --def $(BUILD)/final/$(TOP).def \
+	    python3 scripts/check_views.py $(VIEWS_FAULTS_DIR)/$$name --top $(TOP) --def $(VIEW_FINAL_DIR)/$(TOP).def \
 	      --settings flow/settings.tcl --final-log $(VIEW_FINAL_LOG) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
 	      --unmatched '$(SDC_UNMATCHED)' --report $(VIEWS_FAULTS_DIR)/$$name.txt || failed=$$((failed + 1)); \
 	done; \

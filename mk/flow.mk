@@ -28,12 +28,15 @@ CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 .PHONY: gds
 gds: $(FINAL_DIR)/$(TOP).gds
 
+# $(1) DEF, $(2) GDS
+merge_gds = $(PYTHON_EXE) flow/merge_gds.py --def $(1) --top $(TOP) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS)) --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+  $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fakeregfile_.*' --out $(2)
+
 $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def flow/merge_gds.py
-	$(PYTHON_EXE) flow/merge_gds.py --def $< --top $(TOP) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS)) --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
-	  $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fakeregfile_.*' --out $@
+	$(call merge_gds,$<,$@)
 
 # sign-off's feed points for static IR drop, from the final layout's M7 straps
 .PHONY: bumps
 bumps: $(FINAL_DIR)/$(TOP).def flow/bumps.py
-	python3 flow/bumps.py $< --config $(SIGNOFF_CONFIG)
+	python3 flow/bumps.py $< --config signoff/$(TOP)_block.toml
