@@ -391,8 +391,12 @@ selects a 32-bit register, and the other address bits are ignored, so the map
 repeats every 256 bytes. A transfer is an access when ``ahb_hsel`` and
 ``ahb_htrans[1]`` are 1 in an address phase taken with ``ahb_hready`` at 1.
 An access writes or reads the whole word, whatever ``ahb_hsize``, and
-``ahb_hburst`` and ``ahb_hprot`` are ignored. Offsets not listed read 0 and
-ignore writes, with an OKAY response.
+``ahb_hburst`` and ``ahb_hprot`` are ignored.
+
+The offsets 0x2C to 0xFC of each 256-byte repeat hold no register. From
+release 1.1 an access to one of them is refused with the ERROR response
+(see Access timing and responses). In release 1.0 such an access reads 0,
+ignores a write and gets the OKAY response.
 
 .. list-table::
    :header-rows: 1
@@ -520,13 +524,19 @@ the core and its acknowledge has returned, which takes fewer than 16 ``hclk``
 cycles. The read data is on ``ahb_hrdata`` in the cycle in which
 ``ahb_hreadyout`` returns high after a read with an OKAY response. In every
 other cycle ``ahb_hrdata`` is undefined. A transfer that is not an access completes
-with no wait state. The response is always OKAY, except for an access that finds
-the core in reset.
+with no wait state. The response is OKAY, except for the accesses below.
 
-An access whose address phase finds the core in reset (the core's internal
-reset, seen through a synchronizer in ``hclk``) gets the two-cycle ERROR
-response: one cycle with ``ahb_hreadyout`` low and ``ahb_hresp`` high, then
-one with both high. It has no effect.
+An access gets the two-cycle ERROR response when its address phase finds the
+core in reset (the core's internal reset, seen through a synchronizer in
+``hclk``) or, from release 1.1, when its ``ahb_haddr[7:2]`` names no register
+(offsets 0x2C to 0xFC of each 256-byte repeat). The response is one cycle with
+``ahb_hreadyout`` low and ``ahb_hresp`` high, then one with both high, and it
+may follow wait cycles with ``ahb_hresp`` low. Such an access has no effect.
+No request reaches the core, and no register, flag or counter changes. The
+next address phase can be taken in the second cycle of the response, and an
+access taken there is answered by its own offset. Both causes give the same
+response, and an access to a listed offset while the core is in reset gets it
+as in release 1.0.
 
 Resets seen at the ports
 ========================
@@ -654,7 +664,8 @@ Where requests meet
    * - AHB access in the cycles after ``hresetn`` rises, before the internal
        fabric reset ends
      - Held with ``ahb_hreadyout`` low until the reset ends, then performed
-       with its own data and OKAY.
+       with its own data and OKAY. From release 1.1 an access to an
+       unlisted offset gets ERROR instead, once the reset has ended.
    * - first AHB access after the fabric reset
      - Performed with its own data. The acknowledge synchronizer has no
        reset, so no stale acknowledge from before the reset can complete
