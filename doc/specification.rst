@@ -253,7 +253,10 @@ The address, write data and read data are held stable while the request
 stands, and register values are read in the core domain at that time. The
 fabric side raises a request only while the synchronized acknowledge is low,
 and the acknowledge synchronizer has no reset. The register map and the
-response rules are in the Interface Specification.
+response rules are in the Interface Specification. From release 1.1 an
+access in IDLE whose ``phase_address`` is above the last register (0x28)
+goes to the ERROR states as an access in a core reset does, so it raises no
+request.
 
 Error rules
 ===========
@@ -825,3 +828,84 @@ which the available time below must also cover.
 
 The macro figures rest on its typical-only view and are estimates. Measured
 slack is recorded per run.
+
+Release 1.1 functional ECO
+==========================
+
+Release 1.1 refuses an access to an offset that holds no register with the
+ERROR response. Release 1.0 had been handed off, so the change is made as a
+functional ECO on release 1.0's routed database. Release 1.0's RTL, bench and
+layout scripts stay as they are, and ``make signoff`` still rebuilds and
+signs off release 1.0.
+
+Patches
+-------
+
+``eco/rtl.patch`` changes the IDLE arm of the register slave's transfer
+state, and ``eco/bench.patch`` gives the reference model the new response
+and the bench its new tests. Make applies both to a copy of ``rtl/``,
+``model/`` and ``tb/`` under ``build/eco1/src``, and the ECO's sign-off
+reads the design and bench from that copy. The patched RTL is synthesized
+on its own, and the ECO's netlist is proved equal to that synthesis.
+
+Netlist change
+--------------
+
+Against release 1.0's synthesis, the patched RTL changes the next state of
+three registers only: ``state[0]``, ``state[1]`` and ``request`` of the
+register slave. With *refused* = IDLE and ``phase_valid`` and no fabric
+reset and ``phase_address`` above 10, the new next states are the old ones
+with *refused* ORed into ``state[1:0]`` (IDLE to ERROR_FIRST) and, for
+``request``, the old next state unless *refused*, when ``request`` holds.
+``state[2]`` is 0 after IDLE either way. The ECO script adds the old
+next-state nets as inputs of eight new cells and keeps every old cell:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Cell
+     - Type
+     - Function
+   * - ``eco1_offset_low_gate``
+     - OA21x2
+     - ``phase_address[2:0]`` at most 2, from the registers' inverted
+       outputs
+   * - ``eco1_listed_gate``
+     - OA211x2
+     - ``phase_address`` at most 10
+   * - ``eco1_idle_access_n_gate``
+     - NAND3x1
+     - not (IDLE and ``phase_valid`` and no reset)
+   * - ``eco1_refused_gate``
+     - NOR2x1
+     - *refused*
+   * - ``eco1_refused_n_gate``
+     - INVx1
+     - not *refused*
+   * - ``eco1_state0_next_gate``, ``eco1_state1_next_gate``
+     - OR2x2
+     - old next state or *refused*
+   * - ``eco1_request_next_gate``
+     - AO22x1
+     - *refused* selects ``request``, else the old next state
+
+The script finds every net it reads from the registers' names and checks
+the cell types that it expects on the way, so it stops on any other
+database. No register is added, so the scan chains are unchanged.
+
+Layout
+------
+
+No existing cell moves, and the outline, ports, pins and clock tree stay.
+Each new cell is placed in the fill beside the registers it reads (the
+offset decode beside the address registers, the rest beside the state
+registers): it takes the nearest run of fill cells that is exactly its
+width, and the fill under it is removed. Only the 21 nets that gained or
+lost a pin lose their wires, and the router routes them again after an
+incremental global route. The layout is then extracted as sign-off
+extracts it and timed at both corners. A timing round repairs setup below
+0 ps, hold below 2 ps and any unbuffered port, as release 1.0's rounds
+do, but places its cells into the fill in the same way. The GDS, the
+hand-off views and their read-back are built from the ECO's final database.
+

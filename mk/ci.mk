@@ -1,5 +1,5 @@
 # continuous integration steps
-CI_STEPS ?= signoff-function gplace equiv-placed early check-floorplan xcheck check-faults check-flow-faults
+CI_STEPS ?= signoff-function signoff-eco1-function gplace equiv-placed early check-floorplan xcheck check-faults check-flow-faults
 
 .PHONY: ci
 ci:
