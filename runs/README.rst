@@ -36,14 +36,14 @@ placement density 0.52,      detailed place    +29.4                            
 0.45 (``closure.rst``)       and +47.9
 clean-checkout sign-off      sign-off          +10.1     0          +1.9                     0      SIGNOFF PASS, drop 2.28%,
 (``signoff_release.rst``)                                                                           42,992 cells, 49.4%
-release sign-off, v1.0       sign-off          +10.1     0          +1.9                     0      SIGNOFF PASS, 29 checks,
+release sign-off, 1.0       sign-off          +10.1     0          +1.9                     0      SIGNOFF PASS, 29 checks,
 (``signoff_release.rst``)                                                                           same layout
 ============================ ================= ========= ========== ======== =============== ====== ============================
 
 The trial synthesis ran on the RTL of commit ff9c562 and the placement runs on the RTL before the timing
 fixes of commit c4d7768. The routed and first sign-off runs are on the layout that commit b6a211c
 builds, and grid run 6 on the layout that commit 41ef0b8 builds. Closure run 11 is the layout that commit
-17044f3 builds, and the clean-checkout sign-offs ran on commits 3317b98 and 6ee2cac (tag ``v1.0``), which build the same
+17044f3 builds, and the clean-checkout sign-offs ran on commits 3317b98 and 6ee2cac (release 1.0), which build the same
 layout. From closure run 7 on, the flow's figures are timed on sign-off's extraction.
 
 Bank count

@@ -8,7 +8,7 @@ minutes on 15 cores and ended in SIGNOFF PASS, with ``signoff/pending`` empty. `
 recorded from it. Its layout is the same as that of closure run 11: the final DEF of both runs has the same
 checksum.
 
-The release commit 6ee2cac (tag ``v1.0``), which differs from 3317b98 only in documents, run records and
+The release 1.0 commit 6ee2cac, which differs from 3317b98 only in documents, run records and
 the fault cases of the views check, was then built the same way from a clean checkout with ``make signoff
 SIGNOFF_JOBS=12``, without ``--record``. It took 47 minutes and ended in SIGNOFF PASS with 29 checks
 passed, among them the record check, which held its 19 figures to ``signoff.csv``. Its final DEF has the

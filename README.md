@@ -11,7 +11,7 @@ corner, with 16 staging banks and 20 two-port 128x64 register-file macros.
 ## Targets and results
 
 The design is signed off. A whole sign-off of commit 3317b98 from a clean checkout ended in SIGNOFF PASS,
-and the project's own checks passed on the same build. The release commit 6ee2cac (tag `v1.0`) passed
+and the project's own checks passed on the same build. The release 1.0 commit 6ee2cac passed
 the same way from a clean checkout, 29 checks with the record of these figures, on the same layout, and
 passed again under sign-off's release bars (record: [runs/signoff_release.rst](runs/signoff_release.rst)). Figures below come from that run unless the last
 column names another. Figures that involve the register-file macros rest on their typical-only timing view
@@ -50,7 +50,7 @@ Release 1.0 is the first hand-off of the block to chip integration. It contains 
 testbench, the constraints for the functional and shift modes, the synthesis, scan, floorplan, power grid,
 placement, clock tree, routing and ECO scripts, the technology derivation script, the sign-off
 configuration and the documents. The hand-off views are built from it and are not committed. The layout
-was signed off at commit 3317b98 and again at the release commit 6ee2cac, tagged `v1.0`, which differs
+was signed off at commit 3317b98 and again at the release 1.0 commit 6ee2cac, which differs
 from 3317b98 only in documents, run records and the fault cases of the views check.
 
 Known limits:
@@ -61,7 +61,7 @@ Known limits:
   the integration notes; a chip whose bumps differ must check the grid again.
 - One mutant in `grc_ahb_slave` survives; it changes `ahb_hrdata` only outside a completed read, where the
   interface leaves it undefined.
-- The pipeline protocol model leaves out the core reset (see doc/protocol_models.rst).
+- The pipeline protocol model leaves out the core reset (see the choshi_grc Protocol Models).
 - The hold slack at FF is +1.9 ps. The flow keeps a margin of 2 ps in its ECO rounds over an extraction
   that matches sign-off's within 0.3 ps.
 
