@@ -31,3 +31,8 @@ max = 8
 [[goal]]
 figure = "nets_rerouted"
 max = 21
+
+# the new test must catch the patched copy losing the refusal
+[[fault]]
+patch = "tests/faults/eco1/no_refusal.patch"
+fails = "bench"
