@@ -571,6 +571,33 @@ with 28 checks passed.
    * - placed cells, utilization
      - 42,992, 49.4%
 
+Release 1.1
+===========
+
+Release 1.1 is a functional ECO on release 1.0's layout. The register port
+refuses an access to an offset that holds no register (0x2C to 0xFC of each
+256-byte repeat) with the two-cycle ERROR response, and the access has no
+effect. Accesses to listed offsets, transfers that are not accesses and the
+ERROR during a core reset behave as in release 1.0. Software that reads an
+unlisted offset must expect the bus error.
+
+The block's edge is otherwise unchanged. The outline, the pins and their
+order, the abstract and the supply straps are those of release 1.0, and the
+abstract LEF of release 1.1 is byte for byte release 1.0's. No cell moved
+and the clock tree and scan chains are unchanged. The netlist has eight more
+cells in the register slave, and 21 nets of the SPEF differ.
+
+The views of release 1.1 are built by ``make eco1-views`` into
+``build/eco1/views``, in the same way and with the same read-back as release
+1.0's. Against release 1.0's views, the timing models differ only on
+``hclk`` ports. At the slow corner the clock-to-output of ``ahb_hresp`` is
+up to 10.4 ps longer (4.1 ps at the fast corner), since the state registers
+that drive it carry the new cells, the other AHB arcs move by less than 1
+ps, and the model's minimum period on ``hclk`` rises from 560.2 to 573.8 ps
+against the 2,500 ps period. The constraints of both modes differ only in
+the reference register of the AHB port delays, which is again a register
+near the mean ``hclk`` arrival.
+
 Not checked
 ===========
 
