@@ -123,6 +123,57 @@ clean-checkout sign-off of commit 3317b98 all of them passed: 16 chains of
 was 2.5%, 3.0% and 3.16%, and the GDS held nothing above M7. The views check
 and its seven fault cases ran on closure run 11's build of the same layout.
 
+Release 1.1
+===========
+
+Release 1.1 is verified on a copy of the RTL, model and bench with
+``eco/rtl.patch`` and ``eco/bench.patch`` applied (``make eco1-copy``). The
+bench patch gives the reference model the ERROR response for offsets that
+hold no register, and the bench's register accesses compare every response,
+plain and pipelined, with the model. A write reaches the model only when it
+is answered OKAY. The stimulus of the release 1.0 runs is unchanged, and all
+nine pass on the patched copy. ``test=registers`` now expects ERROR where it
+reads and writes unlisted offsets, so it fails on release 1.0's RTL (17
+mismatches, each an unlisted access answered OKAY).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it checks
+   * - ``test=unmapped``
+     - A read and writes of ones and zeros at 0x2C and 0xFC and at aliases
+       above 0xFF (0x12C, 0x80000FFC, 0x5A5AA52C, 0xFFFFFFFC), a read and a
+       write at every unlisted offset, with ``ERR``, ``CTRL`` and the
+       counters set beforehand by traffic. An unlisted access followed by a
+       listed one whose address phase is in the second ERROR cycle, and the
+       reverse, for every mix of reads and writes, then a chain of nine. An
+       unlisted read and write during a core reset. Unlisted reads 0 to 3
+       edges and writes 0 and 1 edge after ``hresetn`` rises. After each
+       step every register reads what the model says, and every ERROR has
+       its two-cycle shape.
+
+On release 1.0's RTL ``test=unmapped`` fails with 143 mismatches (124 plain
+accesses, 13 pipelined and the 6 after the fabric reset, all answered OKAY),
+and the register values stay as release 1.0 specifies. The sign-off of
+release 1.1 also plants the refusal's removal in its copy as a fault, which
+the bench catches. In the sign-off run on the ECO's layout the bench passed
+its ten runs with the same three workload figures (100, 5, 16), coverage was
+99.6% of lines and 99.4% of branches, and the mutant check caught 29 of 30.
+The survivor is release 1.0's, with its reason unchanged, since the new tests
+do not judge ``ahb_hrdata`` outside a completed read either.
+
+Known gaps of the new tests: the core-reset step cannot fail on release 1.0,
+which already refuses every access in a core reset. That no request reaches
+the core is seen only through the registers, so a slave that passed the
+request on and still answered ERROR would pass, because the core ignores
+unlisted offsets. Not covered are a core reset that begins during the
+response to an unlisted access, an unlisted access in the synchronizer
+window as the core reset ends, a fabric reset in the middle of an unlisted access, and an
+unlisted access in a test-mode fabric reset. ``test=unmapped`` runs at 16
+banks only.
+
 Not run
 =======
 
