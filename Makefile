@@ -13,7 +13,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 all: place
 
 help:
-	@echo "targets: lint bench bench-12 model synth floorplan place cts route final views signoff ci-checks clean"
+	@echo "targets: lint bench bench-12 model synth floorplan place cts route final views signoff eco1 eco1-views signoff-eco1 ci clean"
 
 include $(sort $(wildcard tools/*.mk))
 include $(sort $(wildcard mk/*.mk))

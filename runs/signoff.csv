@@ -16,3 +16,20 @@ choshi_grc,setup_slack_ns,0.01013
 choshi_grc,synth_cells,34225
 choshi_grc,timed_endpoints,38900
 choshi_grc,wire_length_um,519551
+choshi_grc_eco1,bench_cycles,3467
+choshi_grc_eco1,bench_drain_cycles,16
+choshi_grc_eco1,bench_line_rate_pct,100
+choshi_grc_eco1,bench_write_latency_cycles,5
+choshi_grc_eco1,cell_area_um2,6615.94
+choshi_grc_eco1,core_area_um2,24894.1
+choshi_grc_eco1,die_area_um2,26303.6
+choshi_grc_eco1,excepted_endpoints,6988
+choshi_grc_eco1,exceptions,18
+choshi_grc_eco1,hold_slack_ns,0.001892
+choshi_grc_eco1,max_delays_ns,13.409
+choshi_grc_eco1,period_ns,0.909
+choshi_grc_eco1,power_mw,144.221
+choshi_grc_eco1,setup_slack_ns,0.01013
+choshi_grc_eco1,synth_cells,33274
+choshi_grc_eco1,timed_endpoints,38900
+choshi_grc_eco1,wire_length_um,519614
