@@ -598,6 +598,10 @@ against the 2,500 ps period. The constraints of both modes differ only in
 the reference register of the AHB port delays, which is again a register
 near the mean ``hclk`` arrival.
 
+Release 1.1 was signed off in the same clean checkout as release 1.0, with
+the same worst slacks, drop and power, and with the frozen check showing 8
+cells added, none moved or removed and 21 nets rerouted.
+
 Not checked
 ===========
 

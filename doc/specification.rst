@@ -906,6 +906,8 @@ lost a pin lose their wires, and the router routes them again after an
 incremental global route. The layout is then extracted as sign-off
 extracts it and timed at both corners. A timing round repairs setup below
 0 ps, hold below 2 ps and any unbuffered port, as release 1.0's rounds
-do, but places its cells into the fill in the same way. The GDS, the
+do, but places its cells into the fill in the same way. It does not swap
+port buffers and clock gates to SLVT as those rounds do, since the change
+touches no ``clk`` path. The GDS, the
 hand-off views and their read-back are built from the ECO's final database.
 

@@ -38,13 +38,18 @@ clean-checkout sign-off      sign-off          +10.1     0          +1.9        
 (``signoff_release.rst``)                                                                           42,992 cells, 49.4%
 release sign-off, 1.0       sign-off          +10.1     0          +1.9                     0      SIGNOFF PASS, 29 checks,
 (``signoff_release.rst``)                                                                           same layout
+release 1.1 ECO              ECO after route   +10.1     0          +2.1                     0      8 cells added, none moved,
+(``eco1.rst``)                                                                                      21 nets rerouted
+clean-checkout sign-offs,    sign-off          +10.1     0          +1.9                     0      SIGNOFF PASS both, 1.1:
+1.0 and 1.1 (``eco1.rst``)                                                                          43,000 cells, frozen met
 ============================ ================= ========= ========== ======== =============== ====== ============================
 
 The trial synthesis ran on the RTL of commit ff9c562 and the placement runs on the RTL before the timing
 fixes of commit c4d7768. The routed and first sign-off runs are on the layout that commit b6a211c
 builds, and grid run 6 on the layout that commit 41ef0b8 builds. Closure run 11 is the layout that commit
 17044f3 builds, and the clean-checkout sign-offs ran on commits 3317b98 and 6ee2cac (release 1.0), which build the same
-layout. From closure run 7 on, the flow's figures are timed on sign-off's extraction.
+layout. From closure run 7 on, the flow's figures are timed on sign-off's extraction. The release 1.1 ECO
+and both clean-checkout sign-offs of its record ran on commit d098989.
 
 Bank count
 ----------

@@ -44,6 +44,23 @@ buffer, reordered the scan chains by clock-tree leaf and halved the hold buffers
 utilization gives from the frozen netlist is a die of 197.208 x 133.380 um (26,304 um2), a goal of the
 specification's limits.
 
+## Release 1.1
+
+Release 1.1 refuses a register access to an offset that holds no register (0x2C to 0xFC of each 256-byte
+repeat) with the two-cycle ERROR response, where release 1.0 read 0 and ignored the write. It is a
+functional ECO on release 1.0's routed database: the RTL and bench changes are patches in `eco/` that make
+applies to a copy, and `flow/eco1_patch.tcl` adds eight cells into the fill beside the register slave and
+reroutes only the 21 nets whose pins changed. No cell moved, and the pins, outline and clock tree are
+release 1.0's. Release 1.0's RTL, bench and layout scripts are unchanged, and `make signoff` still builds
+and signs off release 1.0. Record: [runs/eco1.rst](runs/eco1.rst).
+
+Both releases were signed off from one clean checkout of commit d098989: `make signoff` rebuilt release
+1.0 to its earlier final DEF and ended in SIGNOFF PASS (29 checks), and `make signoff-eco1
+SIGNOFF_FLAGS=--record` ended in SIGNOFF PASS (30 checks, among them the frozen check with 8 cells added,
+none moved and 21 nets rerouted). The project's own checks passed on both, `signoff/pending` is empty, and
+the timing, drop and power figures of release 1.1 equal release 1.0's in the table above. The integration
+notes say what release 1.1 changes at the block's edge.
+
 ## Release 1.0
 
 Release 1.0 is the first hand-off of the block to chip integration. It contains the RTL and its
@@ -92,12 +109,14 @@ which tool runs each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, synthesis, the flow through global placement with its checks, equivalence of the placed netlist to the RTL, sign-off's early check, the floorplan and scan check and the checks' fault cases |
+| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the same first three on release 1.1's patched copy, synthesis, the flow through global placement with its checks, equivalence of the placed netlist to the RTL, sign-off's early check, the floorplan and scan check and the checks' fault cases |
 | `make bench`, `make bench-12` | the testbench with the simulator, at 16 banks and on a 12-bank copy |
 | `make model` | the two protocol models (needs the rumur package) |
 | `make place`, `make eco`, `make views` | the layout through placement, through routing and the ECO rounds, and the hand-off views with their read-back |
 | `make hold-buffers`, `make correlate` | the hold buffers of the final layout by class, and the flow's hold slack beside a sign-off run's |
 | `make signoff` | every level from a clean checkout to GDS, the views, the project's own checks, then the whole sign-off (`SIGNOFF_FLAGS=--record` records its figures) |
+| `make eco1`, `make eco1-views` | release 1.1: the patches applied to a copy of the RTL, model and bench, the ECO on release 1.0's final database, its timing round, report, changed paths and GDS, and its views with their read-back |
+| `make signoff-eco1` | release 1.1's own checks on the ECO's layout and patched RTL, then its whole sign-off (`signoff/choshi_grc_eco1.toml`) |
 
 `build/` holds every result and is rebuilt from the committed files.
 
