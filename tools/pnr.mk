@@ -4,10 +4,18 @@ TECH_DIR    := $(BUILD)/tech
 TECH_LEF    := $(TECH_DIR)/asap7_tech_7layer.lef
 PNR_THREADS := 8
 export FLOW_HOOKS := tools/pnr_hooks.tcl
+# a variant of the block (a speed grade) passes its settings file, build folder, netlist, final folder and
+# constraints; the defaults are release 1.0's
+FLOW_VARIANT       ?=
+FLOW_VARIANT_BUILD ?=
+export FLOW_VARIANT FLOW_VARIANT_BUILD
+PNR_NETLIST   ?= $(BUILD)/synth/$(TOP).synth.v
+PNR_SDC_FILES ?= $(wildcard constraints/*.sdc)
+FINAL_DIR     ?= $(BUILD)/final
 PNR         := laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
 PNR_COMMON  := flow/settings.tcl flow/steps.tcl tools/pnr_hooks.tcl flow/open.tcl flow/open_corners.tcl flow/design.tcl \
                flow/timing.tcl flow/report.tcl \
-               $(TECH_LEF) $(wildcard constraints/*.sdc)
+               $(TECH_LEF) $(PNR_SDC_FILES) $(FLOW_VARIANT)
 
 .PHONY: floorplan gplace place cts groute route final eco views FORCE
 FORCE:
@@ -35,7 +43,7 @@ $(PNR_DIR)/$(1).odb: $(PNR_DIR)/$(1).md5
 $(PNR_DIR)/$(1).def: $(PNR_DIR)/$(1).odb ;
 endef
 
-$(eval $(call pnr_stage,2_floorplan,$(BUILD)/synth/$(TOP).synth.v))
+$(eval $(call pnr_stage,2_floorplan,$(PNR_NETLIST)))
 $(eval $(call pnr_stage,3_pdn,$(PNR_DIR)/2_floorplan.odb))
 $(eval $(call pnr_stage,4_scan_swap,$(PNR_DIR)/3_pdn.odb))
 $(eval $(call pnr_stage,5_gplace,$(PNR_DIR)/4_scan_swap.odb))
@@ -48,10 +56,10 @@ $(eval $(call pnr_stage,11_final,$(PNR_DIR)/10_droute.odb))
 $(eval $(call pnr_stage,12_eco,$(PNR_DIR)/11_final.odb $(PNR_DIR)/11_final.spef flow/eco_round.tcl flow/port_buffers.tcl))
 $(eval $(call pnr_stage,13_eco,$(PNR_DIR)/12_eco.odb $(PNR_DIR)/12_eco.spef flow/eco_round.tcl flow/port_buffers.tcl))
 
-$(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v: $(PNR_DIR)/13_eco.odb ;
+$(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v: $(PNR_DIR)/13_eco.odb ;
 
 # timing of the final layout on the same extraction as sign-off's
-$(PNR_DIR)/14_report.log: flow/14_report.tcl $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).spef $(PNR_COMMON)
+$(PNR_DIR)/14_report.log: flow/14_report.tcl $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).spef $(PNR_COMMON)
 	$(PNR) -log $@.new flow/14_report.tcl > /dev/null || { tail -n 20 $@.new; exit 1; }
 	mv $@.new $@
 
@@ -64,7 +72,8 @@ VIEWS_DIR := $(BUILD)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := slow fast
 VIEW_FINAL_LOG ?= $(PNR_DIR)/14_report.log
-VIEW_FINAL_DIR ?= $(BUILD)/final
+VIEW_FINAL_DIR ?= $(FINAL_DIR)
+VIEW_SDC_DIR ?= constraints
 VIEW_ENV = VIEW_DIR=$(VIEWS_DIR) VIEW_FINAL=$(VIEW_FINAL_DIR) VIEW_TECH_LEF=$(TECH_LEF)
 VIEW_SOURCE := (^|[[;{])[[:space:]]*source[[:space:]]
 
@@ -73,7 +82,7 @@ views: $(addprefix $(VIEW_FINAL_DIR)/$(TOP).,odb def v spef gds) $(VIEW_FINAL_LO
 	cp $(VIEW_FINAL_DIR)/$(TOP).gds $(VIEWS_DIR)/
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(VIEWS_DIR)/$(TOP).gds
 	for corner in $(VIEW_CORNERS); do cp $(VIEW_FINAL_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP)_$$corner.spef; done
-	cp constraints/*.sdc $(VIEWS_DIR)/constraints/
+	cp $(VIEW_SDC_DIR)/*.sdc $(VIEWS_DIR)/constraints/
 	sed -i '/set_driving_cell/d' $(VIEWS_DIR)/constraints/environment.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  log=$(VIEWS_DIR)/logs/$$corner.log; \
