@@ -37,15 +37,27 @@ set site_width [expr {[$row_site getWidth] / double($dbu)}]
 set row_height [expr {[$row_site getHeight] / double($dbu)}]
 set macro_width [expr {[[[ord::get_db] findMaster $macro_master] getWidth] / double($dbu)}]
 set macro_height [expr {[[[ord::get_db] findMaster $macro_master] getHeight] / double($dbu)}]
-set core_width [expr {sqrt($core_area * $aspect_ratio)}]
-set row_width [expr {16 * $macro_width + 8 * $min_channel}]
-if {$core_width < $row_width} {
-    puts "warning: core widened from [format %.1f $core_width] to [format %.1f $row_width] um for the staging row"
-    set core_width $row_width
+if {[info exists fixed_core]} {
+    # a variant that drops into release 1.0's slot takes its core as a fixed figure, on whole sites and
+    # an even number of rows
+    lassign $fixed_core core_width core_height
+    if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+        || abs($core_height / $row_height / 2 - round($core_height / $row_height / 2)) > 1e-6} {
+        error "fixed core $fixed_core is not on whole sites and an even number of rows"
+    }
+    puts [format "core fixed at %.3f x %.3f um: utilization %.2f%% from this netlist" $core_width $core_height \
+        [expr {100.0 * $utilization * $core_area / ($core_width * $core_height)}]]
+} else {
+    set core_width [expr {sqrt($core_area * $aspect_ratio)}]
+    set row_width [expr {16 * $macro_width + 8 * $min_channel}]
+    if {$core_width < $row_width} {
+        puts "warning: core widened from [format %.1f $core_width] to [format %.1f $row_width] um for the staging row"
+        set core_width $row_width
+    }
+    set core_height [expr {$core_area / $core_width}]
+    set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+    set core_height [expr {2 * ceil($core_height / $row_height / 2) * $row_height}]
 }
-set core_height [expr {$core_area / $core_width}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {2 * ceil($core_height / $row_height / 2) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \

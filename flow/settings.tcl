@@ -103,3 +103,9 @@ set route_adjustments {M2 0.45 M3 0.25 M4 0.25 M5 0.2 M6 0.1 M7 0.1}
 set physical_cells {TAPCELL* FILLER* DECAP*}
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
                 FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# A variant of the block (a speed grade) names a settings file of its own, read last, that sets its folders,
+# netlist, constraints and fixed outline; without one these are release 1.0's.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source $::env(FLOW_VARIANT)
+}

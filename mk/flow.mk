@@ -21,7 +21,6 @@ $(TECH_LEF): $(TECH_DIR)/derive.md5
 	mv $@.new $@
 
 # GDS of the final layout; the register files have no layout and stay empty cells
-FINAL_DIR := $(BUILD)/final
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 

@@ -1,6 +1,15 @@
 include = ["signoff/choshi_grc_eco1.limits.toml", "signoff/choshi_grc_block.toml"]
 design = "build/eco1/src/design.json"
 
+# modes; the speed grade has constraints of its own, so they stand in each configuration
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 # the ECO's layout, and the synthesis of the patched RTL that its netlist is proved equal to
 [files]
 synth = "build/eco1/synth/choshi_grc.synth.v"

@@ -1,0 +1,28 @@
+include = ["signoff/choshi_grc_1200.limits.toml", "signoff/choshi_grc_block.toml"]
+design = "$grade/src/design.json"
+
+# the grade's build folder; a trial build elsewhere is judged with -D grade=FOLDER
+[vars]
+grade = "build/g1200"
+
+[[mode]]
+name = "func"
+sdc = ["grade1200/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["grade1200/constraints/shift.sdc"]
+
+# the grade's layout, and the synthesis of its RTL that the netlist is proved equal to
+[files]
+synth = "$grade/synth/choshi_grc.synth.v"
+def = "$grade/final/choshi_grc.def"
+gds = "$grade/final/choshi_grc.gds"
+
+# Release 1.0's final layout, as make rebuilds it (its DEF, since the database's schema is newer than
+# sign-off's reader). The grade drops into release 1.x's slot, so its ports, pins, pin order and outline
+# must be release 1.0's; cells, placement, routing and the clock tree are its own.
+[frozen]
+start = "build/final/choshi_grc.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 1.2 GHz grade replaces release 1.x in the same slot"
