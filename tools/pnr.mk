@@ -74,7 +74,7 @@ VIEW_CORNERS := slow fast
 VIEW_FINAL_LOG ?= $(PNR_DIR)/14_report.log
 VIEW_FINAL_DIR ?= $(FINAL_DIR)
 VIEW_SDC_DIR ?= constraints
-VIEW_ENV = VIEW_DIR=$(VIEWS_DIR) VIEW_FINAL=$(VIEW_FINAL_DIR) VIEW_TECH_LEF=$(TECH_LEF)
+VIEW_ENV = VIEW_DIR=$(VIEWS_DIR) VIEW_FINAL=$(VIEW_FINAL_DIR) VIEW_TECH_LEF=$(TECH_LEF) VIEW_SDC_DIR=$(VIEW_SDC_DIR)
 VIEW_SOURCE := (^|[[;{])[[:space:]]*source[[:space:]]
 
 views: $(addprefix $(VIEW_FINAL_DIR)/$(TOP).,odb def v spef gds) $(VIEW_FINAL_LOG)
