@@ -18,7 +18,7 @@ foreach corner $corners {
     read_spef -corner $corner $views/${design}_$corner.spef
 }
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::env(VIEW_SDC_DIR)/$mode.sdc
 set_propagated_clock [all_clocks]
 
 write_sdc -map_hpins $views/$design.$mode.sdc

@@ -13,6 +13,7 @@ SUPPLY_LAYER = "M7"
 SUPPLY_NETS = ("VDD", "VSS")
 READBACK = re.compile(r"^readback (\S+) (\S+): setup (-?\d+\.\d+) ps, hold (-?\d+\.\d+) ps, (\d+) ports$")
 FLOW_FIGURE = re.compile(r"^worst (setup|hold) slack at (slow|fast): (-?\d+\.\d+) ps$")
+AGREEMENT_PS = 1.0
 SOURCE_COMMAND = re.compile(r"(^|[\[;{])\s*source\s")
 
 
@@ -294,6 +295,22 @@ def flow_figures(path, report):
     return found
 
 
+def check_agreement(readback, flow, report):
+    # the written constraints must time the block as the flow's own constraints do
+    faults = []
+    compared = []
+    for check, corner in (("setup", "slow"), ("hold", "fast")):
+        index = 0 if check == "setup" else 1
+        if ("func", corner) not in readback or (check, corner) not in flow:
+            faults.append("no func %s at %s to compare" % (check, corner))
+            continue
+        difference = readback["func", corner][index] - flow[check, corner]
+        compared.append("%s %.1f against %.1f" % (check, readback["func", corner][index], flow[check, corner]))
+        if abs(difference) > AGREEMENT_PS:
+            faults.append("func %s at %s differs by %.1f ps" % (check, corner, difference))
+    report.add("agreement", not faults, ", ".join(compared) + ("; " + "; ".join(faults) if faults else ""))
+
+
 def write_report(path, top, modes, readback, flow, final_log):
     lines = ["Read-back of the hand-off views of %s" % top, "",
              "Worst slack in ps, each from a fresh session that reads the abstract, the timing model, the",
@@ -348,6 +365,7 @@ def main():
         check_logs(logs, re.compile(arguments.unmatched) if arguments.unmatched else None, report)
         readback = readback_figures(logs, arguments.modes, arguments.corners, report)
         flow = flow_figures(arguments.final_log, report)
+        check_agreement(readback, flow, report)
         write_report(arguments.report, top, arguments.modes, readback, flow, arguments.final_log)
     except (files.InputError, OSError, ValueError, IndexError) as error:
         print("check_views: FAIL, can't judge %s: %s" % (views, error))

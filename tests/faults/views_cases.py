@@ -13,6 +13,7 @@ CASES = {
     "spef-nets": ("choshi_grc_fast.spef", "drop_net", "spef"),
     "logs-error": ("logs/func.log", "error", "logs"),
     "readback-figure": ("logs/readback_func_fast.log", "drop_figure", "readback"),
+    "readback-slack": ("logs/readback_func_slow.log", "shift_setup", "agreement"),
 }
 
 
@@ -31,6 +32,10 @@ def edit(text, kind):
         changed, count = re.subn(r"^\*D_NET .*?^\*END\n", "", text, count=1, flags=re.M | re.S)
     elif kind == "error":
         return text + "[ERROR STA-0000] planted by the fault case\n"
+    elif kind == "shift_setup":
+        # as if the written constraints had lost a port budget
+        changed, count = re.subn(r"^(readback func slow: setup )(-?\d+\.\d+)",
+                                 lambda match: "%s%.1f" % (match.group(1), float(match.group(2)) + 25.0), text, flags=re.M)
     elif kind == "drop_figure":
         changed, count = re.subn(r"^readback .*\n", "", text, flags=re.M)
     else:
