@@ -1,7 +1,9 @@
-# continuous integration steps, in two lanes that run side by side: the sign-off checks of both releases'
-# sources, and the flow through global placement with the project's checks
+# continuous integration steps, in three lanes that run side by side: the sign-off checks of release 1.x's
+# sources, the flow through global placement with the project's checks, and the speed grade's sign-off
+# checks with its flow through placement and its floorplan check
 CI_SIGNOFF_STEPS ?= signoff-function signoff-eco1-function
 CI_FLOW_STEPS    ?= gplace equiv-placed early check-floorplan xcheck check-faults check-flow-faults
+CI_GRADE_STEPS   ?= signoff-1200-function g1200-port-bench g1200-port-faults g1200-check-floorplan
 CI_DIR           := $(BUILD)/ci
 
 define ci_lane
@@ -14,11 +16,15 @@ endef
 .PHONY: ci
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@# what more than one lane reads is built first, so that no two lanes write it at once
+	@$(MAKE) --no-print-directory tech eco1-copy g1200-copy > $(CI_DIR)/shared.log 2>&1 \
+	  || { cat $(CI_DIR)/shared.log; echo "ci: FAIL shared inputs"; exit 1; }
 	@{ $(call ci_lane,$(CI_SIGNOFF_STEPS)); } > $(CI_DIR)/signoff.log 2>&1 & \
+	{ $(call ci_lane,$(CI_GRADE_STEPS)); } > $(CI_DIR)/grade.log 2>&1 & \
 	{ $(call ci_lane,$(CI_FLOW_STEPS)); } > $(CI_DIR)/flow.log 2>&1; \
 	wait; \
-	cat $(CI_DIR)/signoff.log $(CI_DIR)/flow.log; \
-	total=$(words $(CI_SIGNOFF_STEPS) $(CI_FLOW_STEPS)); \
+	cat $(CI_DIR)/signoff.log $(CI_DIR)/flow.log $(CI_DIR)/grade.log; \
+	total=$(words $(CI_SIGNOFF_STEPS) $(CI_FLOW_STEPS) $(CI_GRADE_STEPS)); \
 	passed=$$(cat $(CI_DIR)/*.log | grep -c '^ci: PASS '); \
 	failures=$$(cat $(CI_DIR)/*.log | sed -n 's/^ci: FAIL //p' | tr '\n' ' '); \
 	[ -z "$$failures" ] || echo "failed: $$failures"; \

@@ -26,3 +26,12 @@ gds = "$grade/final/choshi_grc.gds"
 start = "build/final/choshi_grc.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 1.2 GHz grade replaces release 1.x in the same slot"
+
+# the drain port checked at every edge while release 1.1's bench runs unchanged: held beats, outputs that
+# change only with a new beat (through the core reset too), no new beat while CTRL disables the drain, and
+# consecutive groups while dr_ready is high
+[[extra_bench]]
+top = "drain_port_tb"
+files = ["$grade/src/model/grc_model_pkg.sv", "$grade/src/tb/grc_traffic_pkg.sv", "$grade/src/tb/choshi_grc_tb.sv",
+         "tests/grade1200/drain_port_tb.sv"]
+plusargs = ["+test=drain +seed=3", "+test=registers", "+test=core_reset", "+test=fabric_reset +seed=4"]

@@ -45,3 +45,9 @@ max = 21
 [[fault]]
 patch = "tests/faults/eco1/no_refusal.patch"
 fails = "bench"
+
+# coverage: release 1.x's drain reads a group in two passes below 16 banks
+[[coverage.exclude]]
+module = "grc_drain"
+text = ["if (current_pass == 1'(PASSES - 1)) begin"]
+reason = "a group is read in two passes only below 16 banks, so at 16 banks current_pass stays 0 and the else arm is never taken"
