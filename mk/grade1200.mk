@@ -87,7 +87,7 @@ signoff-1200: grade-1200
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(G12_FINAL)/$(TOP).v SCAN_DIR=$(G12_DIR)/checks/scan
 	$(MAKE) --no-print-directory xcheck XCHECK_RTL=$(G12_COPY)/rtl XCHECK_DIR=$(G12_DIR)/checks/xcheck
 	$(MAKE) --no-print-directory check-views-faults $(G12_VARS) VIEWS_FAULTS_DIR=$(G12_DIR)/checks/faults/views
-	$(MAKE) --no-print-directory g1200-port-bench g1200-port-faults
+	$(MAKE) --no-print-directory g1200-benches g1200-bench-faults
 	signoff run $(G12_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(G12_DIR)/signoff/$(TOP)_1200
 
 # setup slack at the slow corner by path class: at placement (ideal clocks), at global route (clocks
@@ -110,38 +110,49 @@ g1200-band: $(G12_PNR)/7_place.def
 	  || { tail -n 20 $(G12_DIR)/band.log; exit 1; }
 	grep -E '^(drain band|rest)' $(G12_DIR)/band.log
 
-# the grade's drain-port bench, which runs release 1.1's bench unchanged and checks the drain port at every
-# edge: it must pass on the grade's RTL and fail on a copy with its planted fault, which release 1.1's bench
-# alone passes
-G12_PORT_BENCH  := tests/grade1200/drain_port_tb.sv
-G12_PORT_RUNS   := test=drain,seed=3 test=registers test=core_reset test=fabric_reset,seed=4
-G12_PORT_FAULT  := tests/faults/grade1200/read_in_reset.patch
-G12_PORT_FAULT_SAYS := drain port, outputs held without a new beat
-G12_PORT_DIR    := $(G12_DIR)/checks/port
-PORT_TOP        ?= drain_port_tb
-PORT_BENCH      ?= $(G12_PORT_BENCH)
-PORT_FILES       = $(sort $(wildcard $(PORT_SOURCES)/rtl/*.sv)) $(PORT_SOURCES)/rtl/models/fakeregfile_128x64.sv \
-                   $(PORT_SOURCES)/tb/ICGx1_ASAP7_75t_R.sv $(PORT_SOURCES)/model/grc_model_pkg.sv \
-                   $(PORT_SOURCES)/tb/grc_traffic_pkg.sv $(PORT_SOURCES)/tb/choshi_grc_tb.sv $(PORT_BENCH)
+# the grade's own benches beyond release 1.1's: the drain-port bench runs release 1.1's bench unchanged and
+# checks the drain port at every edge, and the counter bench clears LINES while lines stream in. Each must
+# pass on the grade's RTL and fail on a copy with its planted fault, which release 1.1's bench passes.
+G12_BENCHES       := port counter
+G12_port_TOP      := drain_port_tb
+G12_port_BENCH    := tests/grade1200/drain_port_tb.sv
+G12_port_RUNS     := test=drain,seed=3 test=registers test=core_reset test=fabric_reset,seed=4
+G12_port_FAULT    := tests/faults/grade1200/read_in_reset.patch
+G12_port_SAYS     := drain port, outputs held without a new beat
+G12_counter_TOP   := counter_clear_tb
+G12_counter_BENCH := tests/grade1200/counter_clear_tb.sv
+G12_counter_RUNS  := seed=1 seed=2
+G12_counter_FAULT := tests/faults/grade1200/csr_repeated_access.patch
+G12_counter_SAYS  := accepted after HREADYOUT rose
+G12_BENCH_DIR     := $(G12_DIR)/checks/benches
+BENCH_FILES        = $(sort $(wildcard $(BENCH_SOURCES)/rtl/*.sv)) $(BENCH_SOURCES)/rtl/models/fakeregfile_128x64.sv \
+                     $(BENCH_SOURCES)/tb/ICGx1_ASAP7_75t_R.sv $(BENCH_SOURCES)/model/grc_model_pkg.sv \
+                     $(BENCH_SOURCES)/tb/grc_traffic_pkg.sv $(BENCH_SOURCES)/tb/choshi_grc_tb.sv $(G12_$(GRADE_BENCH)_BENCH)
 
-.PHONY: g1200-port-bench g1200-port-run g1200-port-faults
-g1200-port-run: BENCH_TOP = $(PORT_TOP)
-g1200-port-run: BENCH_PERIOD_NS = $(G12_PERIOD)
-g1200-port-run:
-	@mkdir -p $(PORT_DIR)
-	@printf '%s\n' $(PORT_FILES) > $(PORT_DIR)/files.f
-	$(call poppy_runs,$(PORT_DIR)/files.f,$(PORT_RUNS),$(PORT_DIR))
+.PHONY: g1200-bench-run g1200-benches g1200-bench-faults
+g1200-bench-run: BENCH_TOP = $(G12_$(GRADE_BENCH)_TOP)
+g1200-bench-run: BENCH_PERIOD_NS = $(G12_PERIOD)
+g1200-bench-run:
+	@mkdir -p $(RUN_DIR)
+	@printf '%s\n' $(BENCH_FILES) > $(RUN_DIR)/files.f
+	$(call poppy_runs,$(RUN_DIR)/files.f,$(G12_$(GRADE_BENCH)_RUNS),$(RUN_DIR))
 
-g1200-port-bench: g1200-copy
-	$(MAKE) --no-print-directory g1200-port-run PORT_SOURCES=$(G12_COPY) PORT_RUNS="$(G12_PORT_RUNS)" \
-	  PORT_DIR=$(G12_PORT_DIR)/grade
+g1200-benches: g1200-copy
+	for bench in $(G12_BENCHES); do \
+	  $(MAKE) --no-print-directory g1200-bench-run GRADE_BENCH=$$bench BENCH_SOURCES=$(G12_COPY) \
+	    RUN_DIR=$(G12_BENCH_DIR)/$$bench || exit 1; \
+	done
 
-g1200-port-faults: g1200-copy
-	rm -rf $(G12_PORT_DIR)/fault && mkdir -p $(G12_PORT_DIR)/fault/build/g1200
-	cp -r $(G12_COPY) $(G12_PORT_DIR)/fault/build/g1200/src
-	patch -p1 -d $(G12_PORT_DIR)/fault < $(G12_PORT_FAULT)
-	scripts/expect_failure.sh grade1200/$(basename $(notdir $(G12_PORT_FAULT))) $(G12_PORT_DIR)/fault/make.log \
-	  "$(G12_PORT_FAULT_SAYS)" \
-	  sh -c '$(MAKE) --no-print-directory g1200-port-run PORT_SOURCES=$(G12_PORT_DIR)/fault/build/g1200/src \
-	    PORT_RUNS="$(G12_PORT_RUNS)" PORT_DIR=$(G12_PORT_DIR)/fault/port; status=$$?; \
-	    cat $(G12_PORT_DIR)/fault/port/*.log; exit $$status'
+# each fault goes into a copy laid out as the grade's build folder, which its patch names
+g1200-bench-faults: g1200-copy
+	@failed=0; \
+	for bench in $(G12_BENCHES); do \
+	  case $$bench in port) patch=$(G12_port_FAULT); says="$(G12_port_SAYS)" ;; \
+	    counter) patch=$(G12_counter_FAULT); says="$(G12_counter_SAYS)" ;; esac; \
+	  dir=$(G12_BENCH_DIR)/faults/$$bench; rm -rf $$dir && mkdir -p $$dir/build/g1200; \
+	  cp -r $(G12_COPY) $$dir/build/g1200/src && patch -s -p1 -d $$dir < $$patch || exit 1; \
+	  scripts/expect_failure.sh grade1200/$$(basename $$patch .patch) $$dir/make.log "$$says" \
+	    sh -c "$(MAKE) --no-print-directory g1200-bench-run GRADE_BENCH=$$bench BENCH_SOURCES=$$dir/build/g1200/src \
+	      RUN_DIR=$$dir/run; status=\$$?; cat $$dir/run/*.log; exit \$$status" || failed=$$((failed + 1)); \
+	done; \
+	echo "g1200-bench-faults: $$failed failed"; [ $$failed -eq 0 ]

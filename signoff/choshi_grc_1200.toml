@@ -35,3 +35,10 @@ top = "drain_port_tb"
 files = ["$grade/src/model/grc_model_pkg.sv", "$grade/src/tb/grc_traffic_pkg.sv", "$grade/src/tb/choshi_grc_tb.sv",
          "tests/grade1200/drain_port_tb.sv"]
 plusargs = ["+test=drain +seed=3", "+test=registers", "+test=core_reset", "+test=fabric_reset +seed=4"]
+
+# LINES cleared while lines stream in, read back between the counts of lines accepted after the write's
+# address phase and after its response: a register access performed more than once drops lines
+[[extra_bench]]
+top = "counter_clear_tb"
+files = ["tests/grade1200/counter_clear_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
