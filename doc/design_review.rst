@@ -194,3 +194,68 @@ Second review
        with ``lr_ready`` never low.
      - ``test=cases``, bursts of conflict-free lines each taken on the edge
        it is offered, ``test=workload`` (line rate)
+
+Speed grade review
+==================
+
+The plan for the 1.2 GHz speed grade choshi_grc_1200 was reviewed against the
+requirements, the grade's limits and the project as built. Each finding came
+with a failing case, and the grade carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - SG-1
+     - A second output register of 1,040 flip-flops and as many multiplexers
+       adds about 545 um\ :sup:`2`, 48.0% utilization in release 1.0's
+       outline. The floorplan, which derives the core from the netlist at
+       0.46, would give a larger die that breaks the frozen pins. Forcing
+       release 1.0's die fails the floorplan check instead, and the drain
+       band rises above the 0.62 placement density.
+     - high
+     - No second wide register. The pins are a multiplexer of the output
+       register and the macros' held read data, with the select from a
+       flip-flop. The outline, rows, macro positions and pin map are release
+       1.0's fixed figures, and the grade's utilization is computed from its
+       own netlist and judged against 46%.
+     - floorplan check on the grade's netlist (46.44%), placement trial of
+       the drain band (30.7% of its free rows), sign-off's frozen check on
+       ports, pins, pin order and outline against release 1.0's final DEF,
+       the die area goal
+   * - SG-2
+     - Built with release 1.0's settings, the grade writes release 1.0's
+       synthesis and layout folders, which release 1.1 starts from and both
+       frozen checks compare with. The block settings that both release 1.x
+       configurations share fix the functional mode to the 909 ps
+       constraints and cannot be overridden. Parameters added in ``rtl/``
+       would change the RTL that release 1.1's ECO rebuilds from.
+     - medium
+     - The grade is built beside release 1.x, with its own build folder,
+       settings, constraints per mode and sign-off configuration. The modes
+       left the shared settings. ``rtl/``, ``tb/`` and the model are
+       unchanged, release 1.0's scripts take the grade's folders through
+       variables with release 1.0's defaults, and the grade's changed units
+       are whole files in ``grade1200/rtl``.
+     - one clean checkout running the sign-offs of release 1.0, release 1.1
+       and the grade in turn, with release 1.0's final DEF at its earlier
+       checksum
+   * - SG-3
+     - With two output entries loaded from registered state, the step of
+       ``test=registers`` that disables the drain with a beat on the port
+       fails: after ``dr_ready`` takes group 0 the select moves to group 1
+       and a new beat appears while the drain is disabled. Gating
+       ``dr_valid`` alone changes the pins while ``dr_valid`` is low.
+     - medium
+     - The select moves, and the macros read a new group, only while the
+       drain enable is set. On re-enable the select advances to the loaded
+       entry.
+     - ``test=registers`` and ``test=drain`` of release 1.1's bench on the
+       grade's RTL, and the grade's ``drain_port_tb``, which checks at every
+       edge that no new beat appears while the drain is disabled and that
+       the pins change only with a new beat

@@ -602,6 +602,66 @@ Release 1.1 was signed off in the same clean checkout as release 1.0, with
 the same worst slacks, drop and power, and with the frozen check showing 8
 cells added, none moved or removed and 21 nets rerouted.
 
+Release 2.0, speed grade choshi_grc_1200
+========================================
+
+Release 2.0 is the 1.2 GHz speed grade of the block. It has release 1.1's
+function and registers, and it fits release 1.x's slot: the outline, the
+pins and their order, the supply straps and the bump origin are release
+1.0's, and its abstract LEF is byte for byte release 1.0's. A chip that
+integrates release 1.x takes it without a change to the floorplan or the
+grid, and must meet the shorter budgets below at the block's ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Ports, functional mode
+     - Release 1.x
+     - Release 2.0
+   * - ``clk`` period at SS
+     - 909 ps
+     - 833 ps
+   * - ``lr_*``, each way
+     - 590 ps
+     - 542 ps
+   * - ``el_*``, each way
+     - 400 ps
+     - 367 ps
+   * - ``dr_*``, each way
+     - 450 ps
+     - 413 ps
+   * - ``lf_*``, ``vd_*`` outputs
+     - 400 ps
+     - 367 ps
+   * - scan ports, ``rst_n``, ``hresetn``
+     - 450 ps
+     - 413 ps
+   * - ``ahb_*`` on ``hclk``
+     - 1.0 ns
+     - 1.0 ns
+
+Budgets count from the mean clock arrival at the block's registers, as in
+release 1.x, and every port keeps its minimum delay of 0. The shift mode,
+``hclk``, the drivers and loads and the uncertainties are release 1.x's.
+
+The views of release 2.0 are built by ``make grade-1200`` into
+``build/g1200/views``, in the same way and with the same read-back as release
+1.0's, and the read-back equals the final stage's slack (+8.4 ps setup at
+slow, +2.2 ps hold at fast). The timing models' minimum period of ``clk`` is
+756.6 ps at the slow corner and 436.4 ps at the fast one (release 1.1:
+854.2 and 481.1 ps), and that of ``hclk`` 564.9 and 288.9 ps. ``dr_data``
+now comes from the staging macros through the output multiplexers while a
+beat is shown straight from them, so its clock-to-output arcs include the
+macros' read time.
+
+The grade draws more power than release 1.x because the clock is faster and
+the line buffer's entries take the port in every cycle in which it is ready.
+In the grade's development sign-off the workload drew 158.0 mW at TT, 132.6
+mW of it in the register files (release 1.x: 144.2 and 121.7 mW), and the
+static drop was 2.28% on VDD and 2.49% on VSS against the 3% bar, with the
+bumps at release 1.0's origin.
+
 Not checked
 ===========
 

@@ -679,3 +679,50 @@ Where requests meet
 Requests to one address that the table does not name cannot meet. The line
 pipeline handles one line per pass in acceptance order, and the completion
 unit and the drain act on one vector each at a time.
+
+Speed grade choshi_grc_1200
+===========================
+
+The 1.2 GHz speed grade (release 2.0) has the ports, pin positions, function,
+registers and responses of release 1.1. ``clk`` runs at 833 ps and the core
+ports' budgets shrink with it. Everything else in this specification holds
+for it unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Ports
+     - Release 1.x
+     - choshi_grc_1200
+   * - ``clk`` period
+     - 909 ps
+     - 833 ps
+   * - ``lr_valid``, ``lr_line_id``, ``lr_data``, ``lr_idle``, ``lr_ready``
+     - 590 ps
+     - 542 ps
+   * - ``el_*`` inputs, ``el_ready``
+     - 400 ps
+     - 367 ps
+   * - ``dr_ready``, ``dr_valid``, ``dr_data``, ``dr_elem_valid``,
+       ``dr_vector_id``, ``dr_group``
+     - 450 ps
+     - 413 ps
+   * - ``lf_*``, ``vd_*``
+     - 400 ps
+     - 367 ps
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``rst_n``,
+       ``hresetn`` in the functional mode
+     - 450 ps
+     - 413 ps
+   * - ``ahb_*`` on ``hclk`` (2.5 ns)
+     - 1.0 ns
+     - 1.0 ns
+   * - every port in shift mode (10 ns)
+     - 3.0 ns
+     - 3.0 ns
+
+The write latency, the drain's 16 cycles a vector and its one beat a cycle
+are release 1.x's. The latency from a vector's completion to its first beat
+is not specified, and in this grade it is one cycle shorter than in release
+1.x.

@@ -911,3 +911,204 @@ port buffers and clock gates to SLVT as those rounds do, since the change
 touches no ``clk`` path. The GDS, the
 hand-off views and their read-back are built from the ECO's final database.
 
+
+Speed grade choshi_grc_1200
+===========================
+
+Release 2.0 is a faster speed grade of the same block, named choshi_grc_1200.
+It runs ``clk`` at 833 ps (1.2 GHz at the slow corner) and drops into release
+1.x's slot. Its function, ports, pin positions and order, outline and fabric
+clock are release 1.1's, so a vector core built for release 1.x takes it
+without change. Only the core clock and the core ports' budgets differ.
+
+What stays
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - choshi_grc_1200
+   * - Function
+     - release 1.1's, with the ERROR response for an offset that holds no
+       register
+   * - ``NUM_BANKS``, macros
+     - 16, twenty 128x64 register files
+   * - Write latency
+     - 5 cycles without a conflict, 6 for a line that arrives with its list
+       on the same edge
+   * - Drain
+     - 16 cycles a vector, one beat a cycle under any ``dr_ready`` pattern
+   * - Outline, pins, pin order, supply straps
+     - release 1.0's (die 197.208 x 133.380 um)
+   * - ``hclk``, shift mode, uncertainties, drivers and loads
+     - release 1.x's
+
+Clocks and port budgets
+-----------------------
+
+Each core-port budget keeps its share of the period, rounded down to the
+picosecond. The line response port keeps 65% because the L2 return network's
+repeaters take that share of any period. The time left inside the block is
+the period less the budget and the 27 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Ports
+     - Release 1.x
+     - Share
+     - Grade
+     - Inside the block
+   * - ``clk``
+     - 909 ps
+     -
+     - 833 ps
+     -
+   * - ``lr_*`` in and out
+     - 590 ps
+     - 65%
+     - 542 ps
+     - 264 ps
+   * - ``el_*`` in and out
+     - 400 ps
+     - 44%
+     - 367 ps
+     - 439 ps
+   * - ``dr_*`` in and out
+     - 450 ps
+     - 49.6%
+     - 413 ps
+     - 393 ps
+   * - ``lf_*``, ``vd_*`` out
+     - 400 ps
+     - 44%
+     - 367 ps
+     - 439 ps
+   * - scan ports, ``rst_n``, ``hresetn`` in the functional mode
+     - 450 ps
+     - 49.6%
+     - 413 ps
+     - 393 ps
+   * - ``ahb_*`` on ``hclk``
+     - 1.0 ns
+     -
+     - 1.0 ns
+     - 1,473 ps
+
+The reset pins keep their bound of one period of the sampling clock (833 ps
+for ``rst_n``), and the crossing bound is one period of ``clk``. The grade's
+constraints are in ``grade1200/constraints``.
+
+Changes to the RTL
+------------------
+
+The grade's RTL is release 1.1's with two units replaced by whole files of
+its own in ``grade1200/rtl``. Make copies release 1.1's patched RTL, model
+and bench into ``build/g1200/src`` and puts these files over it. Neither
+change adds a cycle of latency.
+
+Release 1.1's RTL was first synthesized with the grade's constraints and
+placed and routed on release 1.0's floorplan. Its setup slack at the slow
+corner, in the functional mode with the scan flip-flops, clock gates, 5%
+derates and the uncertainty, was:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Path class
+     - Placed
+     - After global route
+     - Final
+   * - ``lr_valid`` to the line buffer's clock-gate enables
+     - +93.7 ps
+     - -53.8 ps
+     - -2.0 ps
+   * - ``dr_ready`` to the output lanes' clock-gate enables
+     - +143.8 ps
+     - +29.5 ps
+     - +65.3 ps
+   * - ``dr_ready`` to the staging read enables
+     - +77.8 ps
+     - +37.0 ps
+     - +38.9 ps
+   * - ``rst_n`` to its synchronizer
+     - +298.9 ps
+     - +2.1 ps
+     - +21.8 ps
+   * - every other class
+     - +26.4 ps or more
+     - +5.8 ps or more
+     - +10.2 ps or more
+
+At placement the clocks are ideal, so a clock gate's enable, whose clock pin
+is earlier than its registers' once the tree is built, shows no miss there.
+After global route the clocks propagate through the built tree and the wires
+are estimated from the placement. The final layout is timed on sign-off's
+extraction.
+
+The intake's clock-gate enables came from ``lr_valid``, which arrives 542 ps
+into the cycle. Each line buffer entry's gate now opens from registered
+state alone (``ready_q``, the flush flag and the write pointer), and the
+entry takes the port in every cycle in which a line could be pushed into it.
+``entry_valid`` still marks a line only on a push. The entry under the write
+pointer is free whenever its gate opens, because ``ready_q`` is high only when
+the buffer has room at the coming edge.
+
+In release 1.x, ``dr_ready`` drives the staging read enables, the queue pop,
+the output lanes' clock-gate enables and a 34-bit next-state select. These
+paths met in the trial, but their required times move with the clock tree
+and with the hold delay cells that the input's zero minimum delay calls for,
+so the grade takes ``dr_ready`` off all of them. At 16 banks it reaches
+flip-flop data inputs only. The pins are a 2:1 multiplexer of two entries,
+the drain output register or the beat that the staging macros hold, with the
+select from a flip-flop. Lane *d* of the held beat is macro *d*'s read data.
+A small register beside it holds the held beat's valid bit, vector, group and
+element-valid bits, which are taken from the bitmaps at the read (the drain's
+``held_address`` output carries the row being read). The macros read only
+while the select points at the held beat and the drain is enabled. If a beat
+is still held then, it is copied into the output register at the same edge.
+``dr_ready`` decides only where the select points next, at the new held beat
+if the shown one was taken or at the copy if it was not. A beat is therefore
+never overwritten before it is copied, each beat is shown once and in order,
+and one beat leaves in every cycle in which ``dr_ready`` is high. The pins
+change only when a beat is loaded, so they hold while ``dr_valid`` is low.
+The select leaves the output register only while the drain enable in
+``CTRL`` is set, so no new beat appears while it is clear. A beat already
+shown may still be taken, and ``dr_valid`` then falls. The select is copied
+per lane (16 flip-flops, each driving 65 multiplexers) and for the macro
+read enable, and the read row is copied for the macros' address pins and
+for the bitmaps. The multiplexers and copies add about 160 um\ :sup:`2` at
+synthesis. The first beat of a vector leaves one cycle earlier than in
+release 1.x, since it is shown straight from the macros. Below 16 banks a
+beat takes two reads, and the grade keeps release 1.x's drain there.
+
+The intake change alone brought the worst slack after global route to +11.5
+ps (``dr_ready`` to the lanes' clock-gate enables) and +23.3 ps on the final
+layout. The drain change alone left the intake's miss (-68.6 ps after global
+route) and gave +1.9 ps on the final layout. With both, the worst path after
+global route was ``rst_n`` to its synchronizer at +5.9 ps, and on the final
+layout it was the same path at +8.4 ps. Each figure is one run of the flow,
+whose placement varies with the netlist by about 20 ps on the tightest paths.
+
+Layout
+------
+
+The outline, rows, macro positions, bands, grid and pin map are release
+1.0's figures, taken as fixed. The floorplan takes release 1.0's core
+(192.888 x 129.060 um) instead of deriving it from the netlist, and every
+other step derives the same positions from it. Release 1.0's layout scripts
+and settings build the grade through variables whose defaults are release
+1.0's, with ``grade1200/settings.tcl`` read last for the grade's folders,
+netlist, constraints and fixed core. The grade builds into ``build/g1200``.
+
+The grade's netlist fills 46.43% of the core after the scan swap, against the
+46% that sized release 1.0's. The drain band holds the multiplexers. In a
+placement trial its cells took 30.7% of the band's free rows, against 26.0%
+for release 1.1's RTL placed the same way, well below the placement density
+of 0.62. Scan, grid, placement, clock tree, routing and the timing rounds on
+sign-off's extraction are release 1.0's flow with the grade's period and
+budgets.

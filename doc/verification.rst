@@ -174,6 +174,63 @@ window as the core reset ends, a fabric reset in the middle of an unlisted acces
 unlisted access in a test-mode fabric reset. ``test=unmapped`` runs at 16
 banks only.
 
+Release 2.0
+===========
+
+The speed grade choshi_grc_1200 is verified on a copy of release 1.1's RTL,
+model and bench with the grade's drain and intake units over it
+(``make g1200-copy``). Release 1.1's bench, its reference model and the bench
+patch judge it unchanged, at the grade's 833 ps. Its ten runs pass with the
+same workload figures as release 1.x (line rate 100%, write latency 5
+cycles, drain 16 cycles), and ``test=registers`` and ``test=drain`` cover the
+drain enable's trap of the speed grade review (SG-3).
+
+Two benches of the grade's own check what release 1.1's bench does not.
+Sign-off runs both as extra benches in its coverage and mutant checks, and
+``make g1200-benches`` runs them with the simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Bench
+     - What it checks
+   * - ``drain_port_tb``
+     - Runs release 1.1's bench unchanged (``test=drain``, ``test=registers``,
+       ``test=core_reset``, ``test=fabric_reset``) and checks the drain
+       port at every ``clk`` edge from its pins alone. A beat is held until
+       it is accepted. At 16 banks the data, element-valid bits, vector and
+       group change only with a new beat, through a core reset too. No new
+       beat appears while ``CTRL`` holds the drain disabled, counted from the
+       rise of ``ahb_hreadyout`` that ends the write. While ``dr_ready`` is
+       high and the drain enabled, group *g* + 1 follows group *g* in the
+       next cycle.
+   * - ``counter_clear_tb``
+     - Streams lines that have no element list, so that one is accepted in
+       every cycle, clears ``LINES`` with a write at varied phases of
+       ``clk`` against ``hclk``, and reads it back once the lines have
+       stopped. The count must lie between the lines accepted after the
+       write's address phase and those accepted after ``ahb_hreadyout`` rose
+       at its end, since the clear is performed before the acknowledge
+       returns. Two seeds.
+
+Each bench is seen to fail on a planted fault that release 1.1's bench
+passes in all ten runs (``make g1200-bench-faults``). The drain-port bench
+fails on a drain whose macros read during the core reset, which changes the
+pins with no beat on the port. The counter bench fails on the mutant that
+sign-off's mutant check drew in the register block on the grade's RTL and
+that no other bench caught: with the acknowledge term stuck at 1, the core
+repeats an access while the request stands, and a clearing write also drops
+the line accepted just after the response.
+
+Known gaps: the drain-port bench cannot see a disable that takes effect late
+but before ``ahb_hreadyout`` rises, or a change within a cycle, and only
+``test=registers`` clears the drain enable. The counter bench catches the
+repeated access by one line at the first edge after the response, so a round
+whose edge coincides with that rise cannot tell. The 12-bank copy of the
+grade's drain keeps release 1.x's structure and was run with two runs only
+(``test=errors``, ``test=conflicts`` with seed 5).
+
 Not run
 =======
 
