@@ -725,4 +725,8 @@ for it unchanged.
 The write latency, the drain's 16 cycles a vector and its one beat a cycle
 are release 1.x's. The latency from a vector's completion to its first beat
 is not specified, and in this grade it is one cycle shorter than in release
-1.x.
+1.x. A beat is loaded when it is shown, from the output register or straight
+from the staging macros, and at 16 banks the drain outputs hold their values
+while ``dr_valid`` is low, as in release 1.x. At the edge at which a core
+reset takes effect they may change, since the pins then show the macros'
+last read data.

@@ -36,12 +36,20 @@ placement density 0.52,      detailed place    +29.4                            
 0.45 (``closure.rst``)       and +47.9
 clean-checkout sign-off      sign-off          +10.1     0          +1.9                     0      SIGNOFF PASS, drop 2.28%,
 (``signoff_release.rst``)                                                                           42,992 cells, 49.4%
-release sign-off, 1.0       sign-off          +10.1     0          +1.9                     0      SIGNOFF PASS, 29 checks,
+release sign-off, 1.0        sign-off          +10.1     0          +1.9                     0      SIGNOFF PASS, 29 checks,
 (``signoff_release.rst``)                                                                           same layout
 release 1.1 ECO              ECO after route   +10.1     0          +2.1                     0      8 cells added, none moved,
 (``eco1.rst``)                                                                                      21 nets rerouted
 clean-checkout sign-offs,    sign-off          +10.1     0          +1.9                     0      SIGNOFF PASS both, 1.1:
 1.0 and 1.1 (``eco1.rst``)                                                                          43,000 cells, frozen met
+grade trial, release 1.1     ECO after route   -2.0      -5.5       +2.1                     0      833 ps, 44,525 instances
+RTL (``grade1200.rst``)
+grade, intake or drain unit  ECO after route   +23.3 and +0.0       +2.1 and                 0      44,745 and 46,131
+alone (``grade1200.rst``)                      +1.9                 +2.0                            instances
+grade, both units            ECO after route   +8.4      0          +2.2                     0      46,277 instances, 49.9%
+(``grade1200.rst``)
+grade development sign-off   sign-off          +7.8      0          +1.8                     0      all but coverage passed,
+(``grade1200.rst``)                                                                                 drop 2.49%, 158.0 mW
 ============================ ================= ========= ========== ======== =============== ====== ============================
 
 The trial synthesis ran on the RTL of commit ff9c562 and the placement runs on the RTL before the timing
@@ -49,7 +57,9 @@ fixes of commit c4d7768. The routed and first sign-off runs are on the layout th
 builds, and grid run 6 on the layout that commit 41ef0b8 builds. Closure run 11 is the layout that commit
 17044f3 builds, and the clean-checkout sign-offs ran on commits 3317b98 and 6ee2cac (release 1.0), which build the same
 layout. From closure run 7 on, the flow's figures are timed on sign-off's extraction. The release 1.1 ECO
-and both clean-checkout sign-offs of its record ran on commit d098989.
+and both clean-checkout sign-offs of its record ran on commit d098989. The speed grade's trial and unit runs ran on the
+flow of commit b71d146 with the units named, and its development sign-off on the layout that commit
+b71d146 builds.
 
 Bank count
 ----------
