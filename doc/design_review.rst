@@ -226,8 +226,9 @@ with a failing case, and the grade carries every fix.
        own netlist and judged against 46%.
      - floorplan check on the grade's netlist (46.44%), placement trial of
        the drain band (30.7% of its free rows), sign-off's frozen check on
-       ports, pins, pin order and outline against release 1.0's final DEF,
-       the die area goal
+       ports, pins, pin order and outline against release 1.0's final DEF
+       (no change in the clean-checkout sign-off of commit 2ec3992), the die
+       area goal
    * - SG-2
      - Built with release 1.0's settings, the grade writes release 1.0's
        synthesis and layout folders, which release 1.1 starts from and both
@@ -244,7 +245,7 @@ with a failing case, and the grade carries every fix.
        are whole files in ``grade1200/rtl``.
      - one clean checkout running the sign-offs of release 1.0, release 1.1
        and the grade in turn, with release 1.0's final DEF at its earlier
-       checksum
+       checksum (commit 2ec3992: SIGNOFF PASS on all three, md5 211ef19e)
    * - SG-3
      - With two output entries loaded from registered state, the step of
        ``test=registers`` that disables the drain with a beat on the port

@@ -657,10 +657,13 @@ macros' read time.
 
 The grade draws more power than release 1.x because the clock is faster and
 the line buffer's entries take the port in every cycle in which it is ready.
-In the grade's development sign-off the workload drew 158.0 mW at TT, 132.6
-mW of it in the register files (release 1.x: 144.2 and 121.7 mW), and the
-static drop was 2.28% on VDD and 2.49% on VSS against the 3% bar, with the
-bumps at release 1.0's origin.
+In the grade's sign-off from a clean checkout of commit 2ec3992 the workload
+drew 158.0 mW at TT, 132.6 mW of it in the register files (release 1.x: 144.2
+and 121.7 mW), and the static drop was 2.28% on VDD and 2.49% on VSS against
+the 3% bar, with the bumps at release 1.0's origin. A chip that budgeted its
+grid for release 1.x gives the grade 13.8 mW more at TT. The views and timing
+models above are those of the same build. The grade was signed off with
+setup +7.8 ps at SS and hold +1.8 ps at FF.
 
 Not checked
 ===========

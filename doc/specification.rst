@@ -1112,3 +1112,8 @@ for release 1.1's RTL placed the same way, well below the placement density
 of 0.62. Scan, grid, placement, clock tree, routing and the timing rounds on
 sign-off's extraction are release 1.0's flow with the grade's period and
 budgets.
+
+The grade's layout, built from a clean checkout of commit 2ec3992, was signed
+off with setup +7.8 ps at SS (the reset pin into its synchronizer), hold +1.8
+ps at FF, a static drop of 2.28% on VDD and 2.49% on VSS, 44,272 placed cells
+and 49.9% utilization after routing.

@@ -185,6 +185,12 @@ same workload figures as release 1.x (line rate 100%, write latency 5
 cycles, drain 16 cycles), and ``test=registers`` and ``test=drain`` cover the
 drain enable's trap of the speed grade review (SG-3).
 
+In the grade's sign-off from a clean checkout of commit 2ec3992, with both
+benches below as extra benches, coverage was 99.6% of lines and 99.4% of
+branches, and the mutant check caught 29 of 30 mutants, 20 of 20 in control
+logic. The survivor is release 1.x's in ``grc_ahb_slave`` (see Not checked in
+the integration notes).
+
 Two benches of the grade's own check what release 1.1's bench does not.
 Sign-off runs both as extra benches in its coverage and mutant checks, and
 ``make g1200-benches`` runs them with the simulator.

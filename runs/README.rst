@@ -50,6 +50,9 @@ grade, both units            ECO after route   +8.4      0          +2.2        
 (``grade1200.rst``)
 grade development sign-off   sign-off          +7.8      0          +1.8                     0      all but coverage passed,
 (``grade1200.rst``)                                                                                 drop 2.49%, 158.0 mW
+clean-checkout sign-offs,    sign-off          +7.8      0          +1.8                     0      SIGNOFF PASS all three,
+1.0, 1.1, 2.0                                                                                       2.0: 44,272 cells, 49.9%,
+(``grade1200.rst``)                                                                                 frozen met, 1.0 DEF same
 ============================ ================= ========= ========== ======== =============== ====== ============================
 
 The trial synthesis ran on the RTL of commit ff9c562 and the placement runs on the RTL before the timing
@@ -59,7 +62,8 @@ builds, and grid run 6 on the layout that commit 41ef0b8 builds. Closure run 11 
 layout. From closure run 7 on, the flow's figures are timed on sign-off's extraction. The release 1.1 ECO
 and both clean-checkout sign-offs of its record ran on commit d098989. The speed grade's trial and unit runs ran on the
 flow of commit b71d146 with the units named, and its development sign-off on the layout that commit
-b71d146 builds.
+b71d146 builds. The clean-checkout sign-offs of all three releases ran on commit 2ec3992, whose grade
+layout gives the same figures as b71d146's.
 
 Bank count
 ----------

@@ -83,6 +83,57 @@ no change, mutants 29 of 30 and 19 of 20 in control logic. The control survivor 
 (``~acknowledge`` stuck at 1 in ``u_csr.access``), which sign-off's draw reached only on the grade's RTL;
 the grade's counter bench catches it (a later run with both extra benches: 20 of 20 in control logic).
 
+Clean-checkout sign-off
+-----------------------
+
+One clean checkout of commit 2ec3992 (``build/`` empty) ran, in turn, ``make signoff SIGNOFF_JOBS=12``
+(release 1.0, 33 minutes), ``make signoff-eco1 SIGNOFF_JOBS=12`` (release 1.1, 35 minutes) and
+``make signoff-1200 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` (release 2.0, 38 minutes). Release 1.0's
+final DEF came out byte-identical to its earlier builds (md5 211ef19eac86ae880634e375ea5432b4). The
+verdicts::
+
+    SIGNOFF PASS choshi_grc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS choshi_grc_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS choshi_grc_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Release 1.1's record check compared its figures with ``signoff.csv`` and passed; the grade's wrote its 17
+figures there for the first time (``runs/signoff.csv``). Every figure of the grade equals the development
+sign-off's, and the layout picture is the same file. Excerpts of the grade's report
+(``build/g1200/signoff/choshi_grc_1200/report.json``)::
+
+    slack     setup/func/SS    0.007772 ns (at least 0), rst_n to u_core_reset_sync.stage_first$_DFF_P_/D
+              hold/func/FF     0.001757 ns (at least 0), el_rec_index[120] to u_list_store.port_rec_index[120]$_DFF_P_/D
+              setup/shift/SS   6.0351 ns (at least 0), rst_n to u_bank[10].error_offset$_SDFF_PP0_/D
+              hold/shift/FF    0.001757 ns (at least 0), el_rec_index[120] to u_list_store.port_rec_index[120]$_DFF_P_/D
+    ir        drop/VDD         2.2831 % (at most 3), 16 mV at u_staging.u_regfile[15].u_macro (190.642, 100.512)
+              drop/VSS         2.4926 % (at most 3), 17.4 mV at u_staging.u_regfile[0].u_macro (6.664, 100.128)
+    power     total            158 mW on the run test=workload, mode func, corner TT
+    frozen    ports, pins, pin_order, outline   0 changes
+    equiv     registers        8279 of 8279 registers' next states proved equal to the synthesised netlist
+    mutants   all              96.667 % (at least 85), 29 of 30 caught
+              control          100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+    coverage  lines            99.573 % (at least 90), 466 of 468 covered
+              branches         99.419 % (at least 90), 171 of 172 covered
+    routing   rules            0 violations
+    goals     bench_line_rate_pct 100 (at least 100); bench_write_latency_cycles 5 (at most 6);
+              bench_drain_cycles 16 (at most 16); die_area_um2 26304 (at most 26304)
+    figures   placed_cells 44272, utilisation_pct 49.91, macro_power_mw 132.61, clock_skew_ns 0.0303
+
+The project's own checks on the same build (``make signoff-1200``)::
+
+    check_floorplan: PASS build/g1200/pnr/7_place.def (11 items)  utilization 46.44%
+    check_gds_layers: PASS build/g1200/final/choshi_grc.gds: 40 layers with shapes, highest metal M7
+    check_vt_share: PASS build/g1200/final/choshi_grc.v: SLVT 2188 of 44272 instances, 4.94% (at most 28%)
+    scan_shift: PASS, 16 chains shifted 612 cycles at 10.0 ns
+    xcheck: PASS, 303 core and 109 fabric cycles sampled after reset, no control output unknown
+    check_views: PASS build/g1200/views (12 items)  readback func slow setup 8.4, func fast hold 2.2
+    agreement      PASS  setup 8.4 against 8.4, hold 2.2 against 2.2
+    check-faults: 8 views fault cases and 2 bench faults fail on their bad inputs
+
+Slack along the way, worst setup at SS in the functional mode: -37.0 ps placed (ideal clocks), +5.9 ps
+after global route by path class (-15.3 ps by the flow's own global-route parasitics), +8.4 ps on the
+final layout in the flow and +7.8 ps in sign-off. Hold at FF: +2.2 ps in the flow, +1.8 ps in sign-off.
+
 Failed on the way
 -----------------
 

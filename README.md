@@ -4,7 +4,8 @@ choshi-grc is the indexed-gather return coalescer of one core of a long-vector p
 line responses from the L2 return network, writes each line's 32-bit words into the element slots that the
 line's element list names, and drains every completed 256-element vector to the vector register file at 16
 elements a cycle. It is built flat in ASAP7 on a seven-layer metal stack (M1 to M7) at 1.1 GHz at the slow
-corner, with 16 staging banks and 20 two-port 128x64 register-file macros.
+corner, with 16 staging banks and 20 two-port 128x64 register-file macros. Release 2.0 is its 1.2 GHz speed grade,
+choshi_grc_1200, in the same outline and pin map.
 
 ![routed layout](runs/closure.png)
 
@@ -43,6 +44,52 @@ time its ECO rounds on sign-off's extraction, which it now follows within 0.3 ps
 buffer, reordered the scan chains by clock-tree leaf and halved the hold buffers. The outline that 46%
 utilization gives from the frozen netlist is a die of 197.208 x 133.380 um (26,304 um2), a goal of the
 specification's limits.
+
+## Release 2.0, speed grade choshi_grc_1200
+
+Release 2.0 is the 1.2 GHz speed grade of the block: `clk` at 833 ps at the slow corner, with release 1.1's
+function, registers, ports, pin positions, pin order, outline and fabric clock, so that it drops into
+release 1.x's slot. It is built beside release 1.x, never over it: `rtl/`, `tb/` and `model/` are
+unchanged, and the grade takes release 1.1's RTL with its own versions of two units
+(`grade1200/rtl/grc_intake.sv`, `grade1200/rtl/grc_drain.sv`), its own constraints per mode, settings and
+build folder (`build/g1200`), and release 1.0's flow scripts through variables whose defaults are release
+1.0's. The floorplan is release 1.0's fixed outline, rows, macro positions, bands and pin map. Release 1.1's
+bench, model and bench patch judge it unchanged, and two benches of the grade's own check the drain port
+and the line counter beyond them. Record: [runs/grade1200.rst](runs/grade1200.rst).
+
+The two RTL changes, each from the path report of release 1.1's RTL at 833 ps:
+
+- The intake opens each line-buffer entry's clock gate from a registered ready flag, the flush flag and the
+  write pointer, no longer from `lr_valid`, whose 542 ps budget left the 22 gate enables 53.8 ps short
+  after global route.
+- The drain shows its pins through a multiplexer of the output register and the staging macros' held
+  beat, selected by a flip-flop, so that `dr_ready` feeds flip-flop data inputs only, no clock gate, macro
+  read enable or wide select.
+
+All three releases were signed off from one clean checkout of commit 2ec3992, in turn: `make signoff`
+rebuilt release 1.0 to its earlier final DEF (md5 211ef19e) and ended in SIGNOFF PASS (29 checks),
+`make signoff-eco1` ended in SIGNOFF PASS (31 checks), and `make signoff-1200 SIGNOFF_FLAGS=--record`
+ended in SIGNOFF PASS (29 checks, among them the frozen check with no change to the ports, pins, pin order
+and outline of release 1.0). The project's own checks passed on all three, and `signoff/pending` is empty.
+
+| figure (sign-off of the clean checkout) | release 1.0 and 1.1 | release 2.0 |
+|---|---|---|
+| `clk` period at SS | 909 ps | 833 ps |
+| setup at SS (func, shift) | +10.1 ps | +7.8 ps (`rst_n` into its synchronizer) |
+| hold at FF (func, shift) | +1.9 ps | +1.8 ps |
+| static IR drop, VDD / VSS | 2.09% / 2.28% | 2.28% / 2.49% |
+| power at TT on the workload (in the macros) | 144.2 mW (121.7 mW) | 158.0 mW (132.6 mW) |
+| placed cells without fill, taps and decaps | 42,992 / 43,000 | 44,272 |
+| utilization after the scan swap / routed | 45.8% / 49.4% | 46.4% / 49.9% |
+| SLVT share | 3.16% | 4.94% |
+| line rate, write latency, drain | 100%, 5 cycles, 16 cycles | 100%, 5 cycles, 16 cycles |
+
+The figures of release 2.0 that involve the register-file macros rest on their typical-only timing view
+and are estimates, as in release 1.x. Known limits beyond release 1.x's: the worst setup path is the
+reset pin's bound into its synchronizer at +7.8 ps and the worst hold +1.8 ps, both thin; the line
+buffer's entries take the port in every ready cycle, which costs power; at the edge at which a core reset
+takes effect the grade's drain pins may change, since they then show the macros' last read data (stated in
+the Interface Specification); the first beat of a vector comes one cycle earlier than in release 1.x; the 12-bank copy of the grade's drain was run with two bench runs only.
 
 ## Release 1.1
 
@@ -109,7 +156,7 @@ which tool runs each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the same first three on release 1.1's patched copy, synthesis, the flow through global placement with its checks, equivalence of the placed netlist to the RTL, sign-off's early check, the floorplan and scan check and the checks' fault cases |
+| `make ci` | the test command, in three lanes side by side: sign-off's lock, design, bench and mutant checks, the same first three on release 1.1's patched copy; synthesis, the flow through global placement with its checks, equivalence of the placed netlist to the RTL, sign-off's early check, the floorplan and scan check and the checks' fault cases; and for release 2.0 sign-off's lock, design and bench checks, the grade's two benches and their faults, and its flow through global placement with its floorplan check |
 | `make bench`, `make bench-12` | the testbench with the simulator, at 16 banks and on a 12-bank copy |
 | `make model` | the two protocol models (needs the rumur package) |
 | `make place`, `make eco`, `make views` | the layout through placement, through routing and the ECO rounds, and the hand-off views with their read-back |
@@ -117,6 +164,10 @@ which tool runs each step.
 | `make signoff` | every level from a clean checkout to GDS, the views, the project's own checks, then the whole sign-off (`SIGNOFF_FLAGS=--record` records its figures) |
 | `make eco1`, `make eco1-views` | release 1.1: the patches applied to a copy of the RTL, model and bench, the ECO on release 1.0's final database, its timing round, report, changed paths and GDS, and its views with their read-back |
 | `make signoff-eco1` | release 1.1's own checks on the ECO's layout and patched RTL, then its whole sign-off (`signoff/choshi_grc_eco1.toml`) |
+| `make grade-1200` | release 2.0: the grade's RTL copy, synthesis and layout into `build/g1200`, and its views with their read-back |
+| `make g1200-check-floorplan`, `make g1200-classes`, `make g1200-band` | the grade's floorplan check on its own netlist, its setup slack by path class at each stage, and the drain band's placed density |
+| `make g1200-benches`, `make g1200-bench-faults` | the grade's drain-port and counter benches with the simulator, and the planted faults that each must fail on |
+| `make signoff-1200` | release 2.0's own checks (floorplan, GDS layers, SLVT share, scan shift, four-state check on the grade's RTL, views with read-back and their fault cases, the benches' faults), then its whole sign-off (`signoff/choshi_grc_1200.toml`) |
 
 `build/` holds every result and is rebuilt from the committed files.
 
