@@ -134,6 +134,11 @@ Slack along the way, worst setup at SS in the functional mode: -37.0 ps placed (
 after global route by path class (-15.3 ps by the flow's own global-route parasitics), +8.4 ps on the
 final layout in the flow and +7.8 ps in sign-off. Hold at FF: +2.2 ps in the flow, +1.8 ps in sign-off.
 
+CI (``.ci/run`` in a clean clone with an empty home) on commit 3029d14, the documents of this run on
+top of 2ec3992: 13 of 13 steps passed in 13.6 minutes, the grade's lane (sign-off's lock, design and bench
+checks on the grade, its two benches and their faults, its flow through global placement and floorplan
+check) among them.
+
 Failed on the way
 -----------------
 
