@@ -51,12 +51,30 @@ foreach inst [$block getInsts] {
 global_connect
 detailed_placement
 
-# register files leave the tree while it is built
+# the clock gate that drives a register-file pin alone, if any
+proc pin_gate {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} { return "" }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} { return [$other getInst] }
+    }
+    return ""
+}
+
+# register files leave the tree while it is built. A pin behind a clock gate of its own keeps the gate,
+# which leaves the tree in its place, so that the tap rule below applies to the gate's clock input.
 set macros {}
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     lappend macros $inst
     foreach pin {rclk wclk} {
+        set gate [pin_gate [$inst findITerm $pin]]
+        if {$gate ne ""} {
+            dict set macro_gates [$inst getName] $pin $gate
+            [$gate findITerm CLK] disconnect
+            continue
+        }
         [$inst findITerm $pin] disconnect
     }
 }
@@ -121,7 +139,7 @@ proc gated {net} {
 # register file whose measured lead falls short moves one level further up, unless that overshoots,
 # since dr_ready reaches the read enables unregistered and loses what the lead takes
 set_propagated_clock [all_clocks]
-set macro_buffers {}
+set macro_taps {}
 foreach inst $macros {
     set name [$inst getName]
     lassign [launch_registers $inst] launch flop_pin
@@ -130,22 +148,43 @@ foreach inst $macros {
     while {[tree_parent $tap] ne "" && ([gated $tap] || [net_arrival $tap] > $aim)} {
         set tap [tree_parent $tap]
     }
+    set buffer_name "[string map {\\ {} [ _ ] _ . _} $name]_clock"
+
+    # a gated pin is a net of its own: the gate takes the tap, and a buffer beside the pin drives the pin,
+    # since the gate's smallest size cannot drive the pin's load within the slew limit
+    if {[dict exists $macro_gates $name]} {
+        set bbox [$inst getBBox]
+        foreach pin {rclk wclk} {
+            set gate [dict get $macro_gates $name $pin]
+            [$gate findITerm CLK] connect $tap
+            lassign [[$inst findITerm $pin] getAvgXY] ok pin_x pin_y
+            set side [expr {$pin_x - [$bbox xMin] < [$bbox xMax] - $pin_x ? -1 : 1}]
+            set x [expr {$pin_x / double($dbu) + $side * 2.0}]
+            set y [expr {$pin_y / double($dbu)}]
+            $gate setLocation [expr {round(($x + $side * 1.0) * $dbu)}] [expr {round($y * $dbu)}]
+            $gate setPlacementStatus PLACED
+            insert_buffer -buffer_cell $macro_clock_buffer -load_pins [list "$name/$pin"] -location [list $x $y] \
+                -buffer_name ${buffer_name}_$pin -net_name ${buffer_name}_${pin}_net
+            lappend macro_taps [list $inst $pin [$gate findITerm CLK]]
+        }
+        continue
+    }
+
     foreach pin {rclk wclk} { [$inst findITerm $pin] connect $tap }
     lassign [[$inst findITerm rclk] getAvgXY] ok pin_x pin_y
-    set buffer_name "[string map {\\ {} [ _ ] _ . _} $name]_clock"
     set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins [list "$name/rclk" "$name/wclk"] \
         -location [list [expr {$pin_x / double($dbu)}] [expr {[[$inst getBBox] yMin] / double($dbu) - 1.0}]] \
         -buffer_name $buffer_name -net_name ${buffer_name}_net]
-    dict set macro_buffers $name [$block findInst [get_name $buffer]]
+    lappend macro_taps [list $inst rclk [[$block findInst [get_name $buffer]] findITerm A]]
 }
 
+# each tap moves up one level where a pin's lead falls short, unless that overshoots
 for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     set moved 0
-    foreach inst $macros {
-        set buffer [dict get $macro_buffers [$inst getName]]
-        set lead [expr {[lindex [launch_registers $inst] 0] - [get_property [get_pins [$inst getName]/rclk] arrival_max_rise]}]
-        set input [$buffer findITerm A]
+    foreach entry $macro_taps {
+        lassign $entry inst pin input
+        set lead [expr {[lindex [launch_registers $inst] 0] - [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]}]
         set parent [tree_parent [$input getNet]]
         if {$lead >= $macro_clock_lead - 10.0 || $parent eq ""} continue
         set step [expr {[net_arrival [$input getNet]] - [net_arrival $parent]}]
@@ -160,10 +199,12 @@ for {set round 0} {$round < 3} {incr round} {
 
 # register files' lead over their launching flops
 proc report_macro_clocks {} {
-    foreach inst $::macros {
+    foreach entry $::macro_taps {
+        lassign $entry inst pin
         set launch [lindex [launch_registers $inst] 0]
-        set arrival [get_property [get_pins [$inst getName]/rclk] arrival_max_rise]
-        puts [format "macro clock %-36s launch %6.1f  macro %6.1f  lead %5.1f ps" [$inst getName] $launch $arrival [expr {$launch - $arrival}]]
+        set arrival [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+        set label [expr {$pin eq "rclk" && ![dict exists $::macro_gates [$inst getName]] ? [$inst getName] : "[$inst getName]/$pin"}]
+        puts [format "macro clock %-36s launch %6.1f  macro %6.1f  lead %5.1f ps" $label $launch $arrival [expr {$launch - $arrival}]]
     }
 }
 report_macro_clocks

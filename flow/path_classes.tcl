@@ -28,7 +28,7 @@ proc unit_of {name} {
     return [regsub {\[.*} $first {}]
 }
 
-# a path end: a port, a clock-gate enable, a register-file pin or a flip-flop
+# a path end: a port, a clock-gate enable (a register file's own gate apart), a register-file pin or a flip-flop
 proc kind_of {object} {
     set name [get_full_name $object]
     if {[llength [get_ports -quiet $name]] && ![string match */* $name]} {
@@ -37,7 +37,10 @@ proc kind_of {object} {
     set cell [get_cells -of_objects $object]
     set master [get_property $cell ref_name]
     set unit [unit_of [get_full_name $cell]]
-    if {[string match ICG* $master]} { return "gate $unit" }
+    if {[string match ICG* $master]} {
+        if {[regexp {u_regfile.*u_(read|write)_gate} [get_full_name $cell]]} { return "macro gate $unit" }
+        return "gate $unit"
+    }
     if {[string match fakeregfile* $master]} { return "macro $unit" }
     return "flop $unit"
 }
