@@ -3,7 +3,7 @@
 # checks with its flow through placement and its floorplan check
 CI_SIGNOFF_STEPS ?= signoff-function signoff-eco1-function
 CI_FLOW_STEPS    ?= gplace equiv-placed early check-floorplan xcheck check-faults check-flow-faults
-CI_GRADE_STEPS   ?= signoff-1200-function g1200-benches g1200-bench-faults g1200-check-floorplan
+CI_GRADE_STEPS   ?= signoff-1200-function g1200-benches g1200-bench-faults g1200-gate-check g1200-gate-check-faults g1200-check-floorplan
 CI_DIR           := $(BUILD)/ci
 
 define ci_lane

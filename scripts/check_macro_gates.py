@@ -1,0 +1,245 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import design_files as files
+
+MACRO = "fakeregfile_128x64"
+GATED_PINS = (("rclk", "ren_in"), ("wclk", "wen_in"))
+BUFFER = re.compile(r"^BUF")
+INVERTER = re.compile(r"^INV")
+CLOCK_GATE = re.compile(r"^ICGx")
+NAME = r"\\\S+(?=\s)|[A-Za-z_][\w$]*"
+INSTANCE = re.compile(r"(%s)\s+(%s)\s*\((.*)\)" % (NAME, NAME), re.S)
+TOKEN = re.compile(r"\s*(\\\S+(?=\s)|[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'[bBhHdD][0-9a-fA-F_]+|[.(){},])")
+PUNCTUATION = set(".(){},")
+
+
+def plain(name):
+    """an escaped name that needs no escape is the same net as its plain spelling"""
+    name = name.strip()
+    return name[1:] if re.match(r"^\\[A-Za-z_][\w$]*$", name) else name
+
+
+def tokens(text, where):
+    found = []
+    position = 0
+    for match in TOKEN.finditer(text):
+        if match.start() != position:
+            break
+        found.append(match.group(1))
+        position = match.end()
+    if text[position:].strip():
+        raise files.InputError("%s: can't read %r" % (where, text[position:position + 40].strip()))
+    return found
+
+
+def connections(body, where):
+    """net of every pin, a bus split into pin[msb] .. pin[0]"""
+    words = tokens(body, where) + [","]
+    pins = {}
+    position = 0
+    while position < len(words) - 1:
+        if words[position:position + 3:2] != [".", "("] or words[position + 1] in PUNCTUATION:
+            raise files.InputError("%s: expected .PIN(, found %s" % (where, " ".join(words[position:position + 3])))
+        pin = words[position + 1]
+        close = words.index(")", position)
+        inside = words[position + 3:close]
+        if inside[:1] == ["{"] and inside[-1:] == ["}"]:
+            nets = inside[1:-1:2]
+            if inside[2:-1:2] != [","] * (len(nets) - 1) or PUNCTUATION & set(nets):
+                raise files.InputError("%s: can't read the bus on pin %s" % (where, pin))
+            bits = [("%s[%d]" % (pin, len(nets) - 1 - index), net) for index, net in enumerate(nets)]
+        elif len(inside) == 1 and inside[0] not in PUNCTUATION:
+            bits = [(pin, inside[0])]
+        elif not inside:
+            bits = []
+        else:
+            raise files.InputError("%s: can't read the connection of pin %s" % (where, pin))
+        if words[close + 1] != "," or pin in pins:
+            raise files.InputError("%s: pin %s is repeated or not followed by a comma" % (where, pin))
+        pins.update((bit, plain(net)) for bit, net in bits)
+        pins.setdefault(pin, None)
+        position = close + 2
+    return {pin: net for pin, net in pins.items() if net is not None}
+
+
+def read_netlist(path, library):
+    with open(path) as handle:
+        text = handle.read()
+    # comments are blanked rather than cut, so that line numbers still hold
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", lambda match: re.sub(r"[^\n]", " ", match.group(0)), text, flags=re.S)
+    netlist = {"cells": {}, "pins": {}, "drivers": {}, "inputs": set()}
+    modules = ends = 0
+    line = 1
+    for statement in text.split(";"):
+        where = "%s:%d" % (path, line + statement.count("\n", 0, len(statement) - len(statement.lstrip())))
+        line += statement.count("\n")
+        words = statement.split()
+        if words[:1] == ["endmodule"]:
+            statement = statement.split("endmodule", 1)[1]
+            words = words[1:]
+            ends += 1
+        if not words or words[0] in ("output", "inout", "wire"):
+            continue
+        if words[0] == "module":
+            modules += 1
+        elif words[0] == "input":
+            names = re.sub(r"\[\d+:\d+\]", " ", statement.split(None, 1)[1]).split(",")
+            netlist["inputs"].update(plain(name) for name in names)
+        elif words[0] == "assign":
+            match = re.fullmatch(r"\s*assign\s+(%s(?:\[\d+\])?)\s*=\s*(%s(?:\[\d+\])?)\s*" % (NAME, NAME), statement)
+            if not match:
+                raise files.InputError("%s: can't read the assign" % where)
+            netlist["drivers"].setdefault(plain(match.group(1)), []).append((None, "an assign from %s" % plain(match.group(2))))
+        else:
+            match = INSTANCE.fullmatch(statement.strip())
+            if not match:
+                raise files.InputError("%s: can't read the statement %s" % (where, " ".join(words[:3])))
+            cell, name = plain(match.group(1)), plain(match.group(2)).lstrip("\\")
+            if cell not in library.cells:
+                raise files.InputError("%s: cell %s of %s is in no LEF read" % (where, cell, name))
+            if name in netlist["cells"]:
+                raise files.InputError("%s: instance %s is repeated" % (where, name))
+            netlist["cells"][name] = cell
+            netlist["pins"][name] = connections(match.group(3), "%s, instance %s" % (where, name))
+            for pin, net in netlist["pins"][name].items():
+                if pin not in library.cells[cell]["pins"]:
+                    raise files.InputError("%s: %s has no pin %s" % (where, cell, pin))
+                if library.is_output(cell, pin):
+                    netlist["drivers"].setdefault(net, []).append((name, pin))
+    # a netlist cut short at a statement's end would read as a smaller design
+    if modules != 1 or ends != 1:
+        raise files.InputError("%s is not one flat module (%d module and %d endmodule statements)" % (path, modules, ends))
+    return netlist
+
+
+def drivers(netlist, net):
+    found = list(netlist["drivers"].get(net, []))
+    if net in netlist["inputs"] or re.sub(r"\[\d+\]$", "", net) in netlist["inputs"]:
+        found.append((None, "input port %s" % net))
+    return found
+
+
+def enable_source(netlist, net):
+    """first net back from an enable that no buffer or inverter drives, and whether an odd number of
+    inverters stands between; timing repair splits an enable net with buffers and inverter pairs"""
+    seen = set()
+    inverted = False
+    while net not in seen:
+        seen.add(net)
+        found = drivers(netlist, net)
+        if len(found) != 1 or found[0][0] is None or "A" not in netlist["pins"][found[0][0]]:
+            break
+        cell = netlist["cells"][found[0][0]]
+        if INVERTER.match(cell):
+            inverted = not inverted
+        elif not BUFFER.match(cell):
+            break
+        net = netlist["pins"][found[0][0]]["A"]
+    return net, inverted
+
+
+def gate_path(netlist, macro, clock, enable):
+    """clock gate and buffers between a macro clock pin and its gate"""
+    pins = netlist["pins"][macro]
+    net = pins.get(clock)
+    if net is None:
+        raise files.InputError("%s is not connected" % clock)
+    buffers = []
+    while True:
+        through = " (through buffers %s)" % " ".join(reversed(buffers)) if buffers else ""
+        found = drivers(netlist, net)
+        if len(found) != 1:
+            raise files.InputError("net %s has %s%s" % (net, "%d drivers" % len(found) if found else "no driver", through))
+        instance, pin = found[0]
+        if instance is None:
+            raise files.InputError("net %s is driven by %s, not a clock gate%s" % (net, pin, through))
+        cell = netlist["cells"][instance]
+        if CLOCK_GATE.match(cell) and pin == "GCLK":
+            break
+        if not BUFFER.match(cell):
+            raise files.InputError("net %s is driven by %s (%s) pin %s, not a buffer or a clock gate%s" % (
+                net, instance, cell, pin, through))
+        if instance in buffers or "A" not in netlist["pins"][instance]:
+            raise files.InputError("buffer %s is in a loop or has no input%s" % (instance, through))
+        buffers.append(instance)
+        net = netlist["pins"][instance]["A"]
+    return instance, list(reversed(buffers)), enable_error(netlist, instance, pins.get(enable), enable)
+
+
+def enable_error(netlist, gate, macro_enable, enable):
+    gate_enable = netlist["pins"][gate].get("ENA")
+    if gate_enable is None or macro_enable is None:
+        return "gate %s ENA or macro pin %s is not connected" % (gate, enable)
+    expected, found = enable_source(netlist, macro_enable), enable_source(netlist, gate_enable)
+    if expected == found:
+        return None
+
+    def traced(net, source):
+        name, inverted = source
+        return net if net == name and not inverted else "%s (from %s%s)" % (net, "inverted " if inverted else "", name)
+    return "gate %s ENA is %s, but %s is %s" % (gate, traced(gate_enable, found), enable, traced(macro_enable, expected))
+
+
+def natural(key):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", " ".join(key))]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="clock gate of every %s clock pin in a flat netlist" % MACRO)
+    parser.add_argument("netlist")
+    arguments = parser.parse_args()
+    try:
+        if not os.path.isfile(arguments.netlist):
+            raise files.InputError("no file at %s" % arguments.netlist)
+        netlist = read_netlist(arguments.netlist, files.Library(files.platform_lefs()))
+    except (files.InputError, OSError, ValueError, IndexError) as error:
+        print("gate-path check: FAIL, can't read %s: %s" % (arguments.netlist, error))
+        return 1
+    macros = [name for name, cell in netlist["cells"].items() if cell == MACRO]
+    if not macros:
+        print("gate-path check: FAIL, %s holds no instance of %s" % (arguments.netlist, MACRO))
+        return 1
+
+    results = {}
+    for macro in macros:
+        for clock, enable in GATED_PINS:
+            try:
+                results[macro, clock] = gate_path(netlist, macro, clock, enable)
+            except files.InputError as error:
+                results[macro, clock] = (None, [], str(error))
+
+    # each gated pin is a net of its own in the layout, so a gate may drive one macro pin only
+    by_gate = {}
+    for key, (gate, _, _) in results.items():
+        if gate is not None:
+            by_gate.setdefault(gate, []).append(key)
+    for gate, keys in by_gate.items():
+        for key in keys:
+            others = ", ".join("%s %s" % other for other in sorted(keys, key=natural) if other != key)
+            if others:
+                shared = "gate %s also drives %s" % (gate, others)
+                results[key] = (gate, results[key][1], "; ".join(filter(None, (results[key][2], shared))))
+
+    failed = 0
+    for key in sorted(results, key=natural):
+        gate, buffers, error = results[key]
+        if error:
+            failed += 1
+            print("%s %s: FAIL %s" % (key + (error,)))
+        else:
+            print("%s %s: PASS gate %s, buffers %s" % (key + (gate, " ".join(buffers) or "none")))
+    if failed:
+        print("gate-path check: FAIL %d of %d macro pins in %s" % (failed, len(results), arguments.netlist))
+        return 1
+    print("gate-path check: PASS %d macro pins of %d %s in %s" % (len(results), len(macros), MACRO, arguments.netlist))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
