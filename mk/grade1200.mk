@@ -78,9 +78,12 @@ G12_CI_CHECKS ?= lock,design,bench
 signoff-1200-function: g1200-copy
 	signoff run $(G12_CONFIG) -j $(SIGNOFF_JOBS) --only $(G12_CI_CHECKS) --out $(G12_DIR)/signoff/function
 
-# the project's checks on the grade's layout and RTL, then its whole sign-off
+# the project's checks on the grade's layout and RTL, then its whole sign-off. Release 1.0's final layout
+# is built first, since the frozen check compares the grade's ports, pins and outline with it.
 signoff-1200: grade-1200
+	$(MAKE) --no-print-directory $(FINAL_DIR)/$(TOP).def
 	$(MAKE) --no-print-directory g1200-check-floorplan
+	$(MAKE) --no-print-directory g1200-gate-check GATE_NETLIST=$(G12_FINAL)/$(TOP).v
 	$(MAKE) --no-print-directory check-gds FINAL_GDS=$(G12_FINAL)/$(TOP).gds
 	$(MAKE) --no-print-directory check-vt VT_DESIGN=$(G12_FINAL)/$(TOP).v
 	mkdir -p $(G12_DIR)/checks/scan $(G12_DIR)/checks/xcheck
@@ -103,6 +106,14 @@ g1200-classes: $(G12_PNR)/7_place.odb $(G12_PNR)/9_groute.odb $(G12_FINAL)/$(TOP
 	  CLASS_REPORT=$(G12_DIR)/classes_final.txt $(PNR) -log $(G12_DIR)/classes_final.log flow/path_classes.tcl > /dev/null
 	for stage in placed groute final; do head -n 12 $(G12_DIR)/classes_$$stage.txt; done
 
+# hold buffers of the grade's routed layout, classed by the paths they delay
+.PHONY: g1200-hold-buffers
+g1200-hold-buffers: $(G12_FINAL)/$(TOP).odb $(G12_FINAL)/$(TOP).spef
+	rm -f $(G12_DIR)/hold_buffers.rpt
+	$(G12_FLOW_ENV) HOLD_DB=$< HOLD_SPEF=$(G12_FINAL)/$(TOP).spef HOLD_REPORT=$(G12_DIR)/hold_buffers.rpt \
+	  $(PNR) -log $(G12_DIR)/hold_buffers.log flow/hold_buffers.tcl > /dev/null || { tail -n 20 $(G12_DIR)/hold_buffers.log; exit 1; }
+	cat $(G12_DIR)/hold_buffers.rpt
+
 # density of the drain band, where the grade's output multiplexers sit, after placement
 .PHONY: g1200-band
 g1200-band: $(G12_PNR)/7_place.def
@@ -113,7 +124,7 @@ g1200-band: $(G12_PNR)/7_place.def
 # the grade's own benches beyond release 1.1's: the drain-port bench runs release 1.1's bench unchanged and
 # checks the drain port at every edge, and the counter bench clears LINES while lines stream in. Each must
 # pass on the grade's RTL and fail on a copy with its planted fault, which release 1.1's bench passes.
-G12_BENCHES       := port counter
+G12_BENCHES       := port counter clock
 G12_port_TOP      := drain_port_tb
 G12_port_BENCH    := tests/grade1200/drain_port_tb.sv
 G12_port_RUNS     := test=drain,seed=3 test=registers test=core_reset test=fabric_reset,seed=4
@@ -124,6 +135,11 @@ G12_counter_BENCH := tests/grade1200/counter_clear_tb.sv
 G12_counter_RUNS  := seed=1 seed=2
 G12_counter_FAULT := tests/faults/grade1200/csr_repeated_access.patch
 G12_counter_SAYS  := accepted after HREADYOUT rose
+G12_clock_TOP     := macro_clock_tb
+G12_clock_BENCH   := tests/grade1200/macro_clock_tb.sv
+G12_clock_RUNS    := test=workload test=drain,seed=3 test=core_reset test=registers
+G12_clock_FAULT   := tests/faults/grade1200/gate_open.patch
+G12_clock_SAYS    := rclk rose with ren_in low
 G12_BENCH_DIR     := $(G12_DIR)/checks/benches
 BENCH_FILES        = $(sort $(wildcard $(BENCH_SOURCES)/rtl/*.sv)) $(BENCH_SOURCES)/rtl/models/fakeregfile_128x64.sv \
                      $(BENCH_SOURCES)/tb/ICGx1_ASAP7_75t_R.sv $(BENCH_SOURCES)/model/grc_model_pkg.sv \
@@ -148,7 +164,8 @@ g1200-bench-faults: g1200-copy
 	@failed=0; \
 	for bench in $(G12_BENCHES); do \
 	  case $$bench in port) patch=$(G12_port_FAULT); says="$(G12_port_SAYS)" ;; \
-	    counter) patch=$(G12_counter_FAULT); says="$(G12_counter_SAYS)" ;; esac; \
+	    counter) patch=$(G12_counter_FAULT); says="$(G12_counter_SAYS)" ;; \
+	    clock) patch=$(G12_clock_FAULT); says="$(G12_clock_SAYS)" ;; esac; \
 	  dir=$(G12_BENCH_DIR)/faults/$$bench; rm -rf $$dir && mkdir -p $$dir/build/g1200; \
 	  cp -r $(G12_COPY) $$dir/build/g1200/src && patch -s -p1 -d $$dir < $$patch || exit 1; \
 	  scripts/expect_failure.sh grade1200/$$(basename $$patch .patch) $$dir/make.log "$$says" \

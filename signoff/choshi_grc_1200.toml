@@ -42,3 +42,11 @@ plusargs = ["+test=drain +seed=3", "+test=registers", "+test=core_reset", "+test
 top = "counter_clear_tb"
 files = ["tests/grade1200/counter_clear_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# the read and write clocks of the 20 register-file macros while release 1.1's bench runs unchanged: each
+# rises at a clk edge exactly when its enable or scan_en is high, and never between edges
+[[extra_bench]]
+top = "macro_clock_tb"
+files = ["$grade/src/model/grc_model_pkg.sv", "$grade/src/tb/grc_traffic_pkg.sv", "$grade/src/tb/choshi_grc_tb.sv",
+         "tests/grade1200/macro_clock_tb.sv"]
+plusargs = ["+test=workload", "+test=drain +seed=3", "+test=core_reset", "+test=registers"]
