@@ -61,10 +61,13 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$fabric -max 413 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 # rst_n and hresetn are asynchronous at the pins and, while test_mode is 0, reach only the first stage of their
-# reset synchronizers: bound the wire to one period of the sampling clock and check no hold.
-set_max_delay -ignore_clock_latency 833 -from [get_ports rst_n]
+# reset synchronizers. A change that comes within the port budget must be taken at the next edge, so that
+# the reset takes effect at the third edge: the path is bounded to one period with both clock latencies
+# counted, as a synchronous input is timed. No hold is checked, since a change that misses an edge is
+# taken one edge later.
+set_max_delay 833 -from [get_ports rst_n] -to [get_pins u_core_reset_sync.stage_first*/D]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 2500 -from [get_ports hresetn]
+set_max_delay 2500 -from [get_ports hresetn] -to [get_pins u_fabric_reset_sync.stage_first*/D]
 set_false_path -hold -from [get_ports hresetn]
 
 set crossing_bound 833
