@@ -150,13 +150,17 @@ foreach inst $macros {
     }
     set buffer_name "[string map {\\ {} [ _ ] _ . _} $name]_clock"
 
-    # a gated pin is a net of its own: the gate takes the tap, and a buffer beside the pin drives the pin,
-    # since the gate's smallest size cannot drive the pin's load within the slew limit
+    # a gated pin is a net of its own: its gate sits beside the pin, and a buffer beside the gate drives the
+    # pin, since the gate's smallest size cannot drive the pin's load within the slew limit. One buffer by
+    # the tap's driver feeds both gates, so that the tree's net, balanced without them, carries one short
+    # stub for the register file instead of a wire to each gate.
     if {[dict exists $macro_gates $name]} {
         set bbox [$inst getBBox]
+        set gate_clocks {}
         foreach pin {rclk wclk} {
             set gate [dict get $macro_gates $name $pin]
             [$gate findITerm CLK] connect $tap
+            lappend gate_clocks "[$gate getName]/CLK"
             lassign [[$inst findITerm $pin] getAvgXY] ok pin_x pin_y
             set side [expr {$pin_x - [$bbox xMin] < [$bbox xMax] - $pin_x ? -1 : 1}]
             set x [expr {$pin_x / double($dbu) + $side * 2.0}]
@@ -165,8 +169,14 @@ foreach inst $macros {
             $gate setPlacementStatus PLACED
             insert_buffer -buffer_cell $macro_clock_buffer -load_pins [list "$name/$pin"] -location [list $x $y] \
                 -buffer_name ${buffer_name}_$pin -net_name ${buffer_name}_${pin}_net
-            lappend macro_taps [list $inst $pin [$gate findITerm CLK]]
         }
+        foreach iterm [$tap getITerms] {
+            if {[$iterm isOutputSignal]} { lassign [$iterm getAvgXY] ok tap_x tap_y }
+        }
+        set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $gate_clocks \
+            -location [list [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]] \
+            -buffer_name ${buffer_name}_gates -net_name ${buffer_name}_gates_net]
+        lappend macro_taps [list $inst rclk [[$block findInst [get_name $buffer]] findITerm A]]
         continue
     }
 
