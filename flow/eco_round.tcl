@@ -63,7 +63,7 @@ if {$added_buffers || $hold < $eco_hold_margin || $setup < $eco_setup_floor} {
     remove_fillers
     global_route -start_incremental
     if {$setup < $eco_setup_floor} {
-        repair_timing -setup -setup_margin 0 -skip_pin_swap
+        repair_timing -setup -setup_margin $eco_setup_floor -skip_pin_swap
     }
     unset_dont_use $hold_cells
     unset_case_analysis [get_ports scan_en]
