@@ -1,21 +1,79 @@
 `timescale 1ns / 1ps
 
+package macro_clock_pkg;
+
+  localparam int GROUPS = 4;
+
+  localparam int STAGING_READ  = 0;
+  localparam int STAGING_WRITE = 1;
+  localparam int LIST_READ     = 2;
+  localparam int LIST_WRITE    = 3;
+
+  localparam string GROUP_NAME [GROUPS] = '{"staging read", "staging write", "list read", "list write"};
+  localparam int    GROUP_PORTS [GROUPS] = '{16, 16, 4, 4};
+
+  int     ports    [GROUPS];
+  longint enabled  [GROUPS];
+  longint gated    [GROUPS];
+  longint unknown  [GROUPS];
+  longint failures [GROUPS];
+  int     strays;
+
+  int     opened;
+  int     closed;
+  bit     bench_closed;
+  bit     bench_passed;
+
+  function automatic bit contains(string text, string word);
+    for (int i = 0; i + word.len() <= text.len(); i++)
+      if (text.substr(i, i + word.len() - 1) == word)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void report();
+    longint total_failures = 0;
+    string  unchecked = "";
+    bit     bound = strays == 0;
+
+    for (int g = 0; g < GROUPS; g++) begin
+      $display("macro clocks, %s: %0d ports, %0d enabled edges, %0d gated-off edges (duty %0.2f%%), %0d edges before a known enable, %0d failures",
+               GROUP_NAME[g], ports[g], enabled[g], gated[g],
+               enabled[g] + gated[g] == 0 ? 0.0 : 100.0 * enabled[g] / (enabled[g] + gated[g]),
+               unknown[g], failures[g]);
+      total_failures += failures[g];
+      if (enabled[g] == 0 || gated[g] == 0)
+        unchecked = {unchecked, unchecked == "" ? "" : ", ", GROUP_NAME[g]};
+      if (ports[g] != GROUP_PORTS[g])
+        bound = 1'b0;
+    end
+
+    if (!bound)
+      $error("BENCH FAIL: macro clocks, checkers bound to %0d staging and %0d list-store macros and %0d others, expected %0d and %0d",
+             ports[STAGING_READ], ports[LIST_READ], strays, GROUP_PORTS[STAGING_READ], GROUP_PORTS[LIST_READ]);
+    else if (total_failures > 0)
+      $error("BENCH FAIL: macro clocks, %0d gated-clock failures", total_failures);
+    else if (unchecked != "")
+      $error("BENCH FAIL: macro clocks, no enabled access or no gated-off edge seen on %s", unchecked);
+    else if (!bench_passed)
+      $display("macro clocks: release 1.1's bench did not pass, see its verdict above");
+    else
+      $display("BENCH PASS");
+  endfunction
+
+endpackage
+
+// bound into every fakeregfile_128x64, so it finds the macros by module on the RTL and on a flat netlist alike
 module macro_clock_check #(
-  parameter string UNIT  = "u_staging",
-  parameter int    INDEX = 0,
-  parameter string PORT  = "read",
-  parameter string CLOCK = "rclk",
+  parameter string PORT   = "read",
+  parameter string CLOCK  = "rclk",
   parameter string ENABLE = "ren_in"
 ) (
-  input  logic   clk,
-  input  logic   scan_en,
-  input  logic   port_clock,
-  input  logic   enable,
-  output longint enabled_edges,
-  output longint gated_edges,
-  output longint unknown_edges,
-  output longint failures
+  input logic port_clock,
+  input logic enable
 );
+
+  import macro_clock_pkg::*;
 
   localparam int REPORTED = 10;
 
@@ -24,7 +82,12 @@ module macro_clock_check #(
     logic    value;
   } rise_t;
 
+  wire clk     = macro_clock_tb.bench.clk;
+  wire scan_en = macro_clock_tb.bench.scan_en;
+
   string   macro;
+  int      group = -1;
+  longint  port_failures = 0;
   rise_t   rises [$];
   realtime edge_at = -1.0;
   bit      edge_pending = 1'b0;
@@ -32,17 +95,33 @@ module macro_clock_check #(
   logic    edge_scan;
   bit      enable_known = 1'b0;
 
+  // the macro is the scope above this checker, whatever its hierarchy
   initial begin
-    macro = $sformatf("bench.dut.%s.u_regfile[%0d].u_macro", UNIT, INDEX);
-    enabled_edges = 0;
-    gated_edges = 0;
-    unknown_edges = 0;
-    failures = 0;
+    macro = $sformatf("%m");
+    for (int i = macro.len() - 1; i > 0; i--)
+      if (macro[i] == ".") begin
+        macro = macro.substr(0, i - 1);
+        break;
+      end
+
+    if (contains(macro, "u_staging"))
+      group = PORT == "write" ? STAGING_WRITE : STAGING_READ;
+    else if (contains(macro, "u_list_store"))
+      group = PORT == "write" ? LIST_WRITE : LIST_READ;
+
+    opened++;
+    if (group < 0) begin
+      strays++;
+      if (strays <= REPORTED)
+        $error("BENCH FAIL: %s %s port, macro in neither u_staging nor u_list_store", macro, PORT);
+    end else
+      ports[group]++;
   end
 
   function automatic void fail(string message);
-    failures++;
-    if (failures <= REPORTED)
+    port_failures++;
+    failures[group]++;
+    if (port_failures <= REPORTED)
       $error("BENCH FAIL: %s %s port, %s", macro, PORT, message);
   endfunction
 
@@ -80,18 +159,18 @@ module macro_clock_check #(
 
     // An unknown enable before the first known one is the state before reset and is not judged.
     if ($isunknown({edge_enable, edge_scan})) begin
-      unknown_edges++;
+      unknown[group]++;
       if (enable_known)
         fail($sformatf("%s %b and scan_en %b at the clk edge of %0.3f ns", ENABLE, edge_enable, edge_scan, edge_at));
     end else begin
       enable_known = 1'b1;
       if (edge_enable || edge_scan) begin
-        enabled_edges++;
+        enabled[group]++;
         if (!rose)
           fail($sformatf("%s did not rise at the clk edge of %0.3f ns with %s %b and scan_en %b", CLOCK, edge_at,
                          ENABLE, edge_enable, edge_scan));
       end else begin
-        gated_edges++;
+        gated[group]++;
         if (rose)
           fail($sformatf("%s rose with %s low at the clk edge of %0.3f ns (scan_en low)", CLOCK, ENABLE, edge_at));
       end
@@ -100,87 +179,38 @@ module macro_clock_check #(
   endfunction
 
   always @(negedge clk)
-    if (edge_pending)
+    if (edge_pending && group >= 0)
       judge();
 
-  // the edge that ended the run is left unjudged, but a rise between edges before it is not
-  final
-    foreach (rises[k])
-      if (rises[k].at != edge_at)
-        fail($sformatf("%s rose at %0.3f ns, which is not a clk edge (clk rose at %0.3f ns)", CLOCK, rises[k].at, edge_at));
+  // The edge that ended the run is left unjudged, but a rise between edges before it is not. Final blocks
+  // run in no set order, so whichever of them closes last prints the summary.
+  final begin
+    if (group >= 0)
+      foreach (rises[k])
+        if (rises[k].at != edge_at)
+          fail($sformatf("%s rose at %0.3f ns, which is not a clk edge (clk rose at %0.3f ns)", CLOCK, rises[k].at, edge_at));
+    closed++;
+    if (bench_closed && closed == opened)
+      report();
+  end
 
 endmodule
 
 module macro_clock_tb;
 
-  localparam int BANKS  = 16;
-  localparam int LISTS  = 4;
-  localparam int GROUPS = 4;
-
-  localparam int STAGING_READ  = 0;
-  localparam int STAGING_WRITE = 1;
-  localparam int LIST_READ     = 2;
-  localparam int LIST_WRITE    = 3;
-
-  localparam string GROUP_NAME [GROUPS] = '{"staging read", "staging write", "list read", "list write"};
-  localparam int    GROUP_PORTS [GROUPS] = '{BANKS, BANKS, LISTS, LISTS};
+  import macro_clock_pkg::*;
 
   choshi_grc_tb bench ();
 
-  longint enabled  [GROUPS][BANKS];
-  longint gated    [GROUPS][BANKS];
-  longint unknown  [GROUPS][BANKS];
-  longint failures [GROUPS][BANKS];
+  bind fakeregfile_128x64 macro_clock_check #(.PORT("read"), .CLOCK("rclk"), .ENABLE("ren_in")) read_check (
+    .port_clock (rclk),
+    .enable     (ren_in)
+  );
 
-  // staging macros
-  for (genvar i = 0; i < BANKS; i++) begin : staging
-    macro_clock_check #(.UNIT("u_staging"), .INDEX(i), .PORT("read"), .CLOCK("rclk"), .ENABLE("ren_in")) read_check (
-      .clk           (bench.clk),
-      .scan_en       (bench.scan_en),
-      .port_clock    (bench.dut.u_staging.u_regfile[i].u_macro.rclk),
-      .enable        (bench.dut.u_staging.u_regfile[i].u_macro.ren_in),
-      .enabled_edges (enabled[STAGING_READ][i]),
-      .gated_edges   (gated[STAGING_READ][i]),
-      .unknown_edges (unknown[STAGING_READ][i]),
-      .failures      (failures[STAGING_READ][i])
-    );
-
-    macro_clock_check #(.UNIT("u_staging"), .INDEX(i), .PORT("write"), .CLOCK("wclk"), .ENABLE("wen_in")) write_check (
-      .clk           (bench.clk),
-      .scan_en       (bench.scan_en),
-      .port_clock    (bench.dut.u_staging.u_regfile[i].u_macro.wclk),
-      .enable        (bench.dut.u_staging.u_regfile[i].u_macro.wen_in),
-      .enabled_edges (enabled[STAGING_WRITE][i]),
-      .gated_edges   (gated[STAGING_WRITE][i]),
-      .unknown_edges (unknown[STAGING_WRITE][i]),
-      .failures      (failures[STAGING_WRITE][i])
-    );
-  end
-
-  // list-store macros
-  for (genvar j = 0; j < LISTS; j++) begin : list_store
-    macro_clock_check #(.UNIT("u_list_store"), .INDEX(j), .PORT("read"), .CLOCK("rclk"), .ENABLE("ren_in")) read_check (
-      .clk           (bench.clk),
-      .scan_en       (bench.scan_en),
-      .port_clock    (bench.dut.u_list_store.u_regfile[j].u_macro.rclk),
-      .enable        (bench.dut.u_list_store.u_regfile[j].u_macro.ren_in),
-      .enabled_edges (enabled[LIST_READ][j]),
-      .gated_edges   (gated[LIST_READ][j]),
-      .unknown_edges (unknown[LIST_READ][j]),
-      .failures      (failures[LIST_READ][j])
-    );
-
-    macro_clock_check #(.UNIT("u_list_store"), .INDEX(j), .PORT("write"), .CLOCK("wclk"), .ENABLE("wen_in")) write_check (
-      .clk           (bench.clk),
-      .scan_en       (bench.scan_en),
-      .port_clock    (bench.dut.u_list_store.u_regfile[j].u_macro.wclk),
-      .enable        (bench.dut.u_list_store.u_regfile[j].u_macro.wen_in),
-      .enabled_edges (enabled[LIST_WRITE][j]),
-      .gated_edges   (gated[LIST_WRITE][j]),
-      .unknown_edges (unknown[LIST_WRITE][j]),
-      .failures      (failures[LIST_WRITE][j])
-    );
-  end
+  bind fakeregfile_128x64 macro_clock_check #(.PORT("write"), .CLOCK("wclk"), .ENABLE("wen_in")) write_check (
+    .port_clock (wclk),
+    .enable     (wen_in)
+  );
 
   // The summary is printed after release 1.1's bench has given its verdict, so the run must end on a verdict
   // again. Its pass is repeated only as its report gives it. Its watchdog stops the run at 60 us without
@@ -188,44 +218,10 @@ module macro_clock_tb;
   localparam realtime WATCHDOG = 60us;
 
   final begin
-    longint group_enabled;
-    longint group_gated;
-    longint group_unknown;
-    longint group_failures;
-    longint total_failures = 0;
-    string  unchecked = "";
-    bit     bench_passed;
-
-    for (int g = 0; g < GROUPS; g++) begin
-      group_enabled = 0;
-      group_gated = 0;
-      group_unknown = 0;
-      group_failures = 0;
-      for (int p = 0; p < GROUP_PORTS[g]; p++) begin
-        group_enabled += enabled[g][p];
-        group_gated += gated[g][p];
-        group_unknown += unknown[g][p];
-        group_failures += failures[g][p];
-      end
-      $display("macro clocks, %s: %0d ports, %0d enabled edges, %0d gated-off edges (duty %0.2f%%), %0d edges before a known enable, %0d failures",
-               GROUP_NAME[g], GROUP_PORTS[g], group_enabled, group_gated,
-               group_enabled + group_gated == 0 ? 0.0 : 100.0 * group_enabled / (group_enabled + group_gated),
-               group_unknown, group_failures);
-      total_failures += group_failures;
-      if (group_enabled == 0 || group_gated == 0)
-        unchecked = {unchecked, unchecked == "" ? "" : ", ", GROUP_NAME[g]};
-    end
-
     bench_passed = bench.bench_errors == 0 && bench.model != null && bench.model.failures == 0 && $realtime < WATCHDOG;
-
-    if (total_failures > 0)
-      $error("BENCH FAIL: macro clocks, %0d gated-clock failures", total_failures);
-    else if (unchecked != "")
-      $error("BENCH FAIL: macro clocks, no enabled access or no gated-off edge seen on %s", unchecked);
-    else if (!bench_passed)
-      $display("macro clocks: release 1.1's bench did not pass, see its verdict above");
-    else
-      $display("BENCH PASS");
+    bench_closed = 1'b1;
+    if (closed == opened)
+      report();
   end
 
 endmodule
