@@ -20,19 +20,19 @@ choshi_grc_1200,bench_cycles,3507
 choshi_grc_1200,bench_drain_cycles,16
 choshi_grc_1200,bench_line_rate_pct,100
 choshi_grc_1200,bench_write_latency_cycles,5
-choshi_grc_1200,cell_area_um2,6748.91
+choshi_grc_1200,cell_area_um2,6758.72
 choshi_grc_1200,core_area_um2,24894.1
 choshi_grc_1200,die_area_um2,26303.6
-choshi_grc_1200,excepted_endpoints,7018
+choshi_grc_1200,excepted_endpoints,7014
 choshi_grc_1200,exceptions,18
-choshi_grc_1200,hold_slack_ns,0.001757
+choshi_grc_1200,hold_slack_ns,0.002077
 choshi_grc_1200,max_delays_ns,13.333
 choshi_grc_1200,period_ns,0.833
-choshi_grc_1200,power_mw,158.014
-choshi_grc_1200,setup_slack_ns,0.007772
-choshi_grc_1200,synth_cells,35409
-choshi_grc_1200,timed_endpoints,39052
-choshi_grc_1200,wire_length_um,520671
+choshi_grc_1200,power_mw,104.948
+choshi_grc_1200,setup_slack_ns,0.004099
+choshi_grc_1200,synth_cells,35837
+choshi_grc_1200,timed_endpoints,39130
+choshi_grc_1200,wire_length_um,508116
 choshi_grc_eco1,bench_cycles,3467
 choshi_grc_eco1,bench_drain_cycles,16
 choshi_grc_eco1,bench_line_rate_pct,100
