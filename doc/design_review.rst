@@ -260,3 +260,67 @@ with a failing case, and the grade carries every fix.
        grade's RTL, and the grade's ``drain_port_tb``, which checks at every
        edge that no new beat appears while the drain is disabled and that
        the pins change only with a new beat
+
+Power recovery review
+=====================
+
+The plan for release 2.1, which gates the register files' clocks, was
+reviewed against the requirements, the grade's limits and the project as
+built. Two findings came from that review and two more from release 2.0 as
+it landed and from a clean-checkout run of its sign-off target. Release 2.1
+carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - PR-1
+     - A macro clock pin is 25.4 fF with 2 um of wire. The wrapper's ICGx1
+       drives it in about 182 ps with a 362 ps transition at SS, over the
+       library's 320 ps, on all 40 gates, and nothing in the flow resizes it.
+       The class from the staging macros to the ``dr_*`` pins would fall
+       from +74.6 ps to about -117 ps.
+     - high
+     - Each gated pin is a net of its own, driven by a macro clock buffer
+       (BUFx8) beside the pin that the gate beside it feeds.
+     - sign-off's electrical check at SS, the path classes at global route
+       (macro to ``dr_*`` +74.4 ps against release 2.0's +74.6 ps)
+   * - PR-2
+     - The tree stage disconnects both clock pins of every macro and hangs
+       both on one ungated tap buffer. On release 2.1's netlist that strips
+       all 40 gates, so the macro power stays at 132.6 mW and equivalence
+       fails on the macro clock pins, which CI and the RTL benches cannot
+       see.
+     - high
+     - The tree stage keeps each pin on its gate, takes the gate out of the
+       tree instead, applies the tap rule to the gates' clock input through
+       one buffer by the tap, and buffers after the gate. It acts only where
+       a gate drives a macro pin alone.
+     - the gate-path check on the synthesized netlist in CI and on the final
+       netlist in ``make signoff-1200``, with its fault cases; sign-off's
+       equivalence and power goal; release 1.0's final DEF at its checksum in
+       the clean-checkout run
+   * - PR-3
+     - From a clean checkout, ``make signoff-1200`` alone ran every check and
+       failed the frozen check, because release 1.0's final DEF, which it
+       compares with, was never built.
+     - medium
+     - The grade's sign-off target builds release 1.0's final DEF first.
+     - ``make signoff-1200`` as the first run of a clean checkout
+   * - PR-4
+     - Release 2.0's worst setup path, +7.8 ps, is ``rst_n`` into its
+       synchronizer 24 um away. The bound ``set_max_delay
+       -ignore_clock_latency 833`` drops the capture latency but keeps the
+       reference register's 328 ps in the input delay, so the wire was held
+       to about 63 ps instead of what the pin needs.
+     - medium
+     - The Specification states what each reset pin needs (Reset pins). Each
+       pin has one ``set_max_delay`` of one period to its synchronizer's
+       first stage with both latencies counted, and its hold cut.
+     - sign-off's slack, constrained and exceptions checks (``rst_n`` +255.2
+       ps on release 2.0's layout); the path classes on the final layout

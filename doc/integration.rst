@@ -665,6 +665,41 @@ grid for release 1.x gives the grade 13.8 mW more at TT. The views and timing
 models above are those of the same build. The grade was signed off with
 setup +7.8 ps at SS and hold +1.8 ps at FF.
 
+Release 2.1, register-file clock gating
+=======================================
+
+Release 2.1 replaces release 2.0 in the grade. Its pins, budgets, outline,
+abstract LEF and function are release 2.0's, and a chip that integrates
+release 2.0 takes it without a change. Inside, the clock of each
+register-file port runs only in a cycle with that port's enable high.
+
+In the grade's sign-off from a clean checkout of commit 17d19eb the workload
+drew 104.9 mW at TT, 80.5 mW of it in the register files (release 2.0: 158.0
+and 132.6 mW), and the static drop was 1.70% on VDD and 1.53% on VSS against
+the 3% bar, with the bumps at release 1.0's origin. A chip that budgeted its
+grid for release 2.0 gives release 2.1 53.1 mW less at TT, and 39.3 mW less
+than release 1.x. The power depends on the workload more than release 2.0's
+did: with every port enabled in every cycle the register files would draw
+release 2.0's 132.6 mW again. Setup at SS was +4.1 ps and hold at FF +2.1 ps.
+
+The views of release 2.1 are built by ``make grade-1200`` as release 2.0's,
+and the read-back equals the final stage's slack (+3.9 ps setup at slow, +2.1
+ps hold at fast). The abstract LEF is byte for byte release 2.0's. The timing
+models' minimum period of ``clk`` is 755.7 ps at the slow corner and 439.0 ps
+at the fast one (release 2.0: 756.6 and 436.4 ps), and that of ``hclk`` 554.9
+and 281.4 ps (release 2.0: 564.9 and 288.9 ps). The gates sit inside the
+block, so no arc of the models changes its form.
+
+Chip-level test must know that the 40 register-file clock gates have
+``scan_en`` as their test enable, as every other gate of the block. While
+``scan_en`` is high, both clocks of every macro run at each shift edge, and
+the macros read and write at the addresses that the shifted registers
+present. Their contents are undefined after a shift, as in release 2.0,
+where the macro clocks were never gated. With ``scan_en`` low during
+capture, each macro port is clocked only where its enable is high, as in
+functional mode, so an ATPG model must treat the gates like the block's
+other clock gates. The macros are not on any scan chain.
+
 Not checked
 ===========
 
@@ -700,6 +735,12 @@ The following were not checked, or were checked only in part.
 * Equivalence was proved with ``scan_en`` and ``test_mode`` at 0 only, and
   without the ``scan_out`` outputs. Against the RTL, 9 of 28,739 compare
   points rest on 20,000 random cycles and not on a proof.
+* The reset pins' bounds of release 1.x (``set_max_delay
+  -ignore_clock_latency`` of one period from ``rst_n`` and ``hresetn``)
+  drop the capture latency but keep the reference register's latency in the
+  input delay, so they hold the wire tighter than the pins need. Release 1.x
+  keeps these constraints as signed off. The grade bounds each pin as the
+  Specification (Reset pins) derives.
 * The crossing check did not search the shift mode, and it checks structure
   only. The shift-mode entry for ``rst_n`` is listed with a reason and not
   verified.

@@ -730,3 +730,8 @@ from the staging macros, and at 16 banks the drain outputs hold their values
 while ``dr_valid`` is low, as in release 1.x. At the edge at which a core
 reset takes effect they may change, since the pins then show the macros'
 last read data.
+
+Release 2.1 of the grade gates the clock of each register-file port by that
+port's enable inside the block. Nothing changes at the pins: every port,
+budget, response, latency and register above holds for it as for release
+2.0.

@@ -406,7 +406,8 @@ Every register group with an enable is clocked through ``grc_clock_gate``,
 which instantiates ICGx1_ASAP7_75t_R with ``scan_en`` as its test enable.
 The enable of a group with a reset value includes that reset. The staging
 and list macros have ``rclk`` and ``wclk`` both on ``clk`` and are not
-gated.
+gated in release 1.x and 2.0. Release 2.1 of the speed grade gates each port
+by its enable (Release 2.1 power recovery).
 
 Memories
 ========
@@ -998,9 +999,28 @@ the period less the budget and the 27 ps setup uncertainty.
      - 1.0 ns
      - 1,473 ps
 
-The reset pins keep their bound of one period of the sampling clock (833 ps
-for ``rst_n``), and the crossing bound is one period of ``clk``. The grade's
-constraints are in ``grade1200/constraints``.
+The crossing bound is one period of ``clk``. The grade's constraints are in
+``grade1200/constraints``.
+
+Reset pins
+----------
+
+``rst_n`` and ``hresetn`` are asynchronous at the pins, and while
+``test_mode`` is 0 each reaches only the first stage of its synchronizer. The
+reset takes effect at the third edge of its clock after the pin falls (Core
+reset above) when the fall arrives within the pin's budget, 413 ps after the
+mean clock arrival. The first stage must then take the fall at the next edge,
+so the path from the pin to that stage needs what a synchronous input on the
+same budget needs: one period less the budget, the uncertainty and the
+setup time, with the clock latencies at both ends counted (393 ps at 833 ps
+for ``rst_n``, before the setup time). A fall that comes later is taken one
+edge later, which the synchronizer allows, so no hold is checked. The grade
+bounds each pin by one ``set_max_delay`` of one period to its first stage,
+with clock latencies counted, and cuts its hold. Release 1.x's constraints
+keep ``set_max_delay -ignore_clock_latency`` of one period from each pin,
+which drops the capture latency but keeps the reference register's, so
+those bounds are tighter than the pins need (Not checked, in the
+Integration Notes).
 
 Changes to the RTL
 ------------------
@@ -1117,3 +1137,178 @@ The grade's layout, built from a clean checkout of commit 2ec3992, was signed
 off with setup +7.8 ps at SS (the reset pin into its synchronizer), hold +1.8
 ps at FF, a static drop of 2.28% on VDD and 2.49% on VSS, 44,272 placed cells
 and 49.9% utilization after routing.
+
+Release 2.1 power recovery
+==========================
+
+Release 2.1 is release 2.0 with the clock of each register-file port gated
+by that port's enable. Function, registers, ports, pin positions and order,
+outline, macro positions, clocks, port budgets, write latency and drain are
+release 2.0's, and release 1.1's testbench is the judge of the function. It
+replaces release 2.0 in ``grade1200``.
+
+Macro power
+-----------
+
+The macro's Liberty (typical view) charges 1.345 pJ on each rising and each
+falling edge of ``rclk`` and of ``wclk``, whatever ``ren_in`` and ``wen_in``
+are. A port with a free-running clock therefore draws 2.69 pJ a cycle, 3.23
+mW at 1.2 GHz. In release 2.0 both pins of every macro are on ``clk``, and
+the 40 clock pins draw 129 mW of the block's 158.0 mW. Leakage and the data
+pins add about 3.6 mW over all 20 macros.
+
+The ports are used in far fewer cycles. The grade's own clock bench counts,
+at every ``clk`` edge of ``test=workload`` (release 1.1's bench at 833 ps,
+3,444 cycles in the simulator), the edges at which each port's enable is
+high:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Port
+     - Ports
+     - Enabled edges
+     - Duty
+   * - staging read (``ren``)
+     - 16
+     - 33,792
+     - 60.7%
+   * - staging write (``wen``)
+     - 16
+     - 31,444
+     - 56.5%
+   * - list store read
+     - 4
+     - 9,252
+     - 66.5%
+   * - list store write (``take``)
+     - 4
+     - 9,252
+     - 66.4%
+
+With each port clocked only at those edges the macros are expected to draw
+16 x 3.23 x (0.607 + 0.565) + 4 x 3.23 x (0.665 + 0.664) + 3.6 = 81.3 mW,
+and the block about 107 mW. Gating the staging macros alone would leave about
+115 mW, so the list store's ports are gated too.
+
+Gating structure
+----------------
+
+``grc_regfile_128x64`` holds two ``grc_clock_gate`` cells, one per port.
+The read gate takes ``clk`` and ``ren`` and drives ``rclk``, the write gate
+takes ``clk`` and ``wen`` and drives ``wclk``, and both have ``scan_en`` as
+test enable like every other gate of the block. ``ren_in`` and ``wen_in``
+stay connected, so the macro acts exactly as with a free clock: it does
+nothing at an edge without its enable. The staging unit, the list store and
+the top carry ``scan_en`` to the wrapper. The grade's versions of these four
+units are whole files in ``grade1200/rtl``.
+
+Every enable comes from flip-flops, and the path report confirms it for each
+class (``make g1200-classes``, class ``macro gate``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Gate
+     - Enable
+     - Launched by
+   * - staging read, 16
+     - the drain's read enable (read select, drain enable, beat valid)
+     - ``u_drain``, ``u_csr.control``
+   * - staging write, 16
+     - the bank's write enable
+     - ``u_bank[*].write_enable``
+   * - list store read, 4
+     - the intake's list read enable
+     - ``u_intake`` stage and entry registers
+   * - list store write, 4
+     - ``take``
+     - ``u_list_store`` port registers
+
+No cycle of latency is added. The gate's latch passes the enable that is
+set up before the edge, which is the value the macro samples at that edge.
+
+Clock tree
+----------
+
+The macro pin is 25 fF, which the gate's ICGx1 cannot drive within the
+library's 320 ps transition at SS, and the flow does not resize gates.
+Each gated pin is therefore a net of its own, driven by the macro clock
+buffer (BUFx8) beside the pin, which the gate beside it feeds. The tree stage
+takes the gates out of the tree while it is built, as it takes ungated
+macro pins, and then gives each register file one more macro clock buffer
+beside the tap's driver, which feeds both gates. The tap rule is release
+1.0's: the net above the nearest launching flip-flop that is early enough,
+moved up one level where the lead at ``rclk`` falls short of 50 ps and the
+move does not overshoot 100 ps. The buffer at the tap keeps the tree's upper
+nets, which the tree builder balanced without the macros, down to one short
+stub per register file. With a wire from the tap to each gate (20 to 150 um)
+the line port's capture registers sat about 16 ps ahead of the mean clock
+arrival at SS and behind it at FF, and its tightest data paths met setup at
+sign-off by 0.7 ps with hold at +2.0 ps. A pin without a gate of its own keeps release 1.0's structure, so
+release 1.0's layout is unchanged.
+
+The path from a gate's enable register to the gate has about 130 ps less
+than a period, because the gate's clock leads the launching flip-flops by
+the macro clock lead plus the gate and buffer delays, and the gate's enable
+setup time comes off the rest. The worst enable class, the intake's list
+read enable into the list store's read gates, met by +50.7 ps after global
+route and +77.3 ps on the final layout.
+
+The grade's ECO rounds repair setup to +5 ps rather than 0. The line port's
+tightest paths carry the delay cells of their hold at FF, and a repair that
+stops at zero leaves no margin between the flow and sign-off.
+
+Power and timing
+----------------
+
+Release 2.1 was signed off from a clean checkout of commit 17d19eb. The
+power is sign-off's, at TT on ``test=workload`` at 833 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+     - Expected
+   * - block power
+     - 158.0 mW
+     - 104.9 mW
+     - about 107 mW
+   * - register files
+     - 132.6 mW
+     - 80.5 mW
+     - 81.3 mW
+   * - clock network
+     - 5.9 mW
+     - 5.4 mW
+     -
+   * - sequential cells
+     - 9.5 mW
+     - 9.6 mW
+     -
+   * - combinational cells
+     - 9.9 mW
+     - 9.5 mW
+     -
+   * - static drop, VDD / VSS
+     - 2.28% / 2.49%
+     - 1.70% / 1.53%
+     - lower, bar 3%
+   * - setup at SS
+     - +7.8 ps
+     - +4.1 ps
+     -
+   * - hold at FF
+     - +1.8 ps
+     - +2.1 ps
+     -
+
+The 40 gates add 0.5 mW. The worst setup path is ``lr_valid`` into the line
+buffer's ready register, whose hold delay cell on the port net serves the
+other branches of ``lr_valid``. Under the bound of Reset pins above,
+``rst_n`` meets by +247.3 ps and ``hresetn`` by +1,944.3 ps.

@@ -237,6 +237,59 @@ whose edge coincides with that rise cannot tell. The 12-bank copy of the
 grade's drain keeps release 1.x's structure and was run with two runs only
 (``test=errors``, ``test=conflicts`` with seed 5).
 
+Release 2.1
+===========
+
+Release 2.1 changes no function, so release 1.1's bench, the grade's two
+benches and their faults judge it as they judge release 2.0. A gate stuck
+open leaves the function unchanged, so neither these benches nor a mutant of
+an enable can see it. One more bench and one netlist check cover the gated
+clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - What it checks
+   * - ``macro_clock_tb``
+     - Runs release 1.1's bench unchanged (``test=workload``,
+       ``test=drain``, ``test=core_reset``, ``test=registers``) with a
+       checker bound to each port of every register-file macro. At every
+       ``clk`` edge the port's clock must rise exactly when its enable, as
+       it stands before the edge, or ``scan_en`` is high, and a rise at any
+       other time fails. The bench fails unless 16 staging and 4 list-store
+       macros were bound and every port group saw both enabled and gated-off
+       edges. The checker is bound to the macro's module, so the same bench
+       runs on sign-off's flat netlist in the mutant check.
+   * - gate-path check
+     - Reads a netlist and requires each ``rclk`` and ``wclk`` to be reached
+       through buffers only from a clock gate that drives no other macro pin
+       and whose enable is the same signal as that macro's ``ren_in`` or
+       ``wen_in`` (through buffers and inverter pairs, which timing repair
+       puts on either branch). ``make g1200-gate-check`` runs it on the
+       synthesized netlist in CI, and ``make signoff-1200`` on the final
+       netlist.
+
+In release 2.1's sign-off from a clean checkout of commit 17d19eb, with the
+three grade benches as extra benches, coverage was 99.6% of lines and 99.4%
+of branches, and the mutant check caught 29 of 30 mutants, 20 of 20 in
+control logic, with release 1.x's survivor in ``grc_ahb_slave`` left.
+
+The bench fails on a planted fault that ties one read gate's enable high,
+which release 1.1's bench passes in all four runs (``make
+g1200-bench-faults``). The gate-path check fails on four netlist cases
+(``make g1200-gate-check-faults``): a pin on ``clk`` itself, a read gate
+enabled by the write enable, a gate behind one inverter, and a pin on
+another macro's gate. A fifth case with buffers on both clock and enable
+branches must pass.
+
+Known gaps: every run of release 1.1's bench holds ``scan_en`` at 0, so the
+test enable's part of each gate is not exercised. The bench compares each
+clock with the macro's own enable, so an enable that is high in more cycles
+than needed passes, and only the measured duty would show it. Pulse width
+and falling edges are not checked.
+
 Not run
 =======
 

@@ -53,6 +53,20 @@ grade development sign-off   sign-off          +7.8      0          +1.8        
 clean-checkout sign-offs,    sign-off          +7.8      0          +1.8                     0      SIGNOFF PASS all three,
 1.0, 1.1, 2.0                                                                                       2.0: 44,272 cells, 49.9%,
 (``grade1200.rst``)                                                                                 frozen met, 1.0 DEF same
+2.1, gates with a wire from  sign-off          +0.7      0          +2.0                     0      104.9 mW, 80.5 mW macros;
+the tap to each gate                                                                                mutants did not build
+(``grade1200_power.rst``)
+2.1, hold before routing     ECO after route   +0.1      0          +2.1                     0      not kept
+beyond 20 ps
+(``grade1200_power.rst``)
+2.1, one tap buffer per      sign-off, part    +2.0      0          +2.1                     0      line data +13.7 ps
+register file
+(``grade1200_power.rst``)
+2.1, ECO setup floor +5 ps   sign-off, part    +4.1      0          +2.1                     0      44,329 cells, 49.9%
+(``grade1200_power.rst``)
+clean-checkout sign-offs,    sign-off          +4.1      0          +2.1                     0      SIGNOFF PASS all three,
+2.1, 1.0, 1.1                                                                                       104.9 mW, drop 1.70%,
+(``grade1200_power.rst``)                                                                           1.0 DEF same
 ============================ ================= ========= ========== ======== =============== ====== ============================
 
 The trial synthesis ran on the RTL of commit ff9c562 and the placement runs on the RTL before the timing
@@ -63,7 +77,9 @@ layout. From closure run 7 on, the flow's figures are timed on sign-off's extrac
 and both clean-checkout sign-offs of its record ran on commit d098989. The speed grade's trial and unit runs ran on the
 flow of commit b71d146 with the units named, and its development sign-off on the layout that commit
 b71d146 builds. The clean-checkout sign-offs of all three releases ran on commit 2ec3992, whose grade
-layout gives the same figures as b71d146's.
+layout gives the same figures as b71d146's. Release 2.1's first run is the layout that commit 2ee12c3
+builds, the hold trial a variant of it, the tap-buffer run commit 8668195's and the floor run commit
+90b91e3's, whose layout the clean-checkout sign-offs of commit 17d19eb rebuilt byte for byte.
 
 Bank count
 ----------

@@ -5,7 +5,8 @@ line responses from the L2 return network, writes each line's 32-bit words into 
 line's element list names, and drains every completed 256-element vector to the vector register file at 16
 elements a cycle. It is built flat in ASAP7 on a seven-layer metal stack (M1 to M7) at 1.1 GHz at the slow
 corner, with 16 staging banks and 20 two-port 128x64 register-file macros. Release 2.0 is its 1.2 GHz speed grade,
-choshi_grc_1200, in the same outline and pin map.
+choshi_grc_1200, in the same outline and pin map, and release 2.1 is that grade with each register-file port's
+clock gated by its enable.
 
 ![routed layout](runs/closure.png)
 
@@ -45,6 +46,64 @@ buffer, reordered the scan chains by clock-tree leaf and halved the hold buffers
 utilization gives from the frozen netlist is a die of 197.208 x 133.380 um (26,304 um2), a goal of the
 specification's limits.
 
+## Release 2.1, register-file clock gating of the speed grade
+
+Release 2.1 replaces release 2.0 in the grade's folder. Each of the 40 register-file ports of the 1.2 GHz
+grade is clocked only in a cycle with its enable high, since the macro's Liberty charges 1.345 pJ on every
+edge of its clock pins whatever the enables are. Function, registers, ports, pin positions and order,
+outline, macro positions, clocks, port budgets, latency and drain are release 2.0's, and release 1.1's
+bench judges it unchanged. Record: [runs/grade1200_power.rst](runs/grade1200_power.rst).
+
+Changes, each with the report that called for it:
+
+- RTL (`grade1200/rtl`): the macro wrapper `grc_regfile_128x64` gates `rclk` by `ren` and `wclk` by
+  `wen` through the project's clock gate, with `scan_en` as test enable; the staging unit, list store and
+  top carry `scan_en` to it. Every enable starts at a flip-flop (path classes `macro gate`, worst +50.7 ps
+  after global route). Sign-off's release 2.0 power report: 132.6 of 158.0 mW in the macros.
+- Tree stage (`flow/8_cts.tcl`): a macro pin behind its own gate keeps the gate, the gate's clock input
+  takes the tap ahead of the launching flip-flops, and a buffer beside each pin drives it (the gate alone
+  would break the 320 ps transition limit). One more buffer by the tap feeds both gates of a register file,
+  after a first layout with a wire from the tap to each gate left the line port +0.7 ps at sign-off.
+  Ungated pins keep release 1.0's structure.
+- ECO rounds (`flow/eco_round.tcl`): setup is repaired to the settings' floor, 0 for release 1.x as before
+  and +5 ps for the grade, which took `lr_valid` into the ready register from +2.0 to +4.1 ps at sign-off.
+- Reset pins (`grade1200/constraints/func.sdc`): each pin is bounded by one period to its synchronizer's
+  first stage with both clock latencies counted, as its budget implies; release 2.0's bound held the
+  `rst_n` wire to about 63 ps and was its worst path (+7.8 ps). Release 1.x's constraints are unchanged,
+  and its known limits say so.
+- `make signoff-1200` builds release 1.0's final DEF first, which its frozen check compares with; from a
+  clean checkout it had failed that check.
+- Checks of the project's own: the gate-path check of every macro clock pin on the synthesized netlist in
+  CI and on the final netlist in `make signoff-1200`, with five netlist cases, and the grade's clock bench,
+  run by sign-off as an extra bench, with a planted fault that keeps one gate open.
+
+All three releases were signed off from one clean checkout of commit 17d19eb, in turn: `make signoff-1200
+SIGNOFF_FLAGS=--record` ended in SIGNOFF PASS (29 checks, the frozen check with no change to release 1.0's
+ports, pins, pin order and outline, and the power goal), `make signoff` rebuilt release 1.0 to its earlier
+final DEF (md5 211ef19e) and ended in SIGNOFF PASS (29 checks), and `make signoff-eco1` ended in SIGNOFF PASS (31 checks, the record compared and the frozen check met). The
+project's own checks passed on all three, and `signoff/pending` is empty.
+
+| figure (sign-off of the clean checkouts) | release 1.0 and 1.1 | release 2.0 | release 2.1 |
+|---|---|---|---|
+| `clk` period at SS | 909 ps | 833 ps | 833 ps |
+| setup at SS (func, shift) | +10.1 ps | +7.8 ps | +4.1 ps (`lr_valid` into `u_intake.ready_q`) |
+| hold at FF (func, shift) | +1.9 ps | +1.8 ps | +2.1 ps |
+| static IR drop, VDD / VSS | 2.09% / 2.28% | 2.28% / 2.49% | 1.70% / 1.53% |
+| power at TT on the workload | 144.2 mW | 158.0 mW | 104.9 mW (goal at most 115 mW) |
+| in the register files | 121.7 mW | 132.6 mW | 80.5 mW |
+| in the clock network | | 5.9 mW | 5.4 mW |
+| placed cells without fill, taps and decaps | 42,992 / 43,000 | 44,272 | 44,329 |
+| hold buffers | 1,508 | 1,415 | 1,473 |
+| utilization after the scan swap / routed | 45.8% / 49.4% | 46.4% / 49.9% | 46.6% / 49.9% |
+| SLVT share | 3.16% | 4.94% | 3.79% |
+| line rate, write latency, drain | 100%, 5 cycles, 16 cycles | 100%, 5 cycles, 16 cycles | 100%, 5 cycles, 16 cycles |
+
+Known limits beyond release 2.0's: the power holds for the workload's port duties (57 to 66%), and a
+workload that enables every port in every cycle draws release 2.0's macro power; setup +4.1 ps and hold
++2.1 ps are thin, and the line port's data paths sit within about 15 ps of their setup and hold bounds at
+once; the clock bench runs with `scan_en` low, so the gates' test enable is not exercised in simulation;
+the gate-path check compares enables as the same signal through buffers and inverter pairs only.
+
 ## Release 2.0, speed grade choshi_grc_1200
 
 Release 2.0 is the 1.2 GHz speed grade of the block: `clk` at 833 ps at the slow corner, with release 1.1's
@@ -55,7 +114,9 @@ unchanged, and the grade takes release 1.1's RTL with its own versions of two un
 build folder (`build/g1200`), and release 1.0's flow scripts through variables whose defaults are release
 1.0's. The floorplan is release 1.0's fixed outline, rows, macro positions, bands and pin map. Release 1.1's
 bench, model and bench patch judge it unchanged, and two benches of the grade's own check the drain port
-and the line counter beyond them. Record: [runs/grade1200.rst](runs/grade1200.rst).
+and the line counter beyond them. Record: [runs/grade1200.rst](runs/grade1200.rst). Release 2.1 replaces it
+in the grade's folder; release 2.0 is rebuilt from commit b8be58a, its last commit, whose grade is the
+layout signed off at commit 2ec3992.
 
 The two RTL changes, each from the path report of release 1.1's RTL at 833 ps:
 
@@ -156,7 +217,7 @@ which tool runs each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in three lanes side by side: sign-off's lock, design, bench and mutant checks, the same first three on release 1.1's patched copy; synthesis, the flow through global placement with its checks, equivalence of the placed netlist to the RTL, sign-off's early check, the floorplan and scan check and the checks' fault cases; and for release 2.0 sign-off's lock, design and bench checks, the grade's two benches and their faults, and its flow through global placement with its floorplan check |
+| `make ci` | the test command, in three lanes side by side: sign-off's lock, design, bench and mutant checks, the same first three on release 1.1's patched copy; synthesis, the flow through global placement with its checks, equivalence of the placed netlist to the RTL, sign-off's early check, the floorplan and scan check and the checks' fault cases; and for the grade sign-off's lock, design and bench checks, its three benches and their faults, the gate-path check on its synthesized netlist with its netlist cases, and its flow through global placement with its floorplan check |
 | `make bench`, `make bench-12` | the testbench with the simulator, at 16 banks and on a 12-bank copy |
 | `make model` | the two protocol models (needs the rumur package) |
 | `make place`, `make eco`, `make views` | the layout through placement, through routing and the ECO rounds, and the hand-off views with their read-back |
@@ -164,10 +225,12 @@ which tool runs each step.
 | `make signoff` | every level from a clean checkout to GDS, the views, the project's own checks, then the whole sign-off (`SIGNOFF_FLAGS=--record` records its figures) |
 | `make eco1`, `make eco1-views` | release 1.1: the patches applied to a copy of the RTL, model and bench, the ECO on release 1.0's final database, its timing round, report, changed paths and GDS, and its views with their read-back |
 | `make signoff-eco1` | release 1.1's own checks on the ECO's layout and patched RTL, then its whole sign-off (`signoff/choshi_grc_eco1.toml`) |
-| `make grade-1200` | release 2.0: the grade's RTL copy, synthesis and layout into `build/g1200`, and its views with their read-back |
+| `make grade-1200` | the grade (release 2.1): its RTL copy, synthesis and layout into `build/g1200`, and its views with their read-back |
 | `make g1200-check-floorplan`, `make g1200-classes`, `make g1200-band` | the grade's floorplan check on its own netlist, its setup slack by path class at each stage, and the drain band's placed density |
-| `make g1200-benches`, `make g1200-bench-faults` | the grade's drain-port and counter benches with the simulator, and the planted faults that each must fail on |
-| `make signoff-1200` | release 2.0's own checks (floorplan, GDS layers, SLVT share, scan shift, four-state check on the grade's RTL, views with read-back and their fault cases, the benches' faults), then its whole sign-off (`signoff/choshi_grc_1200.toml`) |
+| `make g1200-benches`, `make g1200-bench-faults` | the grade's drain-port, counter and register-file clock benches with the simulator, and the planted faults that each must fail on |
+| `make g1200-gate-check`, `make g1200-gate-check-faults` | the gate-path check of every register-file clock pin on the grade's synthesized netlist (`GATE_NETLIST` names another), and its netlist cases |
+| `make g1200-hold-buffers` | the hold buffers of the grade's final layout by class |
+| `make signoff-1200` | the grade's layout and views and release 1.0's final DEF, the grade's own checks (floorplan, gate-path check on the final netlist, GDS layers, SLVT share, scan shift, four-state check on the grade's RTL, views with read-back and their fault cases, the benches' faults), then its whole sign-off (`signoff/choshi_grc_1200.toml`) |
 
 `build/` holds every result and is rebuilt from the committed files.
 
