@@ -185,6 +185,10 @@ The ``rst_n`` path into its synchronizer met by +247.3 ps at SS under the new bo
     check-views-faults: 0 of 8 cases failed
     g1200-bench-faults: 0 failed (read_in_reset, csr_repeated_access, gate_open)
 
+CI (``.ci/run`` in a clean clone with an empty home) on commit 7048ebd, the documents of this run on top of
+17d19eb: 15 of 15 steps passed in 13.3 minutes, the grade's lane with its three benches and their faults
+and the gate-path check on the synthesized netlist with its netlist cases among them.
+
 Failed on the way
 -----------------
 
