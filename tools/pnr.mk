@@ -129,7 +129,7 @@ FLOW_CHECK_LOG ?= $(PNR_DIR)/5_check.log
 .PHONY: flow-check check-flow-faults
 flow-check:
 	@mkdir -p $(dir $(FLOW_CHECK_LOG))
-	@$(PNR) -log $(FLOW_CHECK_LOG) flow/5_check.tcl > /dev/null || { grep -E '^check FAIL|^Error' $(FLOW_CHECK_LOG); exit 1; }
+	@CHECK_BANKS=$(NUM_BANKS) $(PNR) -log $(FLOW_CHECK_LOG) flow/5_check.tcl > /dev/null || { grep -E '^check FAIL|^Error' $(FLOW_CHECK_LOG); exit 1; }
 	@if grep -E '$(SDC_UNMATCHED)' $(FLOW_CHECK_LOG); then echo "check FAIL constraints: a name in the constraints matches nothing"; exit 1; fi
 	@grep '^check PASS' $(FLOW_CHECK_LOG)
 
