@@ -49,7 +49,8 @@ if {[info exists fixed_core]} {
         [expr {100.0 * $utilization * $core_area / ($core_width * $core_height)}]]
 } else {
     set core_width [expr {sqrt($core_area * $aspect_ratio)}]
-    set row_width [expr {16 * $macro_width + 8 * $min_channel}]
+    set banks [llength [get_cells -quiet -hierarchical -filter "ref_name == $macro_master && full_name =~ $staging_pattern"]]
+    set row_width [expr {$banks * $macro_width + $banks / 2 * $min_channel}]
     if {$core_width < $row_width} {
         puts "warning: core widened from [format %.1f $core_width] to [format %.1f $row_width] um for the staging row"
         set core_width $row_width
@@ -87,9 +88,33 @@ proc macros_matching {pattern} {
 }
 set staging [macros_matching $staging_pattern]
 set lists [macros_matching $list_pattern]
-if {[llength $staging] != 16 || [llength $lists] != 4} {
-    error "expected 16 staging and 4 list macros, found [llength $staging] and [llength $lists]"
+set banks [llength $staging]
+if {$banks < 2 || $banks % 2 || [llength $lists] < 2 || [llength $lists] % 2} {
+    error "staging and list macros must come in pairs, found [llength $staging] and [llength $lists]"
 }
+
+# lane groups: element 16g + l of a vector sits in bank (16g + l) mod banks, so lane l reads the banks of
+# that set; lanes that read the same banks form a group, and a group's banks stand side by side
+proc bus_width {name} {
+    llength [lsearch -all -glob [lmap bterm [[ord::get_db_block] getBTerms] { $bterm getName }] "$name\\\[*"]
+}
+set lanes [expr {[bus_width dr_data] / 64}]
+set groups {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set readers {}
+    for {set element $lane} {$element < 256} {incr element $lanes} {
+        lappend readers [expr {$element % $banks}]
+    }
+    dict lappend groups [lsort -integer -unique $readers] $lane
+}
+set bank_order {}
+foreach readers [lsort -command {apply {{a b} {expr {[lindex $a 0] - [lindex $b 0]}}}} [dict keys $groups]] {
+    foreach bank $readers {
+        if {$bank in $bank_order} { error "lane groups share bank $bank" }
+        lappend bank_order $bank
+    }
+}
+if {[llength $bank_order] != $banks} { error "lane groups cover [llength $bank_order] of $banks banks" }
 
 # macro corners on the site grid across, and on the M4 track pitch up, so that the pins sit on tracks;
 # a pair's back sides then stand apart by a site or so. The pin edge also needs a vertical M5
@@ -126,31 +151,51 @@ proc place_bank_macro {inst x y orient} {
     set last_right [expr {$x + $macro_width}]
 }
 
-# staging row: eight mirrored pairs flush with both core edges, pins facing each pair's channel
-set channel [expr {($core_width - 16 * $macro_width) / 8}]
+# staging row: mirrored pairs in group order, pins facing each pair's channel. Without a channel width in
+# the settings the pairs fill the core's width; with one, the width left over is a strip of cells after
+# the pair that the settings name, and each slot beside it takes half of it.
+set pairs [expr {$banks / 2}]
+if {[info exists staging_channel]} {
+    set channel $staging_channel
+    set strip [expr {$core_width - $banks * $macro_width - $pairs * $channel}]
+    if {$strip < $short_row} { error "the staging row leaves a strip of $strip um, under $short_row um" }
+} else {
+    set channel [expr {($core_width - $banks * $macro_width) / $pairs}]
+    set strip 0.0
+}
 set staging_y [expr {floor(($core_uy - $drain_band - $macro_height) / $track_pitch) * $track_pitch}]
-set bank_slots {}
+set bank_slots [lrepeat $banks {}]
 set last_right $core_lx
-foreach inst $staging {
-    set bank [llength $bank_slots]
-    set pair_x [expr {$core_lx + ($bank / 2) * (2 * $macro_width + $channel)}]
-    if {$bank % 2 == 0} {
+for {set slot 0} {$slot < $banks} {incr slot} {
+    set bank [lindex $bank_order $slot]
+    set inst [lindex $staging $bank]
+    set pair [expr {$slot / 2}]
+    set pair_x [expr {$core_lx + $pair * (2 * $macro_width + $channel)}]
+    set low_edge $pair_x
+    set high_edge [expr {$pair_x + 2 * $macro_width + $channel}]
+    if {$strip > 0} {
+        if {$pair >= $strip_after_pair} { set pair_x [expr {$pair_x + $strip}] }
+        set low_edge [expr {$pair == $strip_after_pair ? $pair_x - $strip / 2 : $pair_x}]
+        set high_edge [expr {$pair_x + 2 * $macro_width + $channel + ($pair == $strip_after_pair - 1 ? $strip / 2 : 0)}]
+    }
+    if {$slot % 2 == 0} {
         place_bank_macro $inst $pair_x $staging_y MY
-        lappend bank_slots [list $pair_x [expr {$pair_x + $macro_width + $channel / 2}]]
+        lset bank_slots $bank [list $low_edge [expr {$pair_x + $macro_width + $channel / 2}]]
     } else {
         place_bank_macro $inst [expr {$pair_x + $macro_width + $channel}] $staging_y R0
-        lappend bank_slots [list [expr {$pair_x + $macro_width + $channel / 2}] [expr {$pair_x + 2 * $macro_width + $channel}]]
+        lset bank_slots $bank [list [expr {$pair_x + $macro_width + $channel / 2}] $high_edge]
     }
 }
 if {$last_right > $core_ux + 1e-6} { error "staging row overruns the core by [expr {$last_right - $core_ux}] um" }
 
 # list store: two mirrored pairs in the middle of the intake band
-set list_width [expr {4 * $macro_width + 2 * $channel}]
+set list_width [expr {[llength $lists] * $macro_width + [llength $lists] / 2 * $channel}]
 set list_x [expr {($core_lx + $core_ux - $list_width) / 2}]
 set list_y [expr {ceil(($core_ly + $list_macro_lift) / $track_pitch) * $track_pitch}]
 if {$list_y + $macro_height + 2 * [lindex $macro_halo 1] > $staging_y} { error "list store reaches the staging row" }
 set last_right $core_lx
-foreach inst $lists index {0 1 2 3} {
+for {set index 0} {$index < [llength $lists]} {incr index} {
+    set inst [lindex $lists $index]
     set pair_x [expr {$list_x + ($index / 2) * (2 * $macro_width + $channel)}]
     if {$index % 2 == 0} {
         place_bank_macro $inst $pair_x $list_y MY
@@ -159,13 +204,20 @@ foreach inst $lists index {0 1 2 3} {
     }
 }
 
-# channels carry routing only
+# channels carry routing only, up to the partner where it stands further off than the channel width
 set pin_channels {}
 foreach inst [concat $staging $lists] {
     $inst setPlacementStatus FIRM
     if {[$inst getOrient] ne "MY"} continue
     set box [$inst getBBox]
     set next [expr {[$box xMax] + round($channel * $dbu)}]
+    foreach other [concat $staging $lists] {
+        set partner [$other getBBox]
+        if {[$other getOrient] eq "R0" && [$partner yMin] == [$box yMin] && [$partner xMin] >= [$box xMax]
+            && [$partner xMin] < [$box xMax] + round(2 * $channel * $dbu)} {
+            set next [expr {max($next, [$partner xMin])}]
+        }
+    }
     lappend pin_channels [list [$box xMax] [$box yMin] $next [$box yMax]]
 }
 foreach box $pin_channels {
@@ -203,24 +255,53 @@ proc ports_matching {pattern} {
 }
 set placed_ports {}
 
-# south: line words under their banks, the rest in the middle
-for {set bank 0} {$bank < 16} {incr bank} {
+# south: line words under their banks, or evenly along the edge when the banks are fewer than the words
+set words [expr {[bus_width lr_data] / 32}]
+for {set word 0} {$word < $words} {incr word} {
     set bits {}
-    for {set bit [expr {32 * $bank}]} {$bit < 32 * ($bank + 1)} {incr bit} { lappend bits "lr_data\[$bit\]" }
+    for {set bit [expr {32 * $word}]} {$bit < 32 * ($word + 1)} {incr bit} { lappend bits "lr_data\[$bit\]" }
     lappend placed_ports {*}$bits
-    spread $bits [lindex $edge_layers 0] {*}[lindex $bank_slots $bank] $die_ly
+    if {$words == $banks} {
+        set span [lindex $bank_slots $word]
+    } else {
+        set span [list [expr {$core_lx + $word * $core_width / $words}] [expr {$core_lx + ($word + 1) * $core_width / $words}]]
+    }
+    spread $bits [lindex $edge_layers 0] {*}$span $die_ly
 }
 set middle [expr {0.2 * $core_width}]
 set south [concat [ports_matching lr_*] [ports_matching el_*]]
 spread $south [lindex $edge_layers 1] [expr {$core_lx + $middle}] [expr {$core_ux - $middle}] $die_ly
 
-# north: drain lanes over their banks, control in the middle
-for {set bank 0} {$bank < 16} {incr bank} {
+# north: each lane group over its banks, control in the middle. A trial may ask for lane order instead,
+# lane l at l / lanes of the edge whatever its banks.
+set lane_spans {}
+if {[info exists drain_pin_order] && $drain_pin_order eq "lanes"} {
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        lappend lane_spans [list $lane [expr {$core_lx + $lane * $core_width / $lanes}] \
+            [expr {$core_lx + ($lane + 1) * $core_width / $lanes}]]
+    }
+} else {
+    foreach readers [lsort -command {apply {{a b} {expr {[lindex $a 0] - [lindex $b 0]}}}} [dict keys $groups]] {
+        set low [lindex $bank_slots [lindex $readers 0] 0]
+        set high [lindex $bank_slots [lindex $readers end] 1]
+        foreach bank $readers {
+            set low [expr {min($low, [lindex $bank_slots $bank 0])}]
+            set high [expr {max($high, [lindex $bank_slots $bank 1])}]
+        }
+        lappend lane_spans [list [dict get $groups $readers] $low $high]
+    }
+}
+foreach span $lane_spans {
+    lassign $span group low high
     set bits {}
-    for {set bit [expr {64 * $bank}]} {$bit < 64 * ($bank + 1)} {incr bit} { lappend bits "dr_data\[$bit\]" }
-    lappend placed_ports {*}$bits "dr_elem_valid\[$bank\]"
-    spread $bits [lindex $edge_layers 0] {*}[lindex $bank_slots $bank] $die_uy
-    spread [list "dr_elem_valid\[$bank\]"] [lindex $edge_layers 1] {*}[lindex $bank_slots $bank] $die_uy
+    set valids {}
+    foreach lane $group {
+        for {set bit [expr {64 * $lane}]} {$bit < 64 * ($lane + 1)} {incr bit} { lappend bits "dr_data\[$bit\]" }
+        lappend valids "dr_elem_valid\[$lane\]"
+    }
+    lappend placed_ports {*}$bits {*}$valids
+    spread $bits [lindex $edge_layers 0] $low $high $die_uy
+    spread $valids [lindex $edge_layers 1] $low $high $die_uy
 }
 spread [ports_matching dr_*] [lindex $edge_layers 1] [expr {$core_lx + $middle}] [expr {$core_ux - $middle}] $die_uy
 

@@ -64,8 +64,10 @@ foreach first $macros {
         }
     }
 }
-if {[llength $macros] != 20} {
-    fail macros "found [llength $macros] macros, not 20"
+# the design's banks, each one staging macro, and the four list macros
+set expected [expr {$::env(CHECK_BANKS) + 4}]
+if {[llength $macros] != $expected} {
+    fail macros "found [llength $macros] macros, not $expected"
 }
 
 # every supply pin on its net, and each net's grid in one piece; cells are not legal yet, so the grid

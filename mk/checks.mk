@@ -17,7 +17,7 @@ CHECK_THREADS  ?= 2
 OUTLINE_DEF    ?= $(BUILD)/pnr/4_scan_swap.def
 
 check-floorplan: $(PLACED_DEF) $(OUTLINE_DEF)
-	python3 scripts/check_floorplan.py $(PLACED_DEF) --outline-def $(OUTLINE_DEF) --settings $(FLOW_SETTINGS)
+	python3 scripts/check_floorplan.py $(PLACED_DEF) --outline-def $(OUTLINE_DEF) --settings $(FLOW_SETTINGS) --banks $(NUM_BANKS)
 
 check-gds: $(FINAL_GDS)
 	$(PYTHON_EXE) scripts/check_gds_layers.py $(FINAL_GDS)

@@ -23,7 +23,7 @@ ASPECT = 1.5
 ASPECT_TOLERANCE = 0.03
 
 MACRO_CELL = "fakeregfile_128x64"
-MACRO_COUNT = 20
+LIST_MACROS = 4
 MACRO_ORIENTATIONS = ("N", "FN")
 CHAINS = 16
 HCLK_CHAIN = 15
@@ -32,6 +32,9 @@ HCLK_CHAIN = 15
 # and stitching by location may move a few between neighbours
 CHAIN_SPREAD_PCT = 2.0
 CHAIN_SPREAD_MIN = 2
+
+# rows shorter than this beside a macro get no well taps
+STRIP_MIN_UM = 14.0
 
 PIN_EDGE_TOLERANCE_UM = 1.0
 SITE_WIDTH_UM = 0.054
@@ -144,6 +147,7 @@ def check_aspect(layout, core, scale, report):
 
 
 def check_macros(macros, report):
+    MACRO_COUNT = BANKS + LIST_MACROS
     cells = [macro["cell"] for macro in macros]
     count = cells.count(MACRO_CELL)
     others = sorted(set(cell for cell in cells if cell != MACRO_CELL))
@@ -180,7 +184,7 @@ def check_channels(layout, library, macros, scale, report):
             pairs.append((left, right))
     paired = {macro["name"] for pair in pairs for macro in pair}
     lonely = [macro["name"] for macro in placed if macro["name"] not in paired]
-    report.add("pairs", not lonely and len(pairs) == MACRO_COUNT // 2,
+    report.add("pairs", not lonely and len(pairs) == (BANKS + LIST_MACROS) // 2,
                "%d mirrored pairs facing a channel, %d macros in none%s" % (
                    len(pairs), len(lonely), " (%s)" % " ".join(lonely[:4]) if lonely else ""))
 
@@ -211,8 +215,22 @@ def check_channels(layout, library, macros, scale, report):
         inside = [name for name, box in cells if overlap(box, channel) > 1e-6]
         if inside:
             faults.append("channel at x %.2f holds %d cells (%s)" % (channel[0], len(inside), inside[0]))
-    figures = "%d channels, width %s um" % (
-        len(pairs), "%.2f to %.2f" % (min(widths), max(widths)) if widths else "none")
+    # between pairs of one row the macros abut within a site or so, or leave a strip of cells wide enough
+    # for well taps
+    strips = []
+    for left, right in pairs:
+        following = [pair for pair in pairs if pair[0]["box"][0] >= right["box"][2] - 1e-6
+                     and abs(pair[0]["box"][1] - right["box"][1]) < 1e-6]
+        if not following:
+            continue
+        gap = min(pair[0]["box"][0] for pair in following) - right["box"][2]
+        if gap > 1.0:
+            strips.append(gap)
+            if gap < STRIP_MIN_UM:
+                faults.append("strip of %.2f um after %s, under %.0f um" % (gap, right["name"], STRIP_MIN_UM))
+    figures = "%d channels, width %s um, %s" % (
+        len(pairs), "%.2f to %.2f" % (min(widths), max(widths)) if widths else "none",
+        "strips between pairs %s um" % " ".join("%.2f" % gap for gap in strips) if strips else "no strip between pairs")
     report.add("keepouts", bool(pairs) and not faults,
                figures + ("; " + "; ".join(faults[:4]) if faults else "; blocked and empty"))
 
@@ -366,10 +384,13 @@ def main():
     parser.add_argument("--settings", help="the flow's settings file")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files (macros)")
     parser.add_argument("--outline-def", help="DEF right after the scan swap, on which utilization is judged")
+    parser.add_argument("--banks", type=int, default=16, help="banks of the design, one staging macro each")
     parser.add_argument("--before-stitch", action="store_true",
                         help="the DEF is from before scan stitching, so chains are not judged")
     arguments = parser.parse_args()
 
+    global BANKS
+    BANKS = arguments.banks
     report = Report()
     try:
         library = files.Library(files.platform_lefs() + arguments.lef)

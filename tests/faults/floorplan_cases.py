@@ -8,7 +8,8 @@ MARGIN = 8 * ROW_HEIGHT
 MACRO_WIDTH = 8360
 MACRO_HEIGHT = 33600
 CHANNEL = 2000
-PAIR_GAP = 8000
+PAIR_GAP = 324
+NARROW_STRIP = 5000
 FLOPS_PER_CHAIN = 3
 
 
@@ -49,6 +50,8 @@ def plan(fault=None):
             if not (fault == "keepouts-blockage" and band == 1 and pair == 2):
                 blockages.append(channel)
             x += 2 * MACRO_WIDTH + CHANNEL + PAIR_GAP
+            if fault == "keepouts-strip" and band == 0 and pair == 1:
+                x += NARROW_STRIP
 
     nets = {}
 
@@ -178,7 +181,7 @@ def plan(fault=None):
 
 
 FAULTS = ("utilization-rows", "aspect-tall", "macros-count", "orientation-flip", "keepouts-blockage",
-          "keepouts-cell", "pins-side", "layers-pin", "nets-port-name", "scan-domain", "scan-loose")
+          "keepouts-cell", "keepouts-strip", "pins-side", "layers-pin", "nets-port-name", "scan-domain", "scan-loose")
 
 
 def main():

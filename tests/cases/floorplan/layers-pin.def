@@ -347,24 +347,24 @@ TRACKS X 0 DO 981 STEP 144 LAYER M7 ;
 COMPONENTS 74 ;
     - u_macro_0 fakeregfile_128x64 + FIXED ( 6000 10000 ) FN ;
     - u_macro_1 fakeregfile_128x64 + FIXED ( 16360 10000 ) N ;
-    - u_macro_2 fakeregfile_128x64 + FIXED ( 32720 10000 ) FN ;
-    - u_macro_3 fakeregfile_128x64 + FIXED ( 43080 10000 ) N ;
-    - u_macro_4 fakeregfile_128x64 + FIXED ( 59440 10000 ) FN ;
-    - u_macro_5 fakeregfile_128x64 + FIXED ( 69800 10000 ) N ;
-    - u_macro_6 fakeregfile_128x64 + FIXED ( 86160 10000 ) FN ;
-    - u_macro_7 fakeregfile_128x64 + FIXED ( 96520 10000 ) N ;
-    - u_macro_8 fakeregfile_128x64 + FIXED ( 112880 10000 ) FN ;
-    - u_macro_9 fakeregfile_128x64 + FIXED ( 123240 10000 ) N ;
+    - u_macro_2 fakeregfile_128x64 + FIXED ( 25044 10000 ) FN ;
+    - u_macro_3 fakeregfile_128x64 + FIXED ( 35404 10000 ) N ;
+    - u_macro_4 fakeregfile_128x64 + FIXED ( 44088 10000 ) FN ;
+    - u_macro_5 fakeregfile_128x64 + FIXED ( 54448 10000 ) N ;
+    - u_macro_6 fakeregfile_128x64 + FIXED ( 63132 10000 ) FN ;
+    - u_macro_7 fakeregfile_128x64 + FIXED ( 73492 10000 ) N ;
+    - u_macro_8 fakeregfile_128x64 + FIXED ( 82176 10000 ) FN ;
+    - u_macro_9 fakeregfile_128x64 + FIXED ( 92536 10000 ) N ;
     - u_macro_10 fakeregfile_128x64 + FIXED ( 6000 50000 ) FN ;
     - u_macro_11 fakeregfile_128x64 + FIXED ( 16360 50000 ) N ;
-    - u_macro_12 fakeregfile_128x64 + FIXED ( 32720 50000 ) FN ;
-    - u_macro_13 fakeregfile_128x64 + FIXED ( 43080 50000 ) N ;
-    - u_macro_14 fakeregfile_128x64 + FIXED ( 59440 50000 ) FN ;
-    - u_macro_15 fakeregfile_128x64 + FIXED ( 69800 50000 ) N ;
-    - u_macro_16 fakeregfile_128x64 + FIXED ( 86160 50000 ) FN ;
-    - u_macro_17 fakeregfile_128x64 + FIXED ( 96520 50000 ) N ;
-    - u_macro_18 fakeregfile_128x64 + FIXED ( 112880 50000 ) FN ;
-    - u_macro_19 fakeregfile_128x64 + FIXED ( 123240 50000 ) N ;
+    - u_macro_12 fakeregfile_128x64 + FIXED ( 25044 50000 ) FN ;
+    - u_macro_13 fakeregfile_128x64 + FIXED ( 35404 50000 ) N ;
+    - u_macro_14 fakeregfile_128x64 + FIXED ( 44088 50000 ) FN ;
+    - u_macro_15 fakeregfile_128x64 + FIXED ( 54448 50000 ) N ;
+    - u_macro_16 fakeregfile_128x64 + FIXED ( 63132 50000 ) FN ;
+    - u_macro_17 fakeregfile_128x64 + FIXED ( 73492 50000 ) N ;
+    - u_macro_18 fakeregfile_128x64 + FIXED ( 82176 50000 ) FN ;
+    - u_macro_19 fakeregfile_128x64 + FIXED ( 92536 50000 ) N ;
     - clock_buffer BUFx4_ASAP7_75t_R + PLACED ( 6000 45000 ) N ;
     - clock_gate ICGx1_ASAP7_75t_R + PLACED ( 6540 45000 ) N ;
     - tap_0 TAPCELL_ASAP7_75t_R + PLACED ( 7512 45000 ) N ;
@@ -536,15 +536,15 @@ PINS 56 ;
 END PINS
 BLOCKAGES 10 ;
     - PLACEMENT RECT ( 14360 10000 ) ( 16360 43600 ) ;
-    - PLACEMENT RECT ( 41080 10000 ) ( 43080 43600 ) ;
-    - PLACEMENT RECT ( 67800 10000 ) ( 69800 43600 ) ;
-    - PLACEMENT RECT ( 94520 10000 ) ( 96520 43600 ) ;
-    - PLACEMENT RECT ( 121240 10000 ) ( 123240 43600 ) ;
+    - PLACEMENT RECT ( 33404 10000 ) ( 35404 43600 ) ;
+    - PLACEMENT RECT ( 52448 10000 ) ( 54448 43600 ) ;
+    - PLACEMENT RECT ( 71492 10000 ) ( 73492 43600 ) ;
+    - PLACEMENT RECT ( 90536 10000 ) ( 92536 43600 ) ;
     - PLACEMENT RECT ( 14360 50000 ) ( 16360 83600 ) ;
-    - PLACEMENT RECT ( 41080 50000 ) ( 43080 83600 ) ;
-    - PLACEMENT RECT ( 67800 50000 ) ( 69800 83600 ) ;
-    - PLACEMENT RECT ( 94520 50000 ) ( 96520 83600 ) ;
-    - PLACEMENT RECT ( 121240 50000 ) ( 123240 83600 ) ;
+    - PLACEMENT RECT ( 33404 50000 ) ( 35404 83600 ) ;
+    - PLACEMENT RECT ( 52448 50000 ) ( 54448 83600 ) ;
+    - PLACEMENT RECT ( 71492 50000 ) ( 73492 83600 ) ;
+    - PLACEMENT RECT ( 90536 50000 ) ( 92536 83600 ) ;
 END BLOCKAGES
 SPECIALNETS 2 ;
     - VDD ( * VDD ) + USE POWER
