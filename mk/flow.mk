@@ -38,4 +38,4 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def flow/merge_gds.py
 # sign-off's feed points for static IR drop, from the final layout's M7 straps
 .PHONY: bumps
 bumps: $(FINAL_DIR)/$(TOP).def flow/bumps.py
-	python3 flow/bumps.py $< --config signoff/$(TOP)_block.toml
+	python3 flow/bumps.py $< --config signoff/$(TOP)_banks16.toml

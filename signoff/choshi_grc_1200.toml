@@ -1,4 +1,4 @@
-include = ["signoff/choshi_grc_1200.limits.toml", "signoff/choshi_grc_block.toml"]
+include = ["signoff/choshi_grc_1200.limits.toml", "signoff/choshi_grc_block.toml", "signoff/choshi_grc_banks16.toml"]
 design = "$grade/src/design.json"
 
 # the grade's build folder; a trial build elsewhere is judged with -D grade=FOLDER

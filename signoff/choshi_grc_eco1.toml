@@ -1,4 +1,4 @@
-include = ["signoff/choshi_grc_eco1.limits.toml", "signoff/choshi_grc_block.toml"]
+include = ["signoff/choshi_grc_eco1.limits.toml", "signoff/choshi_grc_block.toml", "signoff/choshi_grc_banks16.toml"]
 design = "build/eco1/src/design.json"
 
 # modes; the speed grade has constraints of its own, so they stand in each configuration
