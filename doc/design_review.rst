@@ -324,3 +324,88 @@ carries every fix.
        first stage with both latencies counted, and its hold cut.
      - sign-off's slack, constrained and exceptions checks (``rst_n`` +255.2
        ps on release 2.0's layout); the path classes on the final layout
+
+Review of the 12-bank derivative
+================================
+
+The plan for choshi_grc_b12, release 1.1's function at 12 banks in an outline
+of its own, was reviewed against the requirements, the derivative's draft
+limits and the project as built, by reading and arithmetic. Five findings came
+from that review and one from running release 1.0's bench at 12 banks, which
+the project had run with two tests only. The derivative carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - B12-0
+     - Release 1.0's bench at 12 banks fails ``test=drain`` (seed 3) with
+       "held beat shows valid 0 vector 2 group 1 lanes f85f, expected group
+       1 lanes 455f". The check expects the next beat at the first edge
+       after a taken beat with ``dr_ready`` low, but below 16 banks the next
+       group needs its second read pass first, and the pins are undefined
+       while ``dr_valid`` is low.
+     - medium
+     - The derivative's bench patch lets that first edge show ``dr_valid``
+       low below 16 banks only and requires group 1 with its lanes at every
+       later edge. The locked bench is unchanged.
+     - ``make b12-bench`` (11 runs at 12 banks pass) and ``make
+       b12-bench-16`` (release 1.1's RTL gives release 1.1's bench's logs
+       apart from the two new figure lines); the locked bench's failure and
+       its cause in the Verification document
+   * - B12-1
+     - With ``dr_data`` in lane order, bank *b* feeds lanes at both ends of
+       the north edge, so all 768 read-bus bits cross every cut through the
+       middle of the north region, against about 670 east-west tracks.
+     - high
+     - Banks stand in group order (0, 4, 8 / 1, 5, 9 / 2, 6, 10 / 3, 7, 11)
+       and each lane group's pins stand above its banks. The floorplan
+       derives the groups from the netlist.
+     - the global route of the first full pass in group order beside one of
+       the same netlist in lane order (``make b12-lane-order``): 45 tracks
+       against 879 over the adjusted capacity, and 555 against 617 mm of
+       wire; the routed layout's DRC
+   * - B12-2
+     - Release 1.0's bump origin gives VDD 12 sites and VSS 6 on this die,
+       which the bump script refuses. Equal counts come only with 8 sites a
+       rail in two rows, and one rail then has no pad above the staging
+       row's lower edge.
+     - medium
+     - Origin (28, 24) um: VDD rows at 24 and 74 um, VSS at 49 and 99 um. The
+       drain band's height (17.1 um) centres the staging row between 74 and
+       99, the list macros stand 12 um up and M7 is denser (2.16 um) for the
+       far sides. The integration notes state the origin.
+     - the grid solve on the trial (``make b12-grid``: VDD 15.7 mV, VSS
+       20.1 mV at 118.8 mW); sign-off's ``ir`` on the final layout
+   * - B12-3
+     - Release 1.1's drain at 12 banks completes a half-loaded beat whatever
+       the drain enable is, so a ``CTRL`` write that clears the enable where
+       pass 0 loads is followed by ``dr_valid`` one edge later.
+     - medium
+     - The derivative's own ``grc_drain.sv`` takes the drain enable into that
+       term. The grade's 12-bank copy keeps the fault, and its known limits
+       say so.
+     - ``test=drain_disable`` passes on the derivative and at 16 banks, and
+       fails on release 1.1's drain at 12 banks (``make b12-bench-fault``)
+   * - B12-4
+     - The goals cannot catch a slow drain: a drain that idles two cycles a
+       vector still prints a line rate of 68 and a drain of 31.
+     - medium
+     - The bench patch prints ``drain_period_cycles``, with a locked goal of
+       at most 32.
+     - sign-off's goals on the derivative; a copy whose port idles two cycles
+       after each vector read 34
+   * - B12-5
+     - The bench patch defines a figure that a locked goal judges
+       (``line_accept_pct``) and changes a check of the locked bench, but is
+       not locked itself.
+     - medium
+     - The patch is written and run in the derivative's first pass and joins
+       the lock before closure.
+     - sign-off's lock check once the patch is locked (open: the first pass
+       runs it unlocked)

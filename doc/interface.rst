@@ -735,3 +735,72 @@ Release 2.1 of the grade gates the clock of each register-file port by that
 port's enable inside the block. Nothing changes at the pins: every port,
 budget, response, latency and register above holds for it as for release
 2.0.
+
+Derivative choshi_grc_b12
+=========================
+
+The 12-bank derivative choshi_grc_b12 has the ports, function, registers and
+responses of release 1.1 with ``NUM_BANKS`` at 12. Its port names, directions
+and widths are exactly release 1.1's, and every budget in Ports holds for it
+with ``clk`` at 909 ps. Its pin positions are its own (Integration Notes). The
+derivative is not yet signed off. Everything in this specification holds for
+it except the items below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.1
+     - choshi_grc_b12
+   * - ``CONFIG``
+     - 0x00081010
+     - 0x0005160C
+   * - vector capacity, vector IDs the request side may use
+     - 8, IDs 0 to 7
+     - 5, IDs 0 to 4
+   * - list for vector ID 5, 6 or 7
+     - taken as usual
+     - dropped whole with ``ERR[3]``
+   * - drain beats while ``dr_ready`` is high
+     - one a cycle
+     - one every second cycle
+   * - drain of one vector while ``dr_ready`` is high
+     - 16 cycles
+     - 32 cycles
+   * - drain outputs while ``dr_valid`` is low
+     - held
+     - undefined
+   * - lines taken in steady state, at most
+     - every cycle
+     - 68.75% of cycles
+
+The ``dr_data`` pins stand on the north edge in lane groups, west to east:
+group 0 (lanes 0, 4, 8 and 12) from x = 2.22 to 38.27 um, group 1 (lanes 1,
+5, 9, 13) from 38.41 to 90.44 um, group 2 (lanes 2, 6, 10, 14) from 90.64 to
+142.62 um and group 3 (lanes 3, 7, 11, 15) from 142.81 to 178.81 um. Lane
+*l* reads banks *l* mod 4, *l* mod 4 + 4 and *l* mod 4 + 8, and each group's
+pins stand above those banks. Within a group each lane's 64 bits lie
+together, lanes in the order above, bit 0 at the west end. Release 1.x has
+the lanes in order 0 to 15. The other pins and the layers are in the
+Integration Notes (Derivative choshi_grc_b12).
+
+A line is taken in the cycle in which it is offered when its elements fall in
+distinct banks, its list is already stored and the line buffer has room, as in
+release 1.1. The bank of element *e* is *e* mod 12, so a line whose elements
+fall in distinct banks holds at most 12 of them. Over many vectors the drain
+bounds the rate, because a vector ID returns only with its vector-done credit
+and the drain retires one vector every 32 cycles. The steady-state figure
+above is derived in the choshi_grc Specification (Derivative choshi_grc_b12).
+
+While ``dr_ready`` is high the 16 beats of a vector span 31 cycles from the
+first through the last. When the next vector is complete, its first beat
+follows at most 32 cycles after the first beat of the one before.
+
+A ``CTRL`` write that clears the drain enable holds ``dr_valid`` low from the
+edge after the write is performed in the core, as in Registers. This holds
+also when the write is performed between the two read passes of a group, and
+the group's beat then appears only after the drain is enabled again. A beat
+already valid stays until it is accepted. Release 1.1's RTL at 12 banks
+completed a half-loaded beat at the edge after such a write and raised
+``dr_valid``, which the derivative's drain does not.

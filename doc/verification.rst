@@ -290,6 +290,214 @@ clock with the macro's own enable, so an enable that is high in more cycles
 than needed passes, and only the measured duty would show it. Pulse width
 and falling edges are not checked.
 
+Derivative choshi_grc_b12
+=========================
+
+The 12-bank derivative choshi_grc_b12 has release 1.1's function with
+``NUM_BANKS`` at 12 and a drain unit of its own. It is verified on a copy
+made by ``make b12-copy``: release 1.1's RTL, model and bench, the bench
+patch ``b12/bench.patch``, the derivative's drain and a top whose
+``NUM_BANKS`` defaults to 12. The bench reads ``CONFIG`` (0x0005160C) and
+takes 22 rows a vector and 5 vectors in flight from it.
+
+Release 1.1's bench at 12 banks
+-------------------------------
+
+Nine of release 1.1's ten runs pass on the derivative unchanged.
+``test=drain`` (seed 3) fails with one mismatch::
+
+   BENCH FAIL: held beat shows valid 0 vector 2 group 1 lanes f85f, expected group 1 lanes 455f
+
+The step that holds a beat lets group 0 be taken and then keeps ``dr_ready``
+low for 12 edges, and it expects group 1 on the port at each of them. Below
+16 banks a group is read in two passes and a beat comes every second cycle,
+so at the first edge after group 0 is taken group 1 has had only its first
+pass. ``dr_valid`` is low there, and the pins show part of the group's lanes,
+which the Interface Specification (Drain) leaves undefined while
+``dr_valid`` is low. The design follows the specification, and the check
+was too strict below 16 banks.
+
+Bench changes
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - Held beat: below 16 banks the first edge after group 0 is taken may
+       show ``dr_valid`` low. Each of the other 11 edges must show group 1
+       with its lanes, as before.
+     - A group takes two reads below 16 banks. At 16 banks the check is
+       unchanged.
+   * - ``test=workload`` prints ``line_accept_pct`` and
+       ``drain_period_cycles``.
+     - Goals of the derivative's sign-off that the existing figures cannot
+       judge.
+   * - The reference model keeps the edge at which each vector completed.
+     - The period figure counts a pair of vectors only when the second was
+       complete in time.
+   * - New run ``test=drain_disable`` with its check in the monitor.
+     - Release 1.1's bench checks a cleared drain enable only from the end
+       of the AHB response, several cycles after the write is performed.
+   * - A vector whose drain the new run stops is left out of the check of
+       16 or 31 cycles per vector.
+     - The stop lengthens that vector's drain by design.
+
+The stimulus of the ten existing runs is unchanged.
+
+Figures
+-------
+
+``line_accept_pct`` is the number of lines taken (``lr_valid`` and
+``lr_ready`` high at an edge) in the workload's 1200 measured cycles, as a
+percentage of the measured cycles in which ``lr_valid`` was high. It is
+rounded down, so it reads 100 only when every offered line was taken. The
+measured cycles are in the first phase of the workload, with conflict-free
+lines and ``dr_ready`` high.
+
+``drain_period_cycles`` is the largest number of cycles from the edge that
+takes group 0 of one vector to the edge that takes group 0 of the next. A
+pair counts only when both first beats fall in the workload's measured
+phase, ``dr_ready`` was high and the drain enabled throughout, and the
+second vector was complete (its last write, or its closing list) before the
+edge that took group 15 of the first. The run fails when no pair counts. A
+drain that idles *k* cycles between vectors reads 32 + *k* at 12 banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Goal at 12 banks
+     - 12 banks
+     - 16 banks
+   * - ``bench_line_accept_pct``
+     - at least 100
+     - 100
+     - 100
+   * - ``bench_line_rate_pct``
+     - at least 68
+     - 72
+     - 100
+   * - ``bench_write_latency_cycles``
+     - at most 6
+     - 5
+     - 5
+   * - ``bench_drain_cycles``
+     - at most 32
+     - 31
+     - 16
+   * - ``bench_drain_period_cycles``
+     - at most 32
+     - 32
+     - 16
+
+The 16-bank column is release 1.1's RTL under the patched bench.
+
+Drain disable
+-------------
+
+``test=drain_disable`` drains full vectors with ``dr_ready`` high and writes
+0 to ``CTRL`` during each, then writes 0x7 20 cycles after that write's
+response. Every enable clears at one edge *W*, the edge at which the write
+is performed in the core, so the bench places *W* from the pins:
+``lr_ready`` and ``el_ready`` must both fall at *W* + 1. From that edge until
+they rise again ``dr_valid`` must stay low, except for a beat that was
+already on the port and not yet accepted. Once the enables return, the
+vector must drain all 16 groups, each checked by the reference model.
+
+*W* is counted from the edge that takes group 0. The rounds cover one write
+ahead of the drain and every edge from -1 (the edge that loads group 0) to
+the edge that takes group 14, which is edge 28 at 12 banks and edge 14 at 16
+banks. At 12 banks an even edge takes a beat and loads the first pass of the
+next group, and an odd edge completes its second pass. The write reaches the
+core on an ``hclk`` edge, so its delay varies with the phase of ``hclk``.
+Each attempt idles one cycle longer to move that phase and aims with the
+delay that the round before it measured. The run fails if an edge is never
+reached. It takes 59 rounds at 12 banks and 28 at 16 banks.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Result
+   * - ``make b12-bench``
+     - The derivative's copy at 12 banks. ``test=workload``,
+       ``test=conflicts`` (seeds 1, 2), ``test=drain`` (seed 3),
+       ``test=errors``, ``test=core_reset``, ``test=fabric_reset`` (seed 4),
+       ``test=registers``, ``test=cases``, ``test=unmapped`` and
+       ``test=drain_disable`` end with ``BENCH PASS``. The same eleven runs
+       pass in Verilator.
+   * - ``make b12-bench-16``
+     - Release 1.1's RTL at 16 banks under release 1.1's bench and under the
+       patched bench. All ten runs pass under both, and the ten logs are
+       equal once the two new figure lines are taken out.
+       ``test=drain_disable`` passes.
+   * - ``make b12-bench-fault``
+     - Release 1.1's drain in a copy of the derivative's. ``test=drain_disable``
+       fails with 30 mismatches, 27 of them a beat after the clearing write,
+       the first being
+       ``cycle 359: drain beat of vector 1 group 0 after CTRL cleared the drain enable at edge 357``.
+   * - ``make b12-bench-compare-fault``
+     - The log comparison fails on a copy of the patched logs in which the
+       workload's ``drain_cycles`` line was changed.
+
+Release 1.1's drain lets a beat follow one edge after a write that lands on
+the edge where a group's first pass loads. A run of the same bench that
+printed each round's edge showed every round with its write on an even edge
+failing (27 rounds) and every round on an odd edge passing. The fault run
+also reports edges 1, 10 and 23 as never reached, because the extra beats
+move the edge that takes group 0.
+
+The figures and the held-beat check were also run once on copies of the
+derivative with small changes at the top level, outside the project:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Result of ``test=workload`` or ``test=drain``
+   * - The port idles two more cycles after each vector's last beat
+     - ``drain_period_cycles`` 34, with ``line_rate_pct`` 68,
+       ``drain_cycles`` 31 and ``line_accept_pct`` 100, so only the period
+       goal fails
+   * - ``lr_ready`` is held low in one cycle of 64
+     - ``line_accept_pct`` 97, with ``line_rate_pct`` still 72
+   * - ``dr_valid`` is held low for three edges after each group 0 is taken
+     - ``test=drain`` fails with
+       ``held beat shows valid 0 vector 2 group 1 lanes 455f, expected group 1 lanes 455f``
+
+A bench edit that lets no pair count made ``test=workload`` fail with
+``no vector was complete before the last beat of the one ahead, so the drain
+period was not measured``.
+
+Known gaps
+----------
+
+The drain-disable check finds *W* from ``lr_ready`` and ``el_ready``. A
+design in which all three enables act the same number of edges late would
+pass it, and only release 1.1's check from the end of the response bounds
+that delay. Only writes that clear all three enables are timed, because a
+write that clears the drain enable alone cannot be placed from the pins, and
+``test=registers`` checks that case from the end of the response only.
+``dr_ready`` is high at every write of the new run, so a beat held on the
+port across the write is covered only by ``test=registers``. The edges that
+the rounds reach do not depend on the seed.
+
+``drain_period_cycles`` does not time a vector that completes after the last
+beat of the one ahead, because the latency from completion to the first
+beat is not specified. In trial runs 89 pairs counted at 12 banks and 88 at
+16 banks, and the bench does not print that number. ``line_accept_pct`` is
+measured with conflict-free lines only. The held-beat check does not judge
+the pins at the first edge below 16 banks, since they are undefined there.
+
 Not run
 =======
 
