@@ -744,8 +744,188 @@ The following were not checked, or were checked only in part.
 * The crossing check did not search the shift mode, and it checks structure
   only. The shift-mode entry for ``rst_n`` is listed with a reason and not
   verified.
+* The grade's 12-bank copy (``NUM_BANKS`` = 12 on the grade's drain) keeps
+  release 1.1's drain-enable fault: below 16 banks a ``CTRL`` write that
+  clears the drain enable at the edge where a group's first pass loads is
+  followed by ``dr_valid`` one edge later, since the term that completes a
+  half-loaded beat does not take the enable. The derivative's bench case for
+  it was run once, outside make, on a copy of the derivative's with the
+  grade's six RTL files and ``NUM_BANKS`` at 12, at 833 ps:
+  ``test=drain_disable`` failed with 31 mismatches, 30 of them a beat after
+  the clearing write (the first "cycle 238: drain beat of vector 4 group 0
+  after CTRL cleared the drain enable at edge 236"), while ``test=workload``
+  and ``test=drain`` passed. The grade at 16 banks reads each group in one
+  pass, so the term never acts there; the case was not run on the 16-bank
+  grade.
 * DRC ran its deck on 56 of the die's 280 windows, and 36,376 markers in 13
   rules that stock blocks also break were not judged. ASAP7 has no LVS deck,
   so LVS traced the metal and vias to the cells' pins and extracted no
   device. Both took the register files as black boxes, since the kit has no
   layout for them.
+
+Derivative choshi_grc_b12
+=========================
+
+choshi_grc_b12 is the 12-bank derivative of the block, for a vector core that
+needs less gather bandwidth. Its port list (names, directions and widths) is
+release 1.1's, and so are its function, registers, clocks and port budgets.
+It does not fit release 1.x's slot, because its outline, pin positions and
+order, supply straps and bump origin are its own. The vector core may use
+vector IDs 0 to 4 only, and the drain sends a beat at most every second
+cycle (Interface Specification, Derivative choshi_grc_b12). The derivative
+has been through one full pass of the flow and is not yet signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Release 1.x
+     - choshi_grc_b12
+   * - die
+     - 197.208 x 133.380 um
+     - 181.062 x 122.580 um
+   * - staging row, y
+     - 83.568 to 117.168 um
+     - 69.70 to 103.30 um
+   * - ``dr_data`` pin order
+     - lane order
+     - lane groups over their banks
+   * - ``lr_data`` pin order
+     - word *w* under bank *w*
+     - words evenly along the south edge
+   * - M7 supply straps
+     - 0.544 um at 2.7 um
+     - 0.544 um at 2.16 um
+   * - VDD bump origin, sites per rail
+     - (12, 8) um, 12
+     - (28, 24) um, 8
+   * - vector IDs in use
+     - 0 to 7
+     - 0 to 4
+
+Pins
+----
+
+Every pin is fixed by the derivative's floorplan. Positions are pin centres
+along the edge, measured from the die's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 51 8 8 24
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Span along the edge (um)
+   * - north
+     - ``dr_data`` lanes 0, 4, 8, 12
+     - 256
+     - M5
+     - 2.220 to 38.268
+   * - north
+     - ``dr_data`` lanes 1, 5, 9, 13
+     - 256
+     - M5
+     - 38.412 to 90.444
+   * - north
+     - ``dr_data`` lanes 2, 6, 10, 14
+     - 256
+     - M5
+     - 90.636 to 142.620
+   * - north
+     - ``dr_data`` lanes 3, 7, 11, 15
+     - 256
+     - M5
+     - 142.812 to 178.812
+   * - north
+     - ``dr_elem_valid``, four in each group's span
+     - 16
+     - M3
+     - 6.669 to 174.393
+   * - north
+     - ``dr_group``, ``dr_ready``, ``dr_valid``, ``dr_vector_id``
+     - 9
+     - M3
+     - 43.389 to 137.673
+   * - south
+     - ``lr_data``
+     - 512
+     - M5
+     - 2.316 to 178.716
+   * - south
+     - ``lr_idle``, ``lr_line_id``, ``lr_ready``, ``lr_valid``
+     - 10
+     - M3
+     - 37.737 to 41.589
+   * - south
+     - ``el_*``
+     - 237
+     - M3
+     - 42.021 to 143.325
+   * - west
+     - ``ahb_*``
+     - 113
+     - M4
+     - 2.364 to 48.012
+   * - west
+     - ``hclk``, ``hresetn``, ``scan_en``, ``scan_in``, ``scan_out``,
+       ``test_mode``, ``clk``, ``rst_n``
+     - 38
+     - M4
+     - 48.444 to 63.516
+   * - west
+     - ``lf_line_id``, ``lf_valid``, ``vd_valid``, ``vd_vector_id``
+     - 12
+     - M4
+     - 63.948 to 68.412
+   * - east
+     - none
+     - 0
+     -
+     -
+
+The north edge has 1,049 pins, the south edge 759 and the west edge 163, as
+in release 1.x. Within a lane group the 64 bits of each lane lie together in
+the order of the table, bit 0 at the west end. Word *w* of ``lr_data`` lies
+over *w* / 16 to (*w* + 1) / 16 of the core width. ``hclk`` is at
+y = 48.444 um and ``clk`` at y = 63.132 um.
+
+Supply and bumps
+----------------
+
+The block's supply pins are its own M7 straps of VDD and VSS. The bumps are
+assumed as for release 1.0 (Power), each rail on a 50 um square pitch with VSS
+25 um off VDD in x and y and 16 um pads, but the block must be placed so that
+a VDD bump lies at (28, 24) um from its lower-left corner. The VDD sites are
+then at (28 + 50 *i*, 24 + 50 *j*) um and the VSS sites at (3 + 50 *i*, 49 +
+50 *j*) um, which gives each rail 8 sites in four columns and two rows. One
+row of each rail lies over the staging row (VDD at y = 74 um, VSS at y = 99
+um). At release 1.0's origin the block would get 12 VDD sites and only 6 VSS
+sites.
+
+The block is expected to draw about 118 mW on the workload at TT, 97 mW of it
+in the 16 register files, whose clocks are not gated. Sign-off's figure is
+FIGURE?, and its static drop is FIGURE? on VDD and FIGURE? on VSS against the
+3% bar. The chip's supply budget for the block must take the sign-off
+figures.
+
+Clocks, resets and scan
+-----------------------
+
+The clocks, resets and scan chains are arranged as in release 1.x. Each reset
+pin's wire is bounded to one period of its clock into its synchronizer's
+first stage, with both clock latencies counted, as in release 2.1. Sign-off's
+mean clock arrivals, from which the port budgets count, are FIGURE?, and the
+scan chain lengths of the final netlist are FIGURE?.
+
+Views
+-----
+
+``make b12`` builds the views into ``build/b12/views``, in the same way and
+with the same read-back as release 1.0's (Hand-off views): the abstract LEF,
+the timing models of each corner and the constraints of each mode. The views
+name the block ``choshi_grc``, as release 1.x's do. The read-back's worst
+slacks are FIGURE? setup at the slow corner and FIGURE? hold at the fast
+corner.

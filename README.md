@@ -102,7 +102,10 @@ Known limits beyond release 2.0's: the power holds for the workload's port dutie
 workload that enables every port in every cycle draws release 2.0's macro power; setup +4.1 ps and hold
 +2.1 ps are thin, and the line port's data paths sit within about 15 ps of their setup and hold bounds at
 once; the clock bench runs with `scan_en` low, so the gates' test enable is not exercised in simulation;
-the gate-path check compares enables as the same signal through buffers and inverter pairs only.
+the gate-path check compares enables as the same signal through buffers and inverter pairs only. The grade's 12-bank copy keeps release 1.1's drain-enable fault: below
+16 banks a write that clears the drain enable where a group's first pass loads is followed by one more beat
+(the derivative's `test=drain_disable`, run once outside make on such a copy, failed with 30 beats after
+the clearing write). At 16 banks a group is read in one pass and the term never acts (not run on the 16-bank grade).
 
 ## Release 2.0, speed grade choshi_grc_1200
 
