@@ -907,8 +907,8 @@ sites.
 
 The block is expected to draw about 118 mW on the workload at TT, 97 mW of it
 in the 16 register files, whose clocks are not gated. Sign-off's figure is
-FIGURE?, and its static drop is FIGURE? on VDD and FIGURE? on VSS against the
-3% bar. The chip's supply budget for the block must take the sign-off
+115.2 mW in the first full pass's sign-off, and its static drop is 1.61%
+(11.3 mV) on VDD and 2.39% (16.7 mV) on VSS against the 3% bar. The chip's supply budget for the block must take the sign-off
 figures.
 
 Clocks, resets and scan
@@ -917,8 +917,11 @@ Clocks, resets and scan
 The clocks, resets and scan chains are arranged as in release 1.x. Each reset
 pin's wire is bounded to one period of its clock into its synchronizer's
 first stage, with both clock latencies counted, as in release 2.1. Sign-off's
-mean clock arrivals, from which the port budgets count, are FIGURE?, and the
-scan chain lengths of the final netlist are FIGURE?.
+mean clock arrivals in the first full pass, from which the port budgets
+count, are 281.3 ps (SS), 207.2 ps (TT) and 167.3 ps (FF) for ``clk`` and
+74.0, 52.4 and 41.3 ps for ``hclk``, and the
+scan chain lengths of the final netlist are 486 to 487 flip-flops on the 15
+``clk`` chains and 63 on the ``hclk`` chain.
 
 Views
 -----
@@ -927,5 +930,5 @@ Views
 with the same read-back as release 1.0's (Hand-off views): the abstract LEF,
 the timing models of each corner and the constraints of each mode. The views
 name the block ``choshi_grc``, as release 1.x's do. The read-back's worst
-slacks are FIGURE? setup at the slow corner and FIGURE? hold at the fast
+slacks are +19.9 ps setup at the slow corner and +2.4 ps hold at the fast
 corner.

@@ -1312,3 +1312,434 @@ The 40 gates add 0.5 mW. The worst setup path is ``lr_valid`` into the line
 buffer's ready register, whose hold delay cell on the port net serves the
 other branches of ``lr_valid``. Under the bound of Reset pins above,
 ``rst_n`` meets by +247.3 ps and ``hresetn`` by +1,944.3 ps.
+
+Derivative choshi_grc_b12
+=========================
+
+choshi_grc_b12 is a smaller part for a vector core that needs less gather
+bandwidth. It has release 1.1's function (release 1.0's RTL with the release
+1.1 ECO patch) and runs at the requirements' 1.1 GHz (909 ps at SS), with
+``NUM_BANKS`` at 12, the low end of the accepted range. It contains 16
+register-file macros, 12 for staging and 4 for the element lists, and has an
+outline, pin map and bump origin of its own. It is built beside releases 1.x
+and 2.x, from sources in ``b12/`` into ``build/b12``, and never over them.
+The derivative has been through one full pass of the flow and is not yet
+signed off.
+
+What changes
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.1
+     - choshi_grc_b12
+   * - ``NUM_BANKS``, macros
+     - 16, twenty 128x64 register files
+     - 12, sixteen 128x64 register files
+   * - Rows per vector, vector capacity
+     - 16, 8
+     - 22, 5
+   * - ``CONFIG``
+     - 0x00081010
+     - 0x0005160C
+   * - Element writes a cycle, at most
+     - 16
+     - 12
+   * - Drain
+     - one beat a cycle, 16 cycles a vector
+     - one beat every second cycle, 32 cycles a vector
+   * - Sustained line rate, at most
+     - 100% of cycles
+     - 68.75% of cycles
+   * - Die
+     - 197.208 x 133.380 um
+     - 181.062 x 122.580 um
+   * - ``dr_data`` pin order
+     - lane *b* above macro *b*
+     - lane groups above their banks
+   * - ``lr_data`` pin order
+     - word *w* under bank *w*
+     - words evenly along the south edge
+   * - M7 straps
+     - 0.544 um at 2.7 um
+     - 0.544 um at 2.16 um
+   * - VDD bump origin
+     - (12, 8) um
+     - (28, 24) um
+   * - Ports, registers, clocks, port budgets, clock tree
+     - release 1.1's
+     - release 1.1's
+
+Sizes and rates
+---------------
+
+At 12 banks ROWS = ceil(256 / 12) = 22, so the vector capacity is
+floor(128 / 22) = 5 and the five vectors use 110 of the 128 rows (Sizing with
+NUM_BANKS). Lists for vector IDs 5 to 7 are dropped with ``ERR[3]``. A pass
+writes at most 12 elements, one a bank. A group of 16 consecutive elements
+holds two elements of four of the banks. Each group is therefore read in two
+passes, a beat leaves at most every second cycle, and a vector drains in 32
+cycles.
+
+A line is taken in the cycle in which it is offered when its elements fall in
+distinct banks and the line buffer has room, as at 16 banks. Over many
+vectors the drain sets the rate. A vector needs at least ceil(256 / 12) = 22
+lines of distinct-bank elements, and the drain retires one vector every 32
+cycles, so in steady state at most 22 / 32 = 68.75% of cycles can take a
+line. The derivative's goals are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Goal
+     - Bound
+     - Sign-off
+   * - line acceptance, lines of distinct-bank elements taken in the cycle
+       offered
+     - 100%
+     - 100%
+   * - sustained line rate
+     - at least 68%
+     - 72%
+   * - write latency
+     - at most 6 cycles
+     - 5 cycles
+   * - drain of one vector
+     - at most 32 cycles
+     - 31 cycles
+   * - drain period, one vector to the next while ``dr_ready`` is high
+     - at most 32 cycles
+     - 32 cycles
+   * - die area
+     - at most 22,195 um\ :sup:`2`
+     - 22,194.6 um\ :sup:`2` by the floorplan
+
+Changes to the RTL
+------------------
+
+The derivative's RTL is release 1.1's patched RTL with the drain unit replaced
+by a whole file of its own in ``b12/rtl``. Make copies release 1.1's patched
+RTL, model and bench into ``build/b12/src``, applies the derivative's bench
+patch, puts the drain over the copy and sets the top's ``NUM_BANKS`` default
+to 12.
+
+Below 16 banks the drain output register loads a beat in two passes. The
+first pass loads the lanes whose elements lie in the group's lower row and
+marks the beat partial, and the second loads the other lanes and raises
+``dr_valid``. In release 1.1 the second pass loaded whether or not the drain
+enable was set. A ``CTRL`` write that cleared the drain enable between the two
+passes therefore let the half-loaded beat complete, and ``dr_valid`` rose at
+the edge after the write, from which the Interface Specification holds it low.
+The derivative's drain takes the enable into the second pass as well. A
+half-loaded beat then waits in the output register, with the staging macros
+holding the second pass, until the drain is enabled again. At 16 banks no beat
+is partial, and the two forms are the same. No cycle of latency is added.
+
+Constraints
+-----------
+
+The clocks, port budgets, uncertainties, drivers and loads are release 1.x's
+(Interface Specification, Ports). The reset pins are bounded as Reset pins
+(under Speed grade choshi_grc_1200) derives, by one ``set_max_delay`` of one
+period to the first stage of each synchronizer with both clock latencies
+counted and no hold check, as release 2.1 does. Every other constraint,
+crossings and shift mode included, is release 1.x's. The derivative's
+constraints are in ``b12/constraints``, and ``b12/settings.tcl`` is read after
+the flow's settings for its folders, netlist, constraints, outline, staging
+row, grid and placement density.
+
+Outline
+-------
+
+The outline follows the rules of Outline above, with 16 macros in place of
+20:
+
+  *A* = (*A*\ :sub:`cells` + 16 x 8.36 um x 33.6 um) / 0.46
+
+The macros take 4,494.3 um\ :sup:`2`. The core is derived from the netlist on
+which the plan was drawn and is then taken as a fixed figure, as the grade
+takes release 1.0's core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Plan's netlist
+     - Netlist as synthesized
+   * - cell area
+     - 4,545.5 um\ :sup:`2`
+     - 4,598.1 um\ :sup:`2`
+   * - growth at the scan swap
+     - 536.6 um\ :sup:`2`
+     - 536.6 um\ :sup:`2`
+   * - core area *A*
+     - 20,818.5 um\ :sup:`2` by the formula
+     - 20,901.5 um\ :sup:`2` laid out
+   * - utilization
+     - 46%
+     - 46.07%
+
+*W* = sqrt(1.5 *A*) = 176.71 um is rounded up to 3,273 sites (176.742 um), and
+*H* = *A* / *W* is rounded up to an even 438 rows (118.260 um). With the
+2.16 um margin the die is 181.062 x 122.580 um, 22,194.6 um\ :sup:`2` with an
+aspect ratio of 1.477, about 16% less than release 1.0's. The floorplan check
+judges the utilization of the synthesized netlist in this core against
+46 +- 1%.
+
+Bands
+-----
+
+The bands keep release 1.0's order from south to north. Coordinates are
+measured from the die's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 14 46
+
+   * - Band
+     - y (um)
+     - Height
+     - Contents
+   * - drain (north)
+     - 103.30 to 120.42
+     - 17.1 um
+     - drain output registers under their lane groups' pins, drain control
+       and completion in the middle
+   * - staging row
+     - 69.70 to 103.30
+     - 33.6 um
+     - 12 macros in 6 mirrored pairs, one strip of cells in the middle
+   * - crossbar
+     - 47.76 to 69.70
+     - 21.9 um
+     - resolver, word bus, bank select logic, write registers and bitmaps
+   * - intake (south)
+     - 2.16 to 47.76
+     - 45.6 um
+     - a south strip of 12.0 um, then the four list macros (14.16 to 47.76)
+       as two mirrored pairs in the middle, x 66.42 to 114.47
+
+The drain band's height centres the staging row between the bump rows at
+y = 74 and 99 um (Power grid and bumps below). The list macros stand 12.0 um
+above the core's lower edge (release 1.0: 8.64 um) for the VSS drop at the
+south edge. The crossbar band takes the rest of the height, 21.9 um against
+release 1.0's 39.2 um. The placement density target is 0.55 (release 1.0:
+0.62), because at 0.62 the cells between the list macros and the staging row
+overflowed the router's capacity.
+
+Staging row
+-----------
+
+The 12 staging macros stand in six mirrored pairs, MY on the left and R0 on
+the right so that the pins of a pair face its channel. West to east the banks
+are 0, 4, 8, 1, 5, 9, then the strip, then 2, 6, 10, 3, 7, 11, which makes the
+pairs (0, 4), (8, 1), (5, 9), (2, 6), (10, 3) and (7, 11) and puts the three
+banks of each lane group side by side. The channel is release 1.0's 7.391 um
+and carries routing only under a hard placement blockage.
+
+The macros and channels take 12 x 8.36 + 6 x 7.391 = 144.7 um of the core's
+176.742 um. The rest is one strip of standard cells between the third and the
+fourth pair, at x = 74.73 to 106.60 um (31.9 um) once the macros stand on
+sites that give their pins an M5 track (Power grid). The strip is in the
+middle because the drain's read control and the completion logic sit there
+and reach all 12 banks within half the row, and it joins the crossbar band to
+the drain band. Its rows get well taps, since the strip is wider than 14 um.
+
+Lane groups
+-----------
+
+Element 16 *g* + *l* of a vector sits in bank (16 *g* + *l*) mod 12 =
+(4 *g* + *l*) mod 12. Lane *l* therefore reads only banks *l* mod 4,
+*l* mod 4 + 4 and *l* mod 4 + 8, and each bank's 64-bit read bus feeds four
+lanes. Lanes that read the same banks form a group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 18 46
+
+   * - Group
+     - Lanes
+     - Banks
+     - First to last ``dr_data`` pin, x (um)
+   * - 0
+     - 0, 4, 8, 12
+     - 0, 4, 8
+     - 2.22 to 38.27
+   * - 1
+     - 1, 5, 9, 13
+     - 1, 5, 9
+     - 38.41 to 90.44
+   * - 2
+     - 2, 6, 10, 14
+     - 2, 6, 10
+     - 90.64 to 142.62
+   * - 3
+     - 3, 7, 11, 15
+     - 3, 7, 11
+     - 142.81 to 178.81
+
+Each group's pins stand above its three banks, which keeps every drain wire
+local. The two middle groups share the strip's width. In lane order, release
+1.x's pin order, all 768 read-bus bits of the row would cross the middle of
+the north region, which has about 670 east-west tracks. A global route of the
+same netlist with the pins in lane order (``make b12-lane-order``) left an
+overflow of 879 tracks on 796 gcell edges and 11% more wire, against 45
+tracks on 43 edges in group order (the first full pass's global route).
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 16 60
+
+   * - Edge
+     - Pins
+     - Layers
+     - Placement
+   * - north
+     - 1,049
+     - M3, M5
+     - each group's 256 ``dr_data`` pins on M5 and its 4 ``dr_elem_valid``
+       pins on M3, spread evenly over the group's span, ``dr_valid``,
+       ``dr_vector_id``, ``dr_group`` and ``dr_ready`` on M3 in the middle
+       60% of the edge
+   * - south
+     - 759
+     - M3, M5
+     - word *w* of ``lr_data`` on M5 over *w* / 16 to (*w* + 1) / 16 of the
+       core width, ``lr_*`` and ``el_*`` control on M3 in the middle 60%
+       (x = 37.7 to 143.3 um)
+   * - west
+     - 163
+     - M4
+     - registers, clocks, resets, scan and test, credits, below the staging
+       row as in release 1.x
+   * - east
+     - none
+     -
+     -
+
+Within a group the 64 bits of lane *g* come first, then those of *g* + 4,
+*g* + 8 and *g* + 12, each lane in its own quarter of the span with bit 0 at
+the west end. The mean ``dr_data`` pitch is about 0.14 um in the outer groups
+and 0.20 um in the middle ones.
+
+Power grid and bumps
+--------------------
+
+The grid follows release 1.0's rules (Power grid) on the new outline. Rails
+run on M1 and M2, the M5 straps are 0.12 um at 5.4 um, and the macros keep
+release 1.0's M5 grids. M6 is dense over the list band (0.288 um at 2.16 um),
+the staging row (0.16 um at 1.08 um) and the drain band (0.544 um at
+2.16 um), and sparse elsewhere (0.288 um at 10.8 um). The M7 straps are
+0.544 um wide at a 2.16 um pitch (release 1.0: 2.7 um), which lowers the drop
+at the far sides of the die. The block's supply pins are its M7 straps.
+
+The bumps are assumed as for release 1.0, each rail on a 50 um square pitch
+with VSS 25 um off VDD in x and y, and 16 um pads. On this die release 1.0's
+origin (12, 8) um would give VDD 12 sites and VSS 6. Equal counts come only
+with 8 sites a rail in two rows, and the derivative's origin is a VDD site at
+(28, 24) um from the die's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 30 20
+
+   * - Rail
+     - x (um)
+     - y (um)
+     - Sites
+   * - VDD
+     - 28, 78, 128, 178
+     - 24, 74
+     - 8
+   * - VSS
+     - 3, 53, 103, 153
+     - 49, 99
+     - 8
+
+The staging row is centred between the rows at y = 74 and 99 um, which puts
+pads of both rails over it. The far sides are the drain band for VDD, whose
+nearest row is at y = 74 um, and the south strip with the list macros for
+VSS, whose nearest row is at y = 49 um.
+
+The drop was solved ahead of the final layout with the flow's power-grid
+analysis on trial layouts of the derivative, with the instance powers of
+release 1.0's sign-off report matched by instance name or by cell (118.8 mW in
+all).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 20 20
+
+   * - Grid
+     - Trial layout
+     - VDD
+     - VSS
+   * - release 1.0's M7 pitch and list lift
+     - global placement, no tree
+     - 16.3 mV (2.33%)
+     - 20.5 mV (2.93%)
+   * - M7 at 2.16 um, list lift 12 um
+     - clock tree built
+     - 15.7 mV (2.24%)
+     - 20.1 mV (2.87%)
+   * - M7 at 2.16 um, list lift 12 um
+     - final layout, sign-off
+     - 11.3 mV (1.61%)
+     - 16.7 mV (2.39%)
+
+The bar is 3% of the 0.70 V supply (21.0 mV). The two trials stand at
+different stages of the flow, and the table does not separate the grid's
+share of the change from the tree's. VSS is within 0.9 mV of the bar on the
+trial, and sign-off's figure on the final layout decides.
+
+Clock tree and power
+--------------------
+
+The clock tree is built as in release 1.x (Clock tree). The macros hang on
+the register tree, with their clock pins tapped ahead of the flip-flops that
+launch into them: 53.1 to 101.2 ps in the tree stage's report of the first
+full pass.
+
+The macros are not gated in release 1.x's RTL, and each draws its Liberty's
+clock charge at any activity (Memories). The 16 register files are expected
+to draw about 6.1 mW each, 97 mW together, and the cells about 21 mW. The
+block is therefore expected at about 118 mW, against release 1.0's 144.2 mW.
+Sign-off's figure on the workload at TT in the first full pass is 115.2 mW,
+97.5 mW of it in the register files and 4.1 mW in the clock network.
+
+Status
+------
+
+The derivative's sign-off configuration takes its own locked limits (the
+requirements' clocks and budgets at 909 ps, the 3% drop, M7 as the top layer
+and the goals above) and compares its port list with release 1.0's final
+layout. Its figures on the final layout are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - choshi_grc_b12
+   * - setup slack, functional mode, SS
+     - +16.4 ps
+   * - hold slack, functional mode, FF
+     - +1.8 ps
+   * - setup and hold slack, shift mode
+     - +6,051.7 ps at SS, +1.8 ps at FF
+   * - static drop, VDD and VSS
+     - 1.61% and 2.39%
+   * - power on the workload, TT
+     - 115.2 mW
+   * - placed cells, utilization after routing
+     - 38,445, 49.7%
+   * - router violations, DRC violations
+     - 0, 0 (deck on 50 of the die's 247 windows)

@@ -478,6 +478,42 @@ A bench edit that lets no pair count made ``test=workload`` fail with
 ``no vector was complete before the last beat of the one ahead, so the drain
 period was not measured``.
 
+Sign-off's function checks
+--------------------------
+
+Sign-off of the first full pass (the build of ``make signoff-b12``) ran its
+bench on the patched copy (15 items), RTL coverage, mutants and gate-level
+simulation. Line coverage was 99.57% (465 of 467) and branch coverage 99.43%
+(173 of 174); the uncovered lines are the saturation of ``ERR_COUNT`` in
+``grc_csr``, which release 1.x's bench does not reach either. The mutant
+check caught 27 of 30 (90%, bar 85%) with 2 more proved equivalent, and 20 of
+20 control mutants. Three survived:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no test catches it
+   * - ``grc_ahb_slave``: the finish condition stuck at 1
+     - Release 1.x's survivor: ``ahb_hrdata`` then loads only in cycles in
+       which the Interface Specification leaves it undefined.
+   * - ``grc_bank`` (bank 0): the write term of bitmap group 7's enable
+       stuck at 0
+     - At 12 banks the rows of the five vectors are 0 to 109 (5 x 22), so no
+       write reaches rows 112 to 127, and lists for vector IDs 5 to 7 are
+       dropped. No legal or illegal input reaches the mutated term. Found by
+       reading; not proved.
+   * - ``grc_drain``: ``clear_valid`` inverted where it clears a second-pass
+       row in bank 7
+     - The mutated term clears, in every cycle without a clear, the
+       second-pass row of the last group taken, which holds an element that
+       has already drained. That vector ID returns only after group 15 is
+       taken, and group 15 has no second-pass element in bank 7 (elements
+       252 to 255 lie in banks 0 to 3); a core reset sets the group to 0,
+       which has none either. By this reading no input can make the extra
+       clear change an output. It was not proved, and no test was added.
+
 Known gaps
 ----------
 

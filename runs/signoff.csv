@@ -33,6 +33,25 @@ choshi_grc_1200,setup_slack_ns,0.004099
 choshi_grc_1200,synth_cells,35837
 choshi_grc_1200,timed_endpoints,39130
 choshi_grc_1200,wire_length_um,508116
+choshi_grc_b12,bench_cycles,5205
+choshi_grc_b12,bench_drain_cycles,31
+choshi_grc_b12,bench_drain_period_cycles,32
+choshi_grc_b12,bench_line_accept_pct,100
+choshi_grc_b12,bench_line_rate_pct,72
+choshi_grc_b12,bench_write_latency_cycles,5
+choshi_grc_b12,cell_area_um2,5833.69
+choshi_grc_b12,core_area_um2,20901.5
+choshi_grc_b12,die_area_um2,22194.6
+choshi_grc_b12,excepted_endpoints,5738
+choshi_grc_b12,exceptions,18
+choshi_grc_b12,hold_slack_ns,0.001819
+choshi_grc_b12,max_delays_ns,13.409
+choshi_grc_b12,period_ns,0.909
+choshi_grc_b12,power_mw,115.22
+choshi_grc_b12,setup_slack_ns,0.016369
+choshi_grc_b12,synth_cells,31063
+choshi_grc_b12,timed_endpoints,34680
+choshi_grc_b12,wire_length_um,453546
 choshi_grc_eco1,bench_cycles,3467
 choshi_grc_eco1,bench_drain_cycles,16
 choshi_grc_eco1,bench_line_rate_pct,100

@@ -6,7 +6,8 @@ line's element list names, and drains every completed 256-element vector to the 
 elements a cycle. It is built flat in ASAP7 on a seven-layer metal stack (M1 to M7) at 1.1 GHz at the slow
 corner, with 16 staging banks and 20 two-port 128x64 register-file macros. Release 2.0 is its 1.2 GHz speed grade,
 choshi_grc_1200, in the same outline and pin map, and release 2.1 is that grade with each register-file port's
-clock gated by its enable.
+clock gated by its enable. choshi_grc_b12 is a 12-bank derivative in an outline of its own, through its
+first full pass and not yet released.
 
 ![routed layout](runs/closure.png)
 
@@ -45,6 +46,54 @@ time its ECO rounds on sign-off's extraction, which it now follows within 0.3 ps
 buffer, reordered the scan chains by clock-tree leaf and halved the hold buffers. The outline that 46%
 utilization gives from the frozen netlist is a die of 197.208 x 133.380 um (26,304 um2), a goal of the
 specification's limits.
+
+## Derivative choshi_grc_b12 (release 3.0), not yet released
+
+choshi_grc_b12 is a smaller part for a chip that needs less gather bandwidth: release 1.1's function and
+port list at 1.1 GHz (909 ps) with 12 staging banks and 16 register files (12 staging, 4 list), 5 vectors
+in flight, a drain of 32 cycles a vector (one beat every second cycle), vector IDs 0 to 4 only, and an
+outline of its own. It is built beside releases 1.x and 2.x into `build/b12` from its own folder `b12/`
+(its drain unit, constraints, settings and bench patch) over release 1.1's RTL; `rtl/`, `tb/`, `model/`,
+`eco/` and `grade1200/` are unchanged, and releases 1.0 and 2.1 rebuild to their final DEFs (211ef19e and
+688777a5). The floorplan stands the staging row in lane-group order (banks 0, 4, 8 / 1, 5, 9 / 2, 6, 10 /
+3, 7, 11) with each group's `dr_data` pins above its banks, and the chip must place the block with a VDD
+bump at (28, 24) um from its lower-left corner. Record: [runs/b12.rst](runs/b12.rst).
+
+It is not yet released: the bench patch that defines two of its goals (`b12/bench.patch`) is not yet in
+the locked limits, and closure, the clean-checkout run and release 3.0 follow once it is. The first full
+pass (`make signoff-b12`, from the files of commit 9d3329b) gave these figures. Figures that involve the
+register-file macros rest on their typical-only timing view and are estimates.
+
+The whole sign-off of that build (`signoff run signoff/choshi_grc_b12.toml`) failed only its record
+check at first, since `runs/signoff.csv` had no row for the derivative. A second run of the same build with
+`--record` wrote its 19 figures and ended in SIGNOFF PASS (29 checks passed; antenna, rebuilt, levels,
+faults and record not applicable), with the frozen check finding no change to release 1.0's port list and
+every goal met. `signoff/pending` is empty. The project's own checks passed on the same build. This pass
+is a development run, not the release: release 3.0 is signed off from a clean checkout after the bench
+patch joins the lock.
+
+| figure | choshi_grc_b12, first full pass |
+|---|---|
+| clock, period at SS | 1.1 GHz, 909 ps |
+| setup at SS, func (sign-off / flow) | +16.4 ps / +19.9 ps |
+| hold at FF, func (sign-off / flow) | +1.8 ps / +2.4 ps |
+| setup at SS, hold at FF, shift | +6,051.7 ps, +1.8 ps |
+| static IR drop, VDD / VSS | 1.61% (11.3 mV) / 2.39% (16.7 mV), bar 3% |
+| power at TT on the workload (in the register files) | 115.2 mW (97.5 mW) |
+| die, core | 181.062 x 122.580 um (22,194.6 um2), 176.742 x 118.260 um |
+| placed cells without fill, taps and decaps; logic cells | 38,445; 31,045 |
+| utilization after the scan swap / routed | 46.07% / 49.7% |
+| global route over the adjusted capacity, group / lane pin order | 45 tracks on 43 edges / 879 on 796 |
+| router violations, DRC violations | 0, 0 (deck on 50 of 247 windows) |
+| SLVT share | 4.16% |
+| line acceptance, line rate, write latency, drain, drain period | 100%, 72%, 5 cycles, 31 cycles, 32 cycles |
+
+Known limits: the bench patch is not locked; the drain-disable case finds the clearing write's edge from
+the port enables, times only writes that clear all three enables, and holds `dr_ready` high; the drain
+period does not time a vector that completes after the last beat of the one ahead; hold +1.8 ps is thin;
+VSS was within 0.9 mV of the bar on the trial (2.39% on the final layout); synthesis warns that
+`grc_completion` indexes a vector past its range at 12 banks (left as in release 1.1's RTL); three
+mutants survive (the Verification document says why no test catches them).
 
 ## Release 2.1, register-file clock gating of the speed grade
 
@@ -220,7 +269,7 @@ which tool runs each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in three lanes side by side: sign-off's lock, design, bench and mutant checks, the same first three on release 1.1's patched copy; synthesis, the flow through global placement with its checks, equivalence of the placed netlist to the RTL, sign-off's early check, the floorplan and scan check and the checks' fault cases; and for the grade sign-off's lock, design and bench checks, its three benches and their faults, the gate-path check on its synthesized netlist with its netlist cases, and its flow through global placement with its floorplan check |
+| `make ci` | the test command, in four lanes side by side: sign-off's lock, design, bench and mutant checks, the same first three on release 1.1's patched copy; synthesis, the flow through global placement with its checks, equivalence of the placed netlist to the RTL, sign-off's early check, the floorplan and scan check and the checks' fault cases; for the grade, sign-off's lock, design and bench checks, its three benches and their faults, the gate-path check on its synthesized netlist with its netlist cases, and its flow through global placement with its floorplan check; and for the 12-bank derivative, sign-off's lock, design, bench and mutant checks on its patched copy, its planted drain fault, and its flow through global placement with the floorplan check and sign-off's early check |
 | `make bench`, `make bench-12` | the testbench with the simulator, at 16 banks and on a 12-bank copy |
 | `make model` | the two protocol models (needs the rumur package) |
 | `make place`, `make eco`, `make views` | the layout through placement, through routing and the ECO rounds, and the hand-off views with their read-back |
@@ -234,6 +283,11 @@ which tool runs each step.
 | `make g1200-gate-check`, `make g1200-gate-check-faults` | the gate-path check of every register-file clock pin on the grade's synthesized netlist (`GATE_NETLIST` names another), and its netlist cases |
 | `make g1200-hold-buffers` | the hold buffers of the grade's final layout by class |
 | `make signoff-1200` | the grade's layout and views and release 1.0's final DEF, the grade's own checks (floorplan, gate-path check on the final netlist, GDS layers, SLVT share, scan shift, four-state check on the grade's RTL, views with read-back and their fault cases, the benches' faults), then its whole sign-off (`signoff/choshi_grc_1200.toml`) |
+
+| `make b12`, `make b12-place`, `make b12-check-floorplan` | the 12-bank derivative: its copy, synthesis and layout into `build/b12` with its views and read-back; the layout through placement; its floorplan check |
+| `make b12-lane-order`, `make b12-grid`, `make b12-classes` | the derivative's global route with the `dr_data` pins in lane order, the static drop of both rails solved on its trial layout, and its setup slack by path class at each stage |
+| `make b12-bench`, `make b12-bench-16`, `make b12-bench-fault` | the derivative's patched bench at 12 banks, release 1.1's RTL under release 1.1's bench and the patched bench with the logs compared, and release 1.1's drain in the derivative, which the drain-disable run must fail on |
+| `make b12-early`, `make signoff-b12-function`, `make signoff-b12` | sign-off's early check on the derivative's global placement; its lock, design, bench and mutant checks; the derivative's layout, views, release 1.0's final DEF, the project's checks and its whole sign-off (`signoff/choshi_grc_b12.toml`) |
 
 `build/` holds every result and is rebuilt from the committed files.
 
