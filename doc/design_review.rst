@@ -381,7 +381,8 @@ the project had run with two tests only. The derivative carries every fix.
        99, the list macros stand 12 um up and M7 is denser (2.16 um) for the
        far sides. The integration notes state the origin.
      - the grid solve on the trial (``make b12-grid``: VDD 15.7 mV, VSS
-       20.1 mV at 118.8 mW); sign-off's ``ir`` on the final layout
+       20.1 mV at 118.8 mW); sign-off's ``ir`` on the first full pass's
+       final layout (VDD 1.61%, VSS 2.39% at 115.2 mW)
    * - B12-3
      - Release 1.1's drain at 12 banks completes a half-loaded beat whatever
        the drain enable is, so a ``CTRL`` write that clears the enable where
@@ -398,8 +399,8 @@ the project had run with two tests only. The derivative carries every fix.
      - medium
      - The bench patch prints ``drain_period_cycles``, with a locked goal of
        at most 32.
-     - sign-off's goals on the derivative; a copy whose port idles two cycles
-       after each vector read 34
+     - sign-off's goals on the derivative (period 32 in the first full
+       pass); a copy whose port idles two cycles after each vector read 34
    * - B12-5
      - The bench patch defines a figure that a locked goal judges
        (``line_accept_pct``) and changes a check of the locked bench, but is

@@ -1721,7 +1721,10 @@ Status
 The derivative's sign-off configuration takes its own locked limits (the
 requirements' clocks and budgets at 909 ps, the 3% drop, M7 as the top layer
 and the goals above) and compares its port list with release 1.0's final
-layout. Its figures on the final layout are below.
+layout. Its figures on the final layout of the first full pass (the build of
+commit 9d3329b, whose sign-off ended in SIGNOFF PASS once its figures were
+recorded) are below. The derivative is not yet released: its bench patch
+joins the locked limits first, then closure and the clean-checkout run.
 
 .. list-table::
    :header-rows: 1

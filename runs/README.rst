@@ -67,6 +67,21 @@ register file
 clean-checkout sign-offs,    sign-off          +4.1      0          +2.1                     0      SIGNOFF PASS all three,
 2.1, 1.0, 1.1                                                                                       104.9 mW, drop 1.70%,
 (``grade1200_power.rst``)                                                                           1.0 DEF same
+b12 trial, first settings    global route      -35.1                         157 tracks,            list lift 8.64 um, M7 2.7,
+(``b12.rst``)                                                                free tracks            density 0.62
+b12 trial, same, lane order  global route      -37.8                         498 tracks             pins in lane order
+(``b12.rst``)
+b12 trial, lift 12, M7 2.16  global route      -23.6                         151 tracks             drop VDD/VSS 15.2/16.8 mV
+(``b12.rst``)                                                                                       on placement
+b12 trial, density 0.55      global route      -8.7                          45 tracks              kept; 554,977 um wire;
+(``b12.rst``)                                                                                       drop 15.7/20.1 mV at tree
+b12 trial, lift 14, origin   global route      -50.5                         30 tracks              not kept
+y 22.7 (``b12.rst``)
+b12, kept settings, lane     global route      -38.3                         879 tracks on          617,464 um wire
+order (``b12.rst``)                                                          796 edges
+b12 first full pass          sign-off          +16.4     0          +1.8                     0      SIGNOFF PASS after
+(``b12.rst``)                                                                                       --record; 38,445 cells,
+                                                                                                    49.7%, drop 2.39%, 115.2 mW
 ============================ ================= ========= ========== ======== =============== ====== ============================
 
 The trial synthesis ran on the RTL of commit ff9c562 and the placement runs on the RTL before the timing
@@ -79,7 +94,10 @@ flow of commit b71d146 with the units named, and its development sign-off on the
 b71d146 builds. The clean-checkout sign-offs of all three releases ran on commit 2ec3992, whose grade
 layout gives the same figures as b71d146's. Release 2.1's first run is the layout that commit 2ee12c3
 builds, the hold trial a variant of it, the tap-buffer run commit 8668195's and the floor run commit
-90b91e3's, whose layout the clean-checkout sign-offs of commit 17d19eb rebuilt byte for byte.
+90b91e3's, whose layout the clean-checkout sign-offs of commit 17d19eb rebuilt byte for byte. The derivative's trials ran
+on the working tree before commit f54c126, which holds the kept settings; its first full pass is the build
+of commit 9d3329b, on a fresh machine, which gave the same final DEF as an earlier build of the same
+settings.
 
 Bank count
 ----------
