@@ -773,7 +773,9 @@ It does not fit release 1.x's slot, because its outline, pin positions and
 order, supply straps and bump origin are its own. The vector core may use
 vector IDs 0 to 4 only, and the drain sends a beat at most every second
 cycle (Interface Specification, Derivative choshi_grc_b12). The derivative
-has been through one full pass of the flow and is not yet signed off.
+has been through one full pass of the flow, whose development sign-off
+passed, and is not yet released: its bench patch joins the locked limits
+first, then closure and the clean-checkout run.
 
 .. list-table::
    :header-rows: 1

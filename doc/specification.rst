@@ -1323,8 +1323,8 @@ bandwidth. It has release 1.1's function (release 1.0's RTL with the release
 register-file macros, 12 for staging and 4 for the element lists, and has an
 outline, pin map and bump origin of its own. It is built beside releases 1.x
 and 2.x, from sources in ``b12/`` into ``build/b12``, and never over them.
-The derivative has been through one full pass of the flow and is not yet
-signed off.
+The derivative has been through one full pass of the flow, whose development
+sign-off passed, and is not yet released (Status, below).
 
 What changes
 ------------

@@ -6,7 +6,7 @@ its own drain unit (``b12/rtl/grc_drain.sv``), constraints (``b12/constraints``)
 (``b12/settings.tcl``), built into ``build/b12`` by ``make b12``. The flow is release 1.0's at 8 threads; the
 floorplan script derives the counts, pairs, bank order and lane groups from the netlist. This record has
 the trial at global route, the grid solve, and the first full pass with its sign-off. The derivative is
-not yet signed off.
+not yet released.
 
 Trial at global route
 ---------------------
