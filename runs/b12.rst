@@ -76,7 +76,8 @@ First full pass
 
 ``make signoff-b12`` on a fresh machine (commit 9d3329b) rebuilt the derivative to the same final DEF as
 an earlier run of the same settings (md5 9b6f9b93), and release 1.0's final DEF to its release checksum
-(211ef19e) for the frozen check. Flow figures at 8 threads:
+(211ef19e) for the frozen check. ``make grade-1200`` on the same machine rebuilt release 2.1's final DEF
+to its checksum (688777a5), so the floorplan by query changed neither release's layout. Flow figures at 8 threads:
 
 =============================================== ==========================================================
 figure                                          choshi_grc_b12
@@ -152,3 +153,12 @@ What failed on the way
   legalizes a copy first (``GRID_LEGALIZE``).
 - Two makes started side by side in one checkout both rewrote the technology derivation's checksum
   file; the derivative's runs in one checkout are started one at a time.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit 2bca7a5, with an empty home folder, ran its four lanes side by side
+(release 1.x, its flow through placement, the grade and the derivative): 19 of 19 steps passed in 12 min 24 s
+(real time). The derivative's lane ran sign-off's lock, design, bench and mutant checks on the patched
+copy, the planted drain fault, the flow through placement with the floorplan check, and sign-off's early
+check (SIGNOFF PARTIAL, 5 of 5 passed).
