@@ -3,7 +3,7 @@
 POPPY ?= poppy
 
 # $(1) file list, $(2) runs, $(3) log folder; every run must end with BENCH PASS
-define poppy_runs
+define bench_runs
 	@mkdir -p $(3); status=0; \
 	for run in $(2); do \
 	  args=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); \
@@ -17,12 +17,15 @@ define poppy_runs
 	exit $$status
 endef
 
+# the old name, while make fragments outside tools/ still call it
+poppy_runs = $(call bench_runs,$(1),$(2),$(3))
+
 # the file lists come from the bench's own make fragment, read after this one
 .SECONDEXPANSION:
 
 .PHONY: bench bench-12
 bench: $$(BENCH_DIR)/files.f
-	$(call poppy_runs,$<,$(BENCH_RUNS),$(BENCH_DIR)/poppy)
+	$(call bench_runs,$<,$(BENCH_RUNS),$(BENCH_DIR)/poppy)
 
 bench-12: $$(BENCH_DIR)/banks12/files.f
-	$(call poppy_runs,$<,$(BENCH12_RUNS),$(BENCH_DIR)/poppy12)
+	$(call bench_runs,$<,$(BENCH12_RUNS),$(BENCH_DIR)/poppy12)
