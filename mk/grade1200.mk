@@ -151,7 +151,7 @@ g1200-bench-run: BENCH_PERIOD_NS = $(G12_PERIOD)
 g1200-bench-run:
 	@mkdir -p $(RUN_DIR)
 	@printf '%s\n' $(BENCH_FILES) > $(RUN_DIR)/files.f
-	$(call poppy_runs,$(RUN_DIR)/files.f,$(G12_$(GRADE_BENCH)_RUNS),$(RUN_DIR))
+	$(call bench_runs,$(RUN_DIR)/files.f,$(G12_$(GRADE_BENCH)_RUNS),$(RUN_DIR))
 
 g1200-benches: g1200-copy
 	for bench in $(G12_BENCHES); do \

@@ -20,15 +20,15 @@ b12_files = $(sort $(wildcard $(1)/rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $
 b12-bench: b12-copy
 	@mkdir -p $(B12_BENCH_DIR)
 	@printf '%s\n' $(call b12_files,$(B12_COPY),$(B12_COPY)) > $(B12_BENCH_DIR)/files.f
-	$(call poppy_runs,$(B12_BENCH_DIR)/files.f,$(B12_BENCH_RUNS),$(B12_BENCH_DIR))
+	$(call bench_runs,$(B12_BENCH_DIR)/files.f,$(B12_BENCH_RUNS),$(B12_BENCH_DIR))
 
 # release 1.1's RTL under release 1.1's bench and under the patched one
 b12-bench-16: b12-copy
 	@mkdir -p $(B12_BENCH16_DIR)/release $(B12_BENCH16_DIR)/patched
 	@printf '%s\n' $(call b12_files,$(ECO1_COPY),$(ECO1_COPY)) > $(B12_BENCH16_DIR)/release/files.f
 	@printf '%s\n' $(call b12_files,$(ECO1_COPY),$(B12_COPY)) > $(B12_BENCH16_DIR)/patched/files.f
-	$(call poppy_runs,$(B12_BENCH16_DIR)/release/files.f,$(B12_BENCH16_RUNS),$(B12_BENCH16_DIR)/release)
-	$(call poppy_runs,$(B12_BENCH16_DIR)/patched/files.f,$(B12_BENCH16_RUNS) test=drain_disable,$(B12_BENCH16_DIR)/patched)
+	$(call bench_runs,$(B12_BENCH16_DIR)/release/files.f,$(B12_BENCH16_RUNS),$(B12_BENCH16_DIR)/release)
+	$(call bench_runs,$(B12_BENCH16_DIR)/patched/files.f,$(B12_BENCH16_RUNS) test=drain_disable,$(B12_BENCH16_DIR)/patched)
 	@$(MAKE) --no-print-directory b12-bench-compare
 
 # every log of release 1.1's bench must equal the patched bench's once the two new figures are taken out,
@@ -50,7 +50,7 @@ b12-bench-compare:
 
 # one run list on one file list, for the fault targets
 b12-bench-run:
-	$(call poppy_runs,$(RUN_FILES),$(RUN_LIST),$(RUN_DIR))
+	$(call bench_runs,$(RUN_FILES),$(RUN_LIST),$(RUN_DIR))
 
 # release 1.1's drain over the derivative's: its drain keeps a beat loading after the clearing write
 b12-bench-fault: b12-copy
