@@ -17,9 +17,6 @@ define bench_runs
 	exit $$status
 endef
 
-# the old name, while make fragments outside tools/ still call it
-poppy_runs = $(call bench_runs,$(1),$(2),$(3))
-
 # the file lists come from the bench's own make fragment, read after this one
 .SECONDEXPANSION:
 
