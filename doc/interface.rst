@@ -771,7 +771,7 @@ it except the items below.
    * - drain outputs while ``dr_valid`` is low
      - held
      - undefined
-   * - lines taken in steady state, at most
+   * - lines of 12 distinct-bank elements taken in steady state, at most
      - every cycle
      - 68.75% of cycles
 

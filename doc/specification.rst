@@ -1389,7 +1389,12 @@ distinct banks and the line buffer has room, as at 16 banks. Over many
 vectors the drain sets the rate. A vector needs at least ceil(256 / 12) = 22
 lines of distinct-bank elements, and the drain retires one vector every 32
 cycles, so in steady state at most 22 / 32 = 68.75% of cycles can take a
-line. The derivative's goals are below.
+line. The bound holds over long runs. The workload measures 1,200 cycles
+after a warm-up of 64 lines, and lines of vectors that are in flight at the
+window's end, up to 5 x 22 = 110 of them, count without their drain: up to
+9 points more over such a window. The workload's 72% below stays within that
+margin; the figure was not split into the two parts by a run. The
+derivative's goals are below.
 
 .. list-table::
    :header-rows: 1
