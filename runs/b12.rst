@@ -159,6 +159,7 @@ Continuous integration
 
 ``.ci/run`` on a clean clone of commit 2bca7a5, with an empty home folder, ran its four lanes side by side
 (release 1.x, its flow through placement, the grade and the derivative): 19 of 19 steps passed in 12 min 24 s
-(real time). The derivative's lane ran sign-off's lock, design, bench and mutant checks on the patched
+(real time). After the bench targets' make function got a name that names no simulator, a clean clone of
+commit b41136d passed the same 19 steps in 11 min 21 s. The derivative's lane ran sign-off's lock, design, bench and mutant checks on the patched
 copy, the planted drain fault, the flow through placement with the floorplan check, and sign-off's early
 check (SIGNOFF PARTIAL, 5 of 5 passed).
