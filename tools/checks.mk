@@ -10,7 +10,7 @@ xcheck:
 	mkdir -p $(XCHECK_DIR)
 	poppy sim $(POPPY_THREADS) --seed 1 -nospecify -G NUM_BANKS=$(NUM_BANKS) $(addprefix -v ,$(CELL_MODEL_FILES)) \
 	  $(XCHECK_SOURCES) tests/xcheck_tb.sv \
-	  --top xcheck_tb > $(XCHECK_DIR)/run.log 2>&1; status=$$?; \
+	  --top xcheck_tb $(XCHECK_ARGS) > $(XCHECK_DIR)/run.log 2>&1; status=$$?; \
 	grep -E '^(xcheck|ERROR|.*error)' $(XCHECK_DIR)/run.log | head -n 20; \
 	[ $$status -eq 0 ] && grep -q '^xcheck: PASS' $(XCHECK_DIR)/run.log
 
