@@ -136,6 +136,6 @@ signoff-b12: b12
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(B12_FINAL)/$(TOP).v SCAN_DIR=$(B12_DIR)/checks/scan
 	$(MAKE) --no-print-directory xcheck XCHECK_RTL=$(B12_COPY)/rtl XCHECK_DIR=$(B12_DIR)/checks/xcheck NUM_BANKS=$(B12_BANKS)
 	$(MAKE) --no-print-directory check-views-faults $(B12_VARS) VIEWS_FAULTS_DIR=$(B12_DIR)/checks/faults/views
-	$(MAKE) --no-print-directory b12-bench b12-bench-fault
+	$(MAKE) --no-print-directory b12-bench b12-bench-16 b12-drain-enable b12-bench-fault b12-check-faults b12-xcheck-refused
 	$(MAKE) --no-print-directory b12-bumps
 	signoff run $(B12_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(B12_DIR)/signoff/$(TOP)_b12

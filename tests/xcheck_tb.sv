@@ -142,6 +142,8 @@ module xcheck_tb #(
     expect_known("ahb_hresp", ahb_hresp, $isunknown(ahb_hresp));
   end
 
+  logic [31:0] read_value;
+
   task automatic ahb_transfer(input logic write, input logic [31:0] address, input logic [31:0] value);
     @(negedge hclk);
     transfers_started++;
@@ -158,7 +160,10 @@ module xcheck_tb #(
       @(posedge hclk);
       if (ahb_hreadyout === 1'b1) begin
         transfers_done++;
-        if (!write) expect_known("ahb_hrdata", ahb_hrdata, $isunknown(ahb_hrdata));
+        if (!write) begin
+          expect_known("ahb_hrdata", ahb_hrdata, $isunknown(ahb_hrdata));
+          read_value = ahb_hrdata;
+        end
         break;
       end
     end
@@ -170,14 +175,15 @@ module xcheck_tb #(
     repeat (count) @(negedge clk);
   endtask
 
-  task automatic send_list();
+  task automatic send_list(input logic [6:0] line = 7'd5, input logic [2:0] vector = 3'd0, input logic last = 1'b1,
+                           input logic [15:0] records = 16'h0001, input logic [127:0] indices = 128'h0);
     @(negedge clk);
     el_valid = 1'b1;
-    el_line_id = 7'd5;
-    el_vector_id = 3'd0;
-    el_last = 1'b1;
-    el_rec_valid = 16'h0001;
-    el_rec_index = 128'h0;
+    el_line_id = line;
+    el_vector_id = vector;
+    el_last = last;
+    el_rec_valid = records;
+    el_rec_index = indices;
     el_rec_offset = 64'h3;
     el_rec_size = 16'h0;
     for (int cycle = 0; cycle < 200; cycle++) begin
@@ -188,10 +194,10 @@ module xcheck_tb #(
     el_valid = 1'b0;
   endtask
 
-  task automatic send_line();
+  task automatic send_line(input logic [6:0] line = 7'd5);
     @(negedge clk);
     lr_valid = 1'b1;
-    lr_line_id = 7'd5;
+    lr_line_id = line;
     for (int word = 0; word < 16; word++) lr_data[32 * word +: 32] = 32'h1000_0000 + word;
     for (int cycle = 0; cycle < 200; cycle++) begin
       @(posedge clk);
@@ -199,6 +205,59 @@ module xcheck_tb #(
     end
     @(negedge clk);
     lr_valid = 1'b0;
+  endtask
+
+  // lists for vector IDs at and above the capacity, each with a line for its line ID, are refused with
+  // their flags and leave the vector state, its counts and the drain queue known and idle
+  bit judge_state = 1'b0;
+  int value_errors = 0;
+
+  always @(negedge clk) if (judge_state) begin
+    expect_known("vector states", dut.u_completion.state, $isunknown(dut.u_completion.state));
+    expect_known("listed counts", dut.u_completion.listed, $isunknown(dut.u_completion.listed));
+    expect_known("written counts", dut.u_completion.written, $isunknown(dut.u_completion.written));
+    expect_known("drain queue", {dut.u_completion.queue_count, dut.u_completion.queue_head, dut.u_completion.queue_tail},
+                 $isunknown({dut.u_completion.queue_count, dut.u_completion.queue_head, dut.u_completion.queue_tail}));
+    expect_known("vectors busy", dut.u_completion.vectors_busy, $isunknown(dut.u_completion.vectors_busy));
+  end
+
+  task automatic expect_register(input logic [31:0] address, input logic [31:0] expected);
+    ahb_transfer(1'b0, address, 32'h0);
+    if (read_value !== expected) begin
+      value_errors++;
+      $error("xcheck: register %h read %h, expected %h", address, read_value, expected);
+    end
+  endtask
+
+  task automatic refused_ids();
+    logic [127:0] indices = '0;
+    int capacity;
+    int refused = 0;
+
+    ahb_transfer(1'b0, 32'h24, 32'h0);
+    capacity = int'(read_value[19:16]);
+    for (int record = 0; record < 16; record++) indices[8 * record +: 8] = 8'(17 * record);
+    ahb_transfer(1'b1, 32'h08, 32'h3f);
+    ahb_transfer(1'b1, 32'h0c, 32'h0);
+    judge_state = 1'b1;
+
+    for (int vector = capacity; vector < 8; vector++)
+      for (int last = 0; last < 2; last++) begin
+        send_list(7'(20 + 2 * vector + last), 3'(vector), 1'(last), 16'h0fff, indices);
+        send_line(7'(20 + 2 * vector + last));
+        refused++;
+      end
+    core_cycles(40);
+
+    if (refused == 0) begin
+      value_errors++;
+      $error("xcheck: FAIL, no vector ID at or above the capacity of %0d", capacity);
+    end
+    expect_register(32'h08, 32'h9);
+    expect_register(32'h0c, 32'(2 * refused));
+    expect_register(32'h20, 32'h0);
+    $display("xcheck: %0d lists for vector IDs %0d to 7 offered, each with a line, then ERR, ERR_COUNT and OCCUPANCY read",
+             refused, capacity);
   endtask
 
   initial begin
@@ -217,6 +276,7 @@ module xcheck_tb #(
     send_line();
     core_cycles(60);
     ahb_transfer(1'b0, 32'h20, 32'h0);
+    if ($test$plusargs("refused_ids")) refused_ids();
 
     // a second core reset while the fabric runs
     @(negedge clk);
@@ -235,6 +295,8 @@ module xcheck_tb #(
       $error("xcheck: FAIL, reset never acted (%0d core and %0d fabric samples)", core_samples, fabric_samples);
     else if (unknowns != 0)
       $error("xcheck: FAIL, %0d unknown samples in %s", unknowns, names(reported));
+    else if (value_errors != 0)
+      $error("xcheck: FAIL, %0d register values differ from the refusal's", value_errors);
     else
       $display("xcheck: PASS, %0d core and %0d fabric cycles sampled after reset, no control output unknown",
                core_samples, fabric_samples);

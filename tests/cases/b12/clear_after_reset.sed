@@ -1,0 +1,1 @@
+s/clear_group  <= 4'd0;/clear_group  <= 4'd1;/
