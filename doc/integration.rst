@@ -928,9 +928,45 @@ scan chain lengths of the final netlist are 486 to 487 flip-flops on the 15
 Views
 -----
 
-``make b12`` builds the views into ``build/b12/views``, in the same way and
-with the same read-back as release 1.0's (Hand-off views): the abstract LEF,
-the timing models of each corner and the constraints of each mode. The views
-name the block ``choshi_grc``, as release 1.x's do. The read-back's worst
-slacks are +19.9 ps setup at the slow corner and +2.4 ps hold at the fast
-corner.
+``make b12`` writes the derivative's views from its final database, DEF and
+extracted parasitics into ``build/b12/views/``, in the same way as release
+1.0's (Hand-off views), and then reads them back. The views name the block
+``choshi_grc``, as release 1.x's do. None of them is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``choshi_grc.gds``
+     - routed block merged with the cells' layouts, no shape above M7; the
+       12 staging and 4 list-store macros stay empty cells
+   * - ``choshi_grc.lef``
+     - abstract of the die (181.062 x 122.580 um) with every signal pin on
+       its edge and layer in the derivative's order (Pins, above), VDD and
+       VSS on their M7 straps at a 2.16 um pitch, and obstructions over M1
+       to M7 across the whole die
+   * - ``choshi_grc_slow.lib``, ``choshi_grc_fast.lib``
+     - timing models at the slow and fast corners in the functional mode,
+       each written in a session that loads only its own corner
+   * - ``choshi_grc.v``
+     - netlist with the 16 scan chains stitched, without tap, fill and decap
+       cells
+   * - ``choshi_grc_slow.spef``, ``choshi_grc_fast.spef``
+     - parasitics of the final layout (one extraction, as ASAP7 has one set
+       of rules)
+   * - ``choshi_grc.func.sdc``, ``choshi_grc.shift.sdc``
+     - constraints of each mode as they apply to the final layout, written
+       from ``b12/constraints`` with the reset-pin bounds, no file sourced
+   * - ``readback.txt``
+     - worst slacks of the read-back, beside the final figures of the
+       layout flow
+
+The read-back times the views in a fresh session for each mode and corner,
+as for release 1.0 (Read-back). Its worst slacks are +19.9 ps setup at the
+slow corner and +2.4 ps hold at the fast corner in the functional mode, the
+same as the flow's final report, and +6,059.1 ps and +2.4 ps in shift mode.
+``make signoff-b12`` also runs the views' eight fault cases on the
+derivative's views. The chip must place the block with a VDD bump at (28, 24)
+um from its lower-left corner (Supply and bumps).

@@ -1444,6 +1444,54 @@ half-loaded beat then waits in the output register, with the staging macros
 holding the second pass, until the drain is enabled again. At 16 banks no beat
 is partial, and the two forms are the same. No cycle of latency is added.
 
+Vector IDs above the capacity
+-----------------------------
+
+At 12 banks the vector capacity is 5, while ``el_vector_id`` keeps its three
+bits, so the per-vector arrays of the list store and the completion unit have
+five entries and are indexed by IDs that can reach 7. Synthesis warns at each
+such read (``tools/`` keeps the log's lines). The refusal path keeps every one
+of them from acting on an ID of 5 to 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Read
+     - Why an ID of 5 to 7 changes nothing
+   * - list store, ``vector_accepting`` by the list's vector ID
+     - The list's vector ID is compared with the capacity first. Both terms
+       that use the read, the list's action (``act``, and from it
+       ``take``) and the closed-vector flag, are gated by that comparison,
+       which is false for IDs 5 to 7. The list then stores nothing, sets no
+       list-valid bit, sends no update to the completion unit and raises
+       only ``ERR[3]``.
+   * - completion unit, ``state``, ``listed`` and ``written`` by the vector
+       of the last write
+     - The vector ID is registered in every cycle from the resolver's pass,
+       and its register has no reset, so between passes it can hold any
+       value. The completion term that reads the three arrays is gated by
+       the registered write valid. A pass is issued only for a line whose
+       list-valid bit is set, and only a taken list sets it and stores its
+       vector ID in the list macro, so a valid write always carries an ID
+       below the capacity.
+   * - completion unit, the same arrays by the vector of the last list
+       (the same three reads in the closing term, which synthesis does not
+       list again)
+     - The vector ID is registered in every cycle from the list port
+       register. The closing term is gated by the registered ``act`` and
+       ``el_last``, and ``act`` is low for IDs 5 to 7.
+
+Both terms feed only the vector's move to draining and the drain queue
+(its entry, tail and count), so with their gates low no state, counter or
+output takes a value from the out-of-range read, in simulation (where it
+reads unknown) or in the netlist (where it may read anything). Staging rows
+follow from the same path: a write's row is the vector ID times 22 plus a row
+of at most 21, so rows 110 to 127 are never written. The RTL therefore stays
+release 1.1's. ``make b12-xcheck-refused`` runs the four-state check with
+lists for vector IDs 5 to 7, with and without ``el_last``, each followed by a
+line for its line ID (Verification document, Derivative choshi_grc_b12).
+
 Constraints
 -----------
 

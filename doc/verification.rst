@@ -418,6 +418,170 @@ Each attempt idles one cycle longer to move that phase and aims with the
 delay that the round before it measured. The run fails if an edge is never
 reached. It takes 59 rounds at 12 banks and 28 at 16 banks.
 
+White-box checks
+----------------
+
+Three checkers in ``tests/b12/b12_checks.sv`` are bound by module into the
+drain unit and into every bank. ``b12_checks_tb`` runs the derivative's bench
+unchanged under them and ends with ``BENCH PASS`` only when the bench passed,
+every checker was bound (one drain unit, as many banks as ``NUM_BANKS``) and
+none failed. Every run of ``make b12-bench`` and ``make b12-bench-16`` and the
+drain-enable bench carry them. They are not part of sign-off's own function
+checks, whose mutant and gate-level runs simulate a flat netlist in which the
+drain unit and the banks are no longer modules, so ``make signoff-b12`` runs
+them ahead of the command, and CI runs them in the derivative's lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Checker
+     - What it requires
+   * - drain enable
+     - Sampled as each ``clk`` edge triggers. Once the core-domain drain
+       enable has been sampled low at an edge, the port after that edge may
+       show ``dr_valid`` high only for the beat that was valid and not taken
+       before it, with its data, element-valid bits, vector and group
+       unchanged. Its counts (enable falls by ``dr_ready``, falls while a
+       beat was half loaded or held, ``dr_ready`` changes while disabled)
+       are printed at the end of each run.
+   * - staging rows
+     - No bank writes a row at or above the capacity times the rows per
+       vector (110 at 12 banks, 128 at 16, where it cannot fire).
+   * - idle clears
+     - While no clear is issued, the second-pass clear address still names
+       the last group taken. In each bank whose second-pass rows lie in
+       groups 1 to 14 only (banks 4 to 11 at 12 banks, none at 16), that
+       row must then hold no set element-valid bit, so that a clear issued
+       there in error would change nothing.
+
+The last two are the conditions under which sign-off's two surviving
+12-bank mutants differ from the design (Sign-off's function checks, below).
+In every run of the derivative's bench at 12 banks they held: the highest
+row written was 109 in the runs that fill all five vectors, and the idle
+clears were judged in 300 to 12,376 cycles a run. Banks 0 to 3 are left out
+of the idle-clear check because group 15's second-pass elements (252 to 255)
+lie there, and a vector ID that is freed after group 15 refills those rows
+while the clear address still names them.
+
+Each checker was seen to fail on a planted fault that ``make
+b12-check-faults`` and ``make b12-bench-fault`` run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Planted fault
+     - First failure
+   * - List store without the capacity refusal (``capacity_ok`` and the
+       accepting read forced true for IDs 5 to 7), ``test=errors``
+     - ``staging rows: write to row 114 at 1476.671 ns, past row 109 of
+       vector ID 4``
+   * - Drain whose clear group resets to 1 instead of 0, ``test=errors``
+     - ``idle clear: bank 5 row 2 (vector 0 group 1, second pass) holds a
+       set element-valid bit at 204.980 ns with no clear issued``. The
+       bench's own checks pass on this copy.
+   * - Release 1.1's drain, ``test=drain_disable`` under the checkers
+     - ``drain enable: new beat of vector 1 group 0 at 325.877 ns, with the
+       drain enable low since the edge at 324.968 ns``
+
+Drain-enable bench
+------------------
+
+``drain_enable_tb`` (``tests/b12``) drives the block directly, with the
+checkers bound, and clears the drain enable at chosen moments of a vector's
+drain. Each round completes one vector (one to three lists of up to one
+record a bank, random slots, offsets and sizes, and their lines) by sending
+its last line, writes 0x3 (the drain enable alone) or 0x0 (all three enables)
+to ``CTRL``, keeps the block disabled for a while, now and then writes the
+other clearing value as well, and writes 0x7. Around the write ``dr_ready``
+is held high, held low, toggled every cycle or random. The edge at which the
+enable falls is taken from the drain-enable checker's count, and each fall is
+binned by its offset from the edge that would have shown the vector's first
+beat. With ``dr_ready`` high every offset from 3 edges before the first beat
+to 4 after the last (34 at 12 banks, 19 at 16) must be hit for each write
+kind, and every write kind and ``dr_ready`` mode needs 8 rounds at least.
+
+The bench checks that each vector drains exactly once, groups 0 to 15 in
+order, with its vector ID, element-valid bits and the data of every valid
+lane, that ``vd_valid`` follows group 15, that line credits return in order,
+that a held beat keeps its pins, that no new beat appears between the fall
+and the enabling write, and that the block ends idle with ``ERR`` clear,
+``VECTORS`` equal to the vectors drained and ``CTRL`` at 0x7. It fails unless
+the checker counted one fall for each clearing write, saw falls with
+``dr_ready`` high and low, with a beat held and (below 16 banks) with a
+half-loaded beat, and saw ``dr_ready`` change while disabled. ``make
+b12-drain-enable`` runs seeds 1 and 2 at 12 banks and on release 1.1's RTL
+at 16 banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - Run
+     - Falls
+     - ``dr_ready`` high / low at the fall
+     - Half-loaded beat
+     - Beat held
+     - ``dr_ready`` changes while disabled
+     - Vectors drained
+     - Result
+   * - 12 banks, seed 1
+     - 337
+     - 236 / 101
+     - 116
+     - 59
+     - 3,240
+     - 381
+     - pass
+   * - 12 banks, seed 2
+     - 339
+     - 235 / 104
+     - 127
+     - 64
+     - 3,156
+     - 381
+     - pass
+   * - 16 banks, seed 1
+     - 248
+     - 175 / 73
+     - 0
+     - 54
+     - 2,696
+     - 278
+     - pass
+   * - 16 banks, seed 2
+     - 233
+     - 159 / 74
+     - 0
+     - 66
+     - 1,916
+     - 264
+     - pass
+
+On release 1.1's drain at 12 banks (``make b12-bench-fault``) the bench fails
+with 113 mismatches and as many checker failures, the first being
+``drain enable: new beat of vector 3 group 8 at 367.691 ns, with the drain
+enable low since the edge at 366.782 ns``. The same runs pass in Verilator.
+
+Vector IDs 5 to 7
+-----------------
+
+``make b12-xcheck-refused`` runs the four-state check (``tests/xcheck_tb.sv``
+with ``+refused_ids``) on the derivative's RTL at 12 banks. After the usual
+reset, register reads and one vector, it clears ``ERR`` and ``ERR_COUNT``,
+offers six lists (vector IDs 5, 6 and 7, each once without and once with
+``el_last``, 12 records in distinct banks) and after each a line for its line
+ID. From then on, besides the control outputs, it requires the completion
+unit's vector states, listed and written counts, drain queue count and
+pointers and busy count to stay known at every ``clk`` edge, and then reads
+``ERR`` 0x9 (bits 0 and 3), ``ERR_COUNT`` 12 and ``OCCUPANCY`` 0. It passes.
+On the planted list store without the refusal it fails with 117 unknown
+samples of the drain queue and wrong ``ERR`` and ``ERR_COUNT`` values, which
+``make b12-check-faults`` requires. The reasoning behind the pass is in the
+Specification (Derivative choshi_grc_b12, Vector IDs above the capacity).
+Without ``+refused_ids`` the check runs as before.
+
 Results
 -------
 
@@ -500,10 +664,12 @@ check caught 27 of 30 (90%, bar 85%) with 2 more proved equivalent, and 20 of
        which the Interface Specification leaves it undefined.
    * - ``grc_bank`` (bank 0): the write term of bitmap group 7's enable
        stuck at 0
-     - At 12 banks the rows of the five vectors are 0 to 109 (5 x 22), so no
-       write reaches rows 112 to 127, and lists for vector IDs 5 to 7 are
-       dropped. No legal or illegal input reaches the mutated term. Found by
-       reading; not proved.
+     - The mutant differs from the design only at a write to rows 112 to
+       127. At 12 banks the rows of the five vectors are 0 to 109 (5 x 22),
+       and lists for vector IDs 5 to 7 are refused (Specification, Vector IDs
+       above the capacity), so no test was found that kills it. The staging
+       rows checker requires that no write reaches row 110 or above, and it
+       held in every run of the derivative's bench. Not proved.
    * - ``grc_drain``: ``clear_valid`` inverted where it clears a second-pass
        row in bank 7
      - The mutated term clears, in every cycle without a clear, the
@@ -511,21 +677,28 @@ check caught 27 of 30 (90%, bar 85%) with 2 more proved equivalent, and 20 of
        has already drained. That vector ID returns only after group 15 is
        taken, and group 15 has no second-pass element in bank 7 (elements
        252 to 255 lie in banks 0 to 3); a core reset sets the group to 0,
-       which has none either. By this reading no input can make the extra
-       clear change an output. It was not proved, and no test was added.
+       which has none either. By this reading no input makes the extra clear
+       land on a set bit, so no test was found that kills it. The idle-clear
+       checker requires exactly that of banks 4 to 11, and it held in every
+       run of the derivative's bench. Not proved.
 
 Known gaps
 ----------
 
-The drain-disable check finds *W* from ``lr_ready`` and ``el_ready``. A
-design in which all three enables act the same number of edges late would
-pass it, and only release 1.1's check from the end of the response bounds
-that delay. Only writes that clear all three enables are timed, because a
-write that clears the drain enable alone cannot be placed from the pins, and
-``test=registers`` checks that case from the end of the response only.
-``dr_ready`` is high at every write of the new run, so a beat held on the
-port across the write is covered only by ``test=registers``. The edges that
-the rounds reach do not depend on the seed.
+The drain-enable checker and bench close the gaps of ``test=drain_disable``
+(edge placed from the port enables, all three enables only, ``dr_ready``
+high). What is left: the bench keeps one vector complete at a time, so no
+queue of complete vectors waits through a disable, and it has no empty
+vectors, conflict lines, double writes, error paths or resets in a round.
+Its own no-new-beat check ends where the enabling write is issued, not
+where it is performed, and the checker covers the rest of the window. The latency
+from the write to the fall is only reported (8 to 11 edges). The white-box
+checkers run in the simulator's bench runs, not in sign-off's mutant and
+gate-level runs, and the two surviving 12-bank mutants stay survivors there
+(the checks show that the conditions did not arise in these runs, not that
+they cannot). The
+four-state run for vector IDs 5 to 7 offers each ID with one line ID
+pattern and one record layout.
 
 ``drain_period_cycles`` does not time a vector that completes after the last
 beat of the one ahead, because the latency from completion to the first

@@ -286,7 +286,8 @@ which tool runs each step.
 
 | `make b12`, `make b12-place`, `make b12-check-floorplan` | the 12-bank derivative: its copy, synthesis and layout into `build/b12` with its views and read-back; the layout through placement; its floorplan check |
 | `make b12-lane-order`, `make b12-grid`, `make b12-classes` | the derivative's global route with the `dr_data` pins in lane order, the static drop of both rails solved on its trial layout, and its setup slack by path class at each stage |
-| `make b12-bench`, `make b12-bench-16`, `make b12-bench-fault` | the derivative's patched bench at 12 banks, release 1.1's RTL under release 1.1's bench and the patched bench with the logs compared, and release 1.1's drain in the derivative, which the drain-disable run must fail on |
+| `make b12-bench`, `make b12-bench-16`, `make b12-bench-fault` | the derivative's patched bench at 12 banks under the white-box checkers of `tests/b12`, release 1.1's RTL under release 1.1's bench and the patched bench with the logs compared (and the patched bench under the checkers), and release 1.1's drain in the derivative, which the drain-disable run, the checker and the drain-enable bench must each fail on |
+| `make b12-drain-enable`, `make b12-check-faults`, `make b12-xcheck-refused` | the drain-enable bench at 12 and 16 banks; the checkers' planted faults (refusal of vector IDs 5 to 7 removed, clear address left on group 1 after reset, and the four-state run on the first); the four-state check with lists for vector IDs 5 to 7 |
 | `make b12-early`, `make signoff-b12-function`, `make signoff-b12` | sign-off's early check on the derivative's global placement; its lock, design, bench and mutant checks; the derivative's layout, views, release 1.0's final DEF, the project's checks and its whole sign-off (`signoff/choshi_grc_b12.toml`) |
 
 `build/` holds every result and is rebuilt from the committed files.
