@@ -354,10 +354,11 @@ the project had run with two tests only. The derivative carries every fix.
      - The derivative's bench patch lets that first edge show ``dr_valid``
        low below 16 banks only and requires group 1 with its lanes at every
        later edge. The locked bench is unchanged.
-     - ``make b12-bench`` (11 runs at 12 banks pass) and ``make
-       b12-bench-16`` (release 1.1's RTL gives release 1.1's bench's logs
-       apart from the two new figure lines); the locked bench's failure and
-       its cause in the Verification document
+     - ``make b12-bench`` (11 runs at 12 banks pass, under the white-box
+       checkers) and ``make b12-bench-16`` (release 1.1's RTL gives release
+       1.1's bench's logs apart from the two new figure lines), both in the
+       release run of commit b9d6931; the locked bench's failure and its
+       cause in the Verification document
    * - B12-1
      - With ``dr_data`` in lane order, bank *b* feeds lanes at both ends of
        the north edge, so all 768 read-bus bits cross every cut through the
@@ -369,7 +370,8 @@ the project had run with two tests only. The derivative carries every fix.
      - the global route of the first full pass in group order beside one of
        the same netlist in lane order (``make b12-lane-order``): 45 tracks
        against 879 over the adjusted capacity, and 555 against 617 mm of
-       wire; the routed layout's DRC
+       wire; 0 router and 0 DRC violations in release 3.0's sign-off (the
+       same layout)
    * - B12-2
      - Release 1.0's bump origin gives VDD 12 sites and VSS 6 on this die,
        which the bump script refuses. Equal counts come only with 8 sites a
@@ -381,8 +383,8 @@ the project had run with two tests only. The derivative carries every fix.
        99, the list macros stand 12 um up and M7 is denser (2.16 um) for the
        far sides. The integration notes state the origin.
      - the grid solve on the trial (``make b12-grid``: VDD 15.7 mV, VSS
-       20.1 mV at 118.8 mW); sign-off's ``ir`` on the first full pass's
-       final layout (VDD 1.61%, VSS 2.39% at 115.2 mW)
+       20.1 mV at 118.8 mW); sign-off's ``ir`` in release 3.0's clean
+       checkout run (VDD 1.61%, VSS 2.39% at 115.2 mW)
    * - B12-3
      - Release 1.1's drain at 12 banks completes a half-loaded beat whatever
        the drain enable is, so a ``CTRL`` write that clears the enable where
@@ -391,16 +393,19 @@ the project had run with two tests only. The derivative carries every fix.
      - The derivative's own ``grc_drain.sv`` takes the drain enable into that
        term. The grade's 12-bank copy keeps the fault, and its known limits
        say so.
-     - ``test=drain_disable`` passes on the derivative and at 16 banks, and
-       fails on release 1.1's drain at 12 banks (``make b12-bench-fault``)
+     - ``test=drain_disable`` and the drain-enable bench, with the
+       drain-enable checker bound to the drain unit, pass on the derivative
+       and at 16 banks; all three fail on release 1.1's drain at 12 banks
+       (``make b12-bench-fault``), in the release run and in CI
    * - B12-4
      - The goals cannot catch a slow drain: a drain that idles two cycles a
        vector still prints a line rate of 68 and a drain of 31.
      - medium
      - The bench patch prints ``drain_period_cycles``, with a locked goal of
        at most 32.
-     - sign-off's goals on the derivative (period 32 in the first full
-       pass); a copy whose port idles two cycles after each vector read 34
+     - sign-off's goals on the derivative (period 32 in release 3.0's
+       sign-off); a copy whose port idles two cycles after each vector read
+       34
    * - B12-5
      - The bench patch defines a figure that a locked goal judges
        (``line_accept_pct``) and changes a check of the locked bench, but is
@@ -408,5 +413,5 @@ the project had run with two tests only. The derivative carries every fix.
      - medium
      - The patch is written and run in the derivative's first pass and joins
        the lock before closure.
-     - sign-off's lock check once the patch is locked (open: the first pass
-       runs it unlocked)
+     - sign-off's lock check with the patch locked (0 of 10 locked files
+       missing or changed, in release 3.0's sign-off and in CI)

@@ -773,9 +773,8 @@ It does not fit release 1.x's slot, because its outline, pin positions and
 order, supply straps and bump origin are its own. The vector core may use
 vector IDs 0 to 4 only, and the drain sends a beat at most every second
 cycle (Interface Specification, Derivative choshi_grc_b12). The derivative
-has been through one full pass of the flow, whose development sign-off
-passed, and is not yet released: its bench patch joins the locked limits
-first, then closure and the clean-checkout run.
+is release 3.0, signed off from a clean checkout of commit b9d6931, and the
+figures below come from that run.
 
 .. list-table::
    :header-rows: 1
@@ -909,7 +908,7 @@ sites.
 
 The block is expected to draw about 118 mW on the workload at TT, 97 mW of it
 in the 16 register files, whose clocks are not gated. Sign-off's figure is
-115.2 mW in the first full pass's sign-off, and its static drop is 1.61%
+115.2 mW in release 3.0's sign-off, and its static drop is 1.61%
 (11.3 mV) on VDD and 2.39% (16.7 mV) on VSS against the 3% bar. The chip's supply budget for the block must take the sign-off
 figures.
 
@@ -919,7 +918,7 @@ Clocks, resets and scan
 The clocks, resets and scan chains are arranged as in release 1.x. Each reset
 pin's wire is bounded to one period of its clock into its synchronizer's
 first stage, with both clock latencies counted, as in release 2.1. Sign-off's
-mean clock arrivals in the first full pass, from which the port budgets
+mean clock arrivals in release 3.0, from which the port budgets
 count, are 281.3 ps (SS), 207.2 ps (TT) and 167.3 ps (FF) for ``clk`` and
 74.0, 52.4 and 41.3 ps for ``hclk``, and the
 scan chain lengths of the final netlist are 486 to 487 flip-flops on the 15

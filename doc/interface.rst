@@ -743,8 +743,8 @@ The 12-bank derivative choshi_grc_b12 has the ports, function, registers and
 responses of release 1.1 with ``NUM_BANKS`` at 12. Its port names, directions
 and widths are exactly release 1.1's, and every budget in Ports holds for it
 with ``clk`` at 909 ps. Its pin positions are its own (Integration Notes). The
-derivative is not yet released. Everything in this specification holds for
-it except the items below.
+derivative is release 3.0. Everything in this specification holds for it
+except the items below.
 
 .. list-table::
    :header-rows: 1

@@ -1323,8 +1323,8 @@ bandwidth. It has release 1.1's function (release 1.0's RTL with the release
 register-file macros, 12 for staging and 4 for the element lists, and has an
 outline, pin map and bump origin of its own. It is built beside releases 1.x
 and 2.x, from sources in ``b12/`` into ``build/b12``, and never over them.
-The derivative has been through one full pass of the flow, whose development
-sign-off passed, and is not yet released (Status, below).
+It is released as release 3.0, signed off from a clean checkout (Status,
+below).
 
 What changes
 ------------
@@ -1765,7 +1765,7 @@ The macros are not gated in release 1.x's RTL, and each draws its Liberty's
 clock charge at any activity (Memories). The 16 register files are expected
 to draw about 6.1 mW each, 97 mW together, and the cells about 21 mW. The
 block is therefore expected at about 118 mW, against release 1.0's 144.2 mW.
-Sign-off's figure on the workload at TT in the first full pass is 115.2 mW,
+Sign-off's figure on the workload at TT in release 3.0 is 115.2 mW,
 97.5 mW of it in the register files and 4.1 mW in the clock network.
 
 Status
@@ -1774,10 +1774,12 @@ Status
 The derivative's sign-off configuration takes its own locked limits (the
 requirements' clocks and budgets at 909 ps, the 3% drop, M7 as the top layer
 and the goals above) and compares its port list with release 1.0's final
-layout. Its figures on the final layout of the first full pass (the build of
-commit 9d3329b, whose sign-off ended in SIGNOFF PASS once its figures were
-recorded) are below. The derivative is not yet released: its bench patch
-joins the locked limits first, then closure and the clean-checkout run.
+layout. Release 3.0 was signed off from a clean checkout of commit b9d6931,
+with the bench patch in the locked limits: ``make signoff-b12`` ended in
+SIGNOFF PASS, and the same checkout then passed the sign-offs of releases
+1.0, 1.1 and 2.1. The derivative's final layout is the first full pass's
+(the same final DEF), so its figures are those of that pass, and they are
+below.
 
 .. list-table::
    :header-rows: 1
@@ -1799,3 +1801,7 @@ joins the locked limits first, then closure and the clean-checkout run.
      - 38,445, 49.7%
    * - router violations, DRC violations
      - 0, 0 (deck on 50 of the die's 247 windows)
+   * - die
+     - 181.062 x 122.580 um (22,194.6 um2)
+   * - mutants caught, coverage of lines and branches
+     - 27 of 30 (20 of 20 in control logic), 99.57% and 99.43%

@@ -645,9 +645,10 @@ period was not measured``.
 Sign-off's function checks
 --------------------------
 
-Sign-off of the first full pass (the build of ``make signoff-b12``) ran its
-bench on the patched copy (15 items), RTL coverage, mutants and gate-level
-simulation. Line coverage was 99.57% (465 of 467) and branch coverage 99.43%
+Sign-off of the first full pass and release 3.0's sign-off from a clean
+checkout of commit b9d6931 (``make signoff-b12``, the same layout) each ran
+the bench on the patched copy (15 items), RTL coverage, mutants and
+gate-level simulation, with the same results. Line coverage was 99.57% (465 of 467) and branch coverage 99.43%
 (173 of 174); the uncovered lines are the saturation of ``ERR_COUNT`` in
 ``grc_csr``, which release 1.x's bench does not reach either. The mutant
 check caught 27 of 30 (90%, bar 85%) with 2 more proved equivalent, and 20 of

@@ -6,8 +6,7 @@ line's element list names, and drains every completed 256-element vector to the 
 elements a cycle. It is built flat in ASAP7 on a seven-layer metal stack (M1 to M7) at 1.1 GHz at the slow
 corner, with 16 staging banks and 20 two-port 128x64 register-file macros. Release 2.0 is its 1.2 GHz speed grade,
 choshi_grc_1200, in the same outline and pin map, and release 2.1 is that grade with each register-file port's
-clock gated by its enable. choshi_grc_b12 is a 12-bank derivative in an outline of its own, through its
-first full pass and not yet released.
+clock gated by its enable. Release 3.0 is choshi_grc_b12, a 12-bank derivative in an outline of its own.
 
 ![routed layout](runs/closure.png)
 
@@ -47,32 +46,36 @@ buffer, reordered the scan chains by clock-tree leaf and halved the hold buffers
 utilization gives from the frozen netlist is a die of 197.208 x 133.380 um (26,304 um2), a goal of the
 specification's limits.
 
-## Derivative choshi_grc_b12 (release 3.0), not yet released
+## Release 3.0, derivative choshi_grc_b12
 
 choshi_grc_b12 is a smaller part for a chip that needs less gather bandwidth: release 1.1's function and
 port list at 1.1 GHz (909 ps) with 12 staging banks and 16 register files (12 staging, 4 list), 5 vectors
 in flight, a drain of 32 cycles a vector (one beat every second cycle), vector IDs 0 to 4 only, and an
 outline of its own. It is built beside releases 1.x and 2.x into `build/b12` from its own folder `b12/`
 (its drain unit, constraints, settings and bench patch) over release 1.1's RTL; `rtl/`, `tb/`, `model/`,
-`eco/` and `grade1200/` are unchanged, and releases 1.0 and 2.1 rebuild to their final DEFs (211ef19e and
-688777a5). The floorplan stands the staging row in lane-group order (banks 0, 4, 8 / 1, 5, 9 / 2, 6, 10 /
-3, 7, 11) with each group's `dr_data` pins above its banks, and the chip must place the block with a VDD
-bump at (28, 24) um from its lower-left corner. Record: [runs/b12.rst](runs/b12.rst).
+`eco/` and `grade1200/` are unchanged. The floorplan stands the staging row in lane-group order (banks
+0, 4, 8 / 1, 5, 9 / 2, 6, 10 / 3, 7, 11) with each group's `dr_data` pins above its banks, and the chip
+must place the block with a VDD bump at (28, 24) um from its lower-left corner. `make b12` builds it with
+its hand-off views in `build/b12/views` (the same set as release 1.0's, read back). Record:
+[runs/b12.rst](runs/b12.rst).
 
-It is not yet released: the bench patch that defines two of its goals (`b12/bench.patch`) is not yet in
-the locked limits, and closure, the clean-checkout run and release 3.0 follow once it is. The first full
-pass (`make signoff-b12`, from the files of commit 9d3329b) gave these figures. Figures that involve the
-register-file macros rest on their typical-only timing view and are estimates.
+Release 3.0 was signed off from one clean checkout of commit b9d6931, with the derivative's bench patch in
+the locked limits. `make signoff-b12 SIGNOFF_FLAGS=--record` ran first and alone, and the same checkout
+then ran the three earlier releases' sign-offs against their records:
 
-The whole sign-off of that build (`signoff run signoff/choshi_grc_b12.toml`) failed only its record
-check at first, since `runs/signoff.csv` had no row for the derivative. A second run of the same build with
-`--record` wrote its 19 figures and ended in SIGNOFF PASS (29 checks passed; antenna, rebuilt, levels,
-faults and record not applicable), with the frozen check finding no change to release 1.0's port list and
-every goal met. `signoff/pending` is empty. The project's own checks passed on the same build. This pass
-is a development run, not the release: release 3.0 is signed off from a clean checkout after the bench
-patch joins the lock.
+| make target | configuration | verdict |
+|---|---|---|
+| `make signoff-b12 SIGNOFF_FLAGS=--record` | choshi_grc_b12 (release 3.0) | SIGNOFF PASS, 29 checks; record written, equal to the first full pass's |
+| `make signoff` | choshi_grc (release 1.0) | SIGNOFF PASS, 29 checks, record compared |
+| `make signoff-eco1` | choshi_grc_eco1 (release 1.1) | SIGNOFF PASS, 31 checks, record compared |
+| `make signoff-1200` | choshi_grc_1200 (release 2.1) | SIGNOFF PASS, 30 checks, record compared |
 
-| figure | choshi_grc_b12, first full pass |
+The final DEFs: the derivative 9b6f9b93 (the first full pass's, as no RTL changed), release 1.0
+211ef19e and release 2.1 688777a5, their release checksums. The project's own checks passed in each
+run, and `signoff/pending` is empty. Figures that involve the register-file macros rest on their
+typical-only timing view and are estimates.
+
+| figure | choshi_grc_b12, release 3.0 |
 |---|---|
 | clock, period at SS | 1.1 GHz, 909 ps |
 | setup at SS, func (sign-off / flow) | +16.4 ps / +19.9 ps |
@@ -87,13 +90,38 @@ patch joins the lock.
 | router violations, DRC violations | 0, 0 (deck on 50 of 247 windows) |
 | SLVT share | 4.16% |
 | line acceptance, line rate, write latency, drain, drain period | 100%, 72%, 5 cycles, 31 cycles, 32 cycles |
+| mutants, coverage | 27 of 30 (20 of 20 in control logic); lines 99.57%, branches 99.43% |
 
-Known limits: the bench patch is not locked; the drain-disable case finds the clearing write's edge from
-the port enables, times only writes that clear all three enables, and holds `dr_ready` high; the drain
-period does not time a vector that completes after the last beat of the one ahead; hold +1.8 ps is thin;
-VSS was within 0.9 mV of the bar on the trial (2.39% on the final layout); synthesis warns that
-`grc_completion` indexes a vector past its range at 12 banks (left as in release 1.1's RTL); three
-mutants survive (the Verification document says why no test catches them).
+Closed in release 3.0:
+
+- The bench patch `b12/bench.patch` is in the locked limits, and sign-off's lock check passes.
+- The drain enable is checked white-box: a checker bound to the drain unit requires that no new beat appears
+  from the edge after the core-domain enable falls, under every run of the derivative's bench and under a
+  drain-enable bench that clears the drain enable alone or with the port enables at every phase of the
+  drain with `dr_ready` high, low, toggling and random, at 12 and 16 banks. Release 1.1's drain at 12 banks
+  fails all three drain-disable checks (`make b12-bench-fault`).
+- The conditions under which the two 12-bank mutant survivors differ from the design (a write to row 110 or
+  above; an idle clear on a set element-valid bit) are checked in every bench run and never arose; each
+  checker fails on a planted fault (`make b12-check-faults`).
+- Synthesis's four out-of-range read warnings at 12 banks are explained with the refusal path of vector IDs
+  5 to 7 (Specification, Vector IDs above the capacity; excerpt in `tools/logs/b12_synth.txt`), no RTL
+  change was needed, and `make b12-xcheck-refused` runs the four-state check with lists for IDs 5 to 7.
+- CI runs all of these in the derivative's lane (24 steps in 14 min on commit b9d6931).
+
+Known limits:
+
+- Three mutants survive, the release 1.x one in `grc_ahb_slave` and two special to 12 banks; for the two,
+  the checks show only that their conditions did not arise in the bench runs, not proofs.
+- The drain-enable bench keeps one vector complete at a time and has no error paths or resets in a round;
+  the drain period does not time a vector that completes after the last beat of the one ahead.
+- Hold is +1.8 ps at FF, thin; the port path `lr_valid` into the intake's gate enable is the worst setup
+  path (+16.4 ps).
+- The 1,200-cycle workload window reads 72% line rate against the long-run bound of 68.75% (Specification).
+- The locked limits file's comment estimates 29,835 cells; synthesis gives 31,079. It is a comment, not a
+  limit.
+- The grade's 12-bank copy keeps release 1.1's drain-enable fault (its known limits say so).
+- As in release 1.x: typical-only register-file timing (timing, power and drop are estimates), DRC deck on a
+  sample of windows, LVS without device extraction.
 
 ## Release 2.1, register-file clock gating of the speed grade
 
