@@ -82,6 +82,8 @@ order (``b12.rst``)                                                          796
 b12 first full pass          sign-off          +16.4     0          +1.8                     0      SIGNOFF PASS after
 (``b12.rst``)                                                                                       --record; 38,445 cells,
                                                                                                     49.7%, drop 2.39%, 115.2 mW
+release 3.0, clean checkout  sign-off          +16.4     0          +1.8                     0      SIGNOFF PASS, same DEF;
+(``b12.rst``)                                                                                       1.0, 1.1, 2.1 PASS again
 ============================ ================= ========= ========== ======== =============== ====== ============================
 
 The trial synthesis ran on the RTL of commit ff9c562 and the placement runs on the RTL before the timing
@@ -97,7 +99,8 @@ builds, the hold trial a variant of it, the tap-buffer run commit 8668195's and 
 90b91e3's, whose layout the clean-checkout sign-offs of commit 17d19eb rebuilt byte for byte. The derivative's trials ran
 on the working tree before commit f54c126, which holds the kept settings; its first full pass is the build
 of commit 9d3329b, on a fresh machine, which gave the same final DEF as an earlier build of the same
-settings.
+settings. Release 3.0's sign-offs, the derivative's and the three earlier releases', ran on one clean
+checkout of commit b9d6931.
 
 Bank count
 ----------

@@ -1,12 +1,12 @@
-Derivative choshi_grc_b12, first full pass
-==========================================
+Derivative choshi_grc_b12, first full pass and release 3.0
+==========================================================
 
 choshi_grc_b12 is release 1.1's function with ``NUM_BANKS`` at 12, 12 staging and 4 list register files,
 its own drain unit (``b12/rtl/grc_drain.sv``), constraints (``b12/constraints``) and settings
 (``b12/settings.tcl``), built into ``build/b12`` by ``make b12``. The flow is release 1.0's at 8 threads; the
 floorplan script derives the counts, pairs, bank order and lane groups from the netlist. This record has
-the trial at global route, the grid solve, and the first full pass with its sign-off. The derivative is
-not yet released.
+the trial at global route, the grid solve, the first full pass with its sign-off, and the release run of
+release 3.0 from a clean checkout.
 
 Trial at global route
 ---------------------
@@ -142,6 +142,122 @@ violations (38,179 markers in 13 rules that stock blocks also break not judged);
 document (Derivative choshi_grc_b12). ``signoff/pending`` stays empty. The derivative is not released:
 its bench patch joins the locked limits first (B12-5), then closure and the clean-checkout run.
 
+Release 3.0
+-----------
+
+One clean checkout of commit b9d6931 (``build/`` a link to an empty folder under ``/var/cache``, the
+locked limits in ``../shared/lock`` with ``b12/bench.patch`` among them) ran ``make signoff-b12
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` first and alone (40 min), and then, in turn, ``make signoff``,
+``make signoff-eco1`` and ``make signoff-1200`` with ``SIGNOFF_JOBS=12`` against their existing record
+rows. The verdicts::
+
+    SIGNOFF PASS choshi_grc_b12: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS choshi_grc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS choshi_grc_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS choshi_grc_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The three later runs took 35, 36 and 37 minutes, their record checks compared 19 figures each with
+``runs/signoff.csv`` and passed, and their own checks passed (floorplan, GDS layers, SLVT share, scan
+shift, four-state check, views with read-back, and the grade's benches and gate-path checks with their
+faults). Release 1.1's frozen check and planted fault passed as before.
+
+The derivative's run wrote its 19 figures into ``runs/signoff.csv``, and the file came out byte-identical
+to the first full pass's record, since the layout is the same: the final DEFs of this build are
+
+=========================== ==================================== ==========================================
+final DEF                   md5                                  same as
+=========================== ==================================== ==========================================
+choshi_grc_b12              9b6f9b93562e74828e0c48af8d7e0892     the first full pass (no RTL change)
+release 1.0                 211ef19eac86ae880634e375ea5432b4     its release checksum
+release 1.1                 8c12c550dd3b52daf88a63a95fae2ae9     the ECO's first build
+release 2.1                 688777a59f5c56188e5e45a8b7bc8265     its release checksum
+=========================== ==================================== ==========================================
+
+The derivative's RTL, flow scripts and settings did not change after the first full pass: the white-box
+checkers, the drain-enable bench and the four-state run for vector IDs 5 to 7 are benches, and the
+four out-of-range reads that synthesis warns of (its lines are kept in ``tools/logs/b12_synth.txt``)
+need no fix (Specification, Vector IDs above the capacity),
+so the layout picture (``b12.png``) is this build's too, byte for byte.
+
+Sign-off's figures of the derivative (``report.json`` of the run above):
+
+=============================================== ==========================================================
+figure                                          choshi_grc_b12, release 3.0
+=============================================== ==========================================================
+setup, func, SS / TT / FF                       +16.4 / +98.5 / +143.0 ps
+hold, func, FF / TT / SS                        +1.8 / +9.7 / +16.1 ps
+setup / hold, shift                             +6,051.7 ps at SS / +1.8 ps at FF
+static IR drop, VDD / VSS                       1.61% (11.3 mV) / 2.39% (16.7 mV), bar 3%
+power at TT on the workload                     115.2 mW: register files 97.5, clock 4.1, leakage 2.1
+placed cells without fill, taps and decaps      38,445 (31,045 logic cells, 7,361 registers)
+utilization routed                              49.7% (46.07% after the scan swap, floorplan check)
+die, core                                       181.062 x 122.580 um (22,194.6 um2), 176.742 x 118.260 um
+wire, vias                                      453,546 um, 496,351
+router violations, DRC violations               0, 0 (deck on 50 of 247 windows; 38,179 stock markers)
+mutants, control mutants                        27 of 30 (90%), 20 of 20
+coverage, lines / branches                      99.57% / 99.43%
+goals                                           line acceptance 100, line rate 72, write latency 5, drain 31,
+                                                drain period 32, die area 22,195 um2 (6 of 6)
+lock                                            0 of 10 locked files missing or changed
+=============================================== ==========================================================
+
+The worst setup path of the functional mode at SS, from ``timing/func/SS/setup.rpt`` (the clock tree's
+buffers left out)::
+
+    Startpoint: lr_valid (input port clocked by clk)
+    Endpoint: u_intake.g_entry[0].u_gate.u_icg_copy1
+              (rising clock gating-check end-point clocked by clk)
+    Path Group: clk
+    Path Type: max
+    
+    Fanout       Cap      Slew     Delay      Time   Description
+    -------------------------------------------------------------------------------------
+                                  0.0000    0.0000   clock clk (rise edge)
+                                  0.0000    0.0000   clock source latency
+         1    7.6377    0.0377    0.0163    0.0163 ^ clk (in)
+       ...   (launch clock tree to the input delay's reference register)
+                        0.0233    0.0010    0.3061 ^ u_drain.g_lane[5].data_q[21]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                                  0.5900    0.8961 ^ input external delay
+         1    5.6997    0.0305    0.0124    0.9085 ^ lr_valid (in)
+         3    2.9068    0.0165    0.0296    0.9381 ^ port_buffer7403/Y (BUFx4_ASAP7_75t_SL)
+         2   10.6410    0.0280    0.0272    0.9653 ^ remap8026/Y (AND2x6_ASAP7_75t_SL)
+         6   14.4581    0.0312    0.0307    0.9960 ^ rebuffer8011/Y (BUFx6f_ASAP7_75t_SL)
+                        0.0319    0.0026    0.9986 ^ u_intake.g_entry[0].u_gate.u_icg_copy1/ENA (ICGx1_ASAP7_75t_R)
+                                            0.9986   data arrival time
+    
+                                  0.9090    0.9090   clock clk (rise edge)
+                                  0.0000    0.9090   clock source latency
+         1    7.0266    0.0354    0.0137    0.9227 ^ clk (in)
+       ...   (capture clock tree)
+                        0.0147    0.0007    1.1079 ^ u_intake.g_entry[0].u_gate.u_icg_copy1/CLK (ICGx1_ASAP7_75t_R)
+                                 -0.0270    1.0809   clock uncertainty
+                                  0.0000    1.0809   clock reconvergence pessimism
+                                 -0.0659    1.0150   library setup time
+                                            1.0150   data required time
+    -------------------------------------------------------------------------------------
+                                            1.0150   data required time
+                                           -0.9986   data arrival time
+    -------------------------------------------------------------------------------------
+                                            0.0164   slack (MET)
+
+Other reports, shortened::
+
+    ir/VDD.log      Worstcase IR drop: 1.13e-02 V, Percentage drop  : 1.61 %
+    ir/VSS.log      Worstcase IR drop: 1.67e-02 V, Average IR drop  : 4.94e-03 V
+    ir              drop/VDD 1.611 % (at most 3), 11.3 mV at u_staging.u_regfile[5].u_macro (55.048, 86.64)
+                    drop/VSS 2.3863 % (at most 3), 16.7 mV at _33978_ (83.457, 12.42)
+    power           annotated 100 % (at least 95), of 172463 pins
+                    total 115.2 mW on the run test=workload, mode func, corner TT
+    timing/func/FF/hold.rpt   lr_data[472] -> u_intake.g_entry[0].data_q[472], 0.0018 slack (MET)
+
+Ahead of the command, ``make signoff-b12`` ran the project's checks on the same build, all passing: the
+floorplan check (11 items), GDS layers, SLVT share (4.16%), scan shift (16 chains), the four-state check,
+the views with read-back (+19.9 / +2.4 ps) and their 8 fault cases, the bench under the white-box
+checkers (11 of 11 at 12 banks), release 1.1's RTL at 16 banks under both benches (10 logs equal) and
+under the checkers (11 of 11), the drain-enable bench (seeds 1 and 2 at 12 and 16 banks), the three
+planted faults of ``make b12-bench-fault`` and the three of ``make b12-check-faults``, and the four-state
+run with lists for vector IDs 5 to 7.
+
 What failed on the way
 ----------------------
 
@@ -163,3 +279,9 @@ Continuous integration
 commit b41136d passed the same 19 steps in 11 min 21 s. The derivative's lane ran sign-off's lock, design, bench and mutant checks on the patched
 copy, the planted drain fault, the flow through placement with the floorplan check, and sign-off's early
 check (SIGNOFF PARTIAL, 5 of 5 passed).
+
+With the white-box checks, CI's derivative lane grew from four steps to nine: sign-off's lock, design,
+bench and mutant checks, the bench under the checkers at 12 banks, the 16-bank comparison and checked runs,
+the drain-enable bench, release 1.1's drain as a fault for all three drain-disable checks, the checkers'
+planted faults, the four-state run for vector IDs 5 to 7, the floorplan check and sign-off's early check.
+A clean clone of commit b9d6931 passed 24 of 24 steps in 14 min 2 s.
