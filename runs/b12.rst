@@ -139,8 +139,8 @@ Sign-off's figures: setup +16.4 ps at SS and hold +1.8 ps at FF in the functiona
 +1.8 ps in the shift mode; 38,445 placed cells, 49.7%; 453,546 um of wire; 0 router and 0 DRC
 violations (38,179 markers in 13 rules that stock blocks also break not judged); mean ``clk`` arrival
 281.3 ps at SS. The three surviving mutants and why no test catches them are in the Verification
-document (Derivative choshi_grc_b12). ``signoff/pending`` stays empty. The derivative is not released:
-its bench patch joins the locked limits first (B12-5), then closure and the clean-checkout run.
+document (Derivative choshi_grc_b12). ``signoff/pending`` stays empty. This pass was not the release,
+since the bench patch was not yet locked (B12-5); release 3.0 below followed once it was.
 
 Release 3.0
 -----------
