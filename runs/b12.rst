@@ -284,4 +284,5 @@ With the white-box checks, CI's derivative lane grew from four steps to nine: si
 bench and mutant checks, the bench under the checkers at 12 banks, the 16-bank comparison and checked runs,
 the drain-enable bench, release 1.1's drain as a fault for all three drain-disable checks, the checkers'
 planted faults, the four-state run for vector IDs 5 to 7, the floorplan check and sign-off's early check.
-A clean clone of commit b9d6931 passed 24 of 24 steps in 14 min 2 s.
+A clean clone of commit b9d6931 passed 24 of 24 steps in 14 min 2 s, and one of commit 02f0411 (records
+and documents only after b9d6931) in 10 min 32 s.
