@@ -10,6 +10,8 @@ FLOW_VARIANT       ?=
 FLOW_VARIANT_BUILD ?=
 export FLOW_VARIANT FLOW_VARIANT_BUILD
 PNR_NETLIST   ?= $(BUILD)/synth/$(TOP).synth.v
+# the stage that global placement starts from: a variant with spare cells adds them in a stage of its own
+GPLACE_FROM   ?= 4_scan_swap
 PNR_SDC_FILES ?= $(wildcard constraints/*.sdc)
 FINAL_DIR     ?= $(BUILD)/final
 PNR         := laypnr -no_init -no_splash -threads $(PNR_THREADS) -exit
@@ -46,8 +48,9 @@ endef
 $(eval $(call pnr_stage,2_floorplan,$(PNR_NETLIST)))
 $(eval $(call pnr_stage,3_pdn,$(PNR_DIR)/2_floorplan.odb))
 $(eval $(call pnr_stage,4_scan_swap,$(PNR_DIR)/3_pdn.odb))
-$(eval $(call pnr_stage,5_gplace,$(PNR_DIR)/4_scan_swap.odb))
-$(eval $(call pnr_stage,6_scan_stitch,$(PNR_DIR)/5_gplace.odb $(PNR_DIR)/5_check.ok))
+$(eval $(call pnr_stage,4_spares,$(PNR_DIR)/4_scan_swap.odb flow/free_spots.tcl))
+$(eval $(call pnr_stage,5_gplace,$(PNR_DIR)/$(GPLACE_FROM).odb))
+$(eval $(call pnr_stage,6_scan_stitch,$(PNR_DIR)/5_gplace.odb $(PNR_DIR)/5_check.ok flow/revision_place.tcl flow/free_spots.tcl))
 $(eval $(call pnr_stage,7_place,$(PNR_DIR)/6_scan_stitch.odb flow/port_buffers.tcl))
 $(eval $(call pnr_stage,8_cts,$(PNR_DIR)/7_place.odb flow/scan_reorder.tcl))
 $(eval $(call pnr_stage,9_groute,$(PNR_DIR)/8_cts.odb))
