@@ -9,6 +9,7 @@ parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("design", help="the project's design description")
 parser.add_argument("--copy", required=True, help="folder that holds the patched rtl, model and tb")
 parser.add_argument("--run", action="append", default=[], help="plusargs of a bench run to add")
+parser.add_argument("--file", action="append", default=[], help="a unit of the copy's rtl folder that the project lacks")
 parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
                     help="a clock's period and target in ns, for a speed grade")
 parser.add_argument("--sdc", action="append", default=[], help="the flow's constraints, in place of the project's")
@@ -28,6 +29,12 @@ def relocate(path):
 
 
 design["files"] = [relocate(path) for path in design["files"]]
+for path in args.file:
+    if not path.startswith("rtl/"):
+        sys.exit(f"eco_design: {path} is not a unit of the rtl folder")
+    if relocate(path) in design["files"]:
+        sys.exit(f"eco_design: {path} is already a unit")
+    design["files"].append(relocate(path))
 design["bench"]["files"] = [relocate(path) for path in design["bench"]["files"]]
 design["model"] = relocate(design["model"])
 for run in args.run:
