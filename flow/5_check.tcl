@@ -22,6 +22,21 @@ check_setup -verbose > $report
 set handle [open $report]
 set text [string trim [read $handle]]
 close $handle
+# Spare flip-flops have their clock pin tied low, by design: they may be the only unclocked registers,
+# and only when the count in the warning is theirs alone.
+set unclocked 0
+set spare_clocks 0
+set kept {}
+foreach line [split $text \n] {
+    if {[regexp {There are (\d+) unclocked register/latch pins} $line -> unclocked]} continue
+    if {[regexp {^\s*spare_\d+_ff/CLK$} $line]} { incr spare_clocks; continue }
+    lappend kept $line
+}
+if {$unclocked != $spare_clocks} {
+    set kept [list "Warning: There are $unclocked unclocked register/latch pins, $spare_clocks of them spare flip-flops." {*}$kept]
+}
+set text [string trim [join $kept \n]]
+if {$spare_clocks} { puts "spare flip-flops with their clock tied low, not counted as unclocked: $spare_clocks" }
 if {$text ne ""} {
     fail constraints "check_setup reports gaps:\n$text"
 }

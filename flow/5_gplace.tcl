@@ -1,5 +1,6 @@
 source flow/open.tcl
-read_db $results/4_scan_swap.odb
+# a variant with spare cells places them after the scan swap, in a stage of its own
+read_db $results/[expr {[info exists spare_rows] ? "4_spares" : "4_scan_swap"}].odb
 source flow/design.tcl
 
 global_placement -timing_driven -density $place_density

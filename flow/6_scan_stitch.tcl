@@ -3,6 +3,7 @@ read_db $results/5_gplace.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+if {[info exists revision_pattern]} { source flow/revision_place.tcl }
 
 # scan flops by the clock port behind their clock pin, through gates and buffers
 proc clock_port {net} {
@@ -42,6 +43,8 @@ set clock_ports {}
 set core_flops {}
 set fabric_flops {}
 foreach inst [$block getInsts] {
+    # a spare flip-flop has its clock tied low and stays off the chains, so that a metal change can take it
+    if {[string match spare_* [$inst getName]]} continue
     if {[$inst findITerm SI] eq "NULL"} continue
     lassign [$inst getLocation] x y
     set entry [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]

@@ -8,6 +8,7 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import design_files as files
+import spare_checks
 
 # The outline is fixed at RTL freeze so that the netlist after the scan swap
 # and the macros fill 46% of the core. Judged on the DEF of that step, only the
@@ -305,7 +306,11 @@ def check_chains(layout, library, report):
             faults.append("chain %d: %s" % (chain, error))
         else:
             chains[chain] = result
-    flops = [name for name, cell in design.instances.items() if files.FLOP_CELL.match(cell)]
+    # spare flip-flops have their clock tied low and stay off the chains, so that a metal change can take one
+    flops = [name for name, cell in design.instances.items()
+             if files.FLOP_CELL.match(cell) and not spare_checks.SPARE_NAME.match(name)]
+    spares = sum(1 for name, cell in design.instances.items()
+                 if files.FLOP_CELL.match(cell) and spare_checks.SPARE_NAME.match(name))
     owner = {}
     for chain, result in chains.items():
         for flop in result["flops"]:
@@ -333,9 +338,10 @@ def check_chains(layout, library, report):
         spread = "chains 0-%d %d to %d flops (allowed spread %d)" % (HCLK_CHAIN - 1, min(lengths), max(lengths), allowed)
         if max(lengths) - min(lengths) > allowed:
             faults.append("chain lengths %d to %d differ by more than %d" % (min(lengths), max(lengths), allowed))
-    figures = "%d of %d chains traced, %d flops (%d on hclk), %s%s" % (
+    figures = "%d of %d chains traced, %d flops (%d on hclk), %s%s%s" % (
         len(chains), CHAINS, len(flops), len(hclk), spread,
-        ", chain %d %d flops" % (HCLK_CHAIN, len(chains[HCLK_CHAIN]["flops"])) if HCLK_CHAIN in chains else "")
+        ", chain %d %d flops" % (HCLK_CHAIN, len(chains[HCLK_CHAIN]["flops"])) if HCLK_CHAIN in chains else "",
+        "; %d spare flip-flops left out by name" % spares if spares else "")
     report.add("scan", not faults, figures + ("; " + "; ".join(faults[:4]) if faults else ""))
 
 
@@ -387,6 +393,11 @@ def main():
     parser.add_argument("--banks", type=int, default=16, help="banks of the design, one staging macro each")
     parser.add_argument("--before-stitch", action="store_true",
                         help="the DEF is from before scan stitching, so chains are not judged")
+    parser.add_argument("--spares", action="store_true", help="judge the spare-cell islands")
+    parser.add_argument("--spares-reference",
+                        help="DEF of the stage that placed the spare and revision cells, which later stages keep")
+    parser.add_argument("--revision", type=lambda text: int(text, 0),
+                        help="the value that the revision cells must give, such as 0x01")
     arguments = parser.parse_args()
 
     global BANKS
@@ -416,6 +427,9 @@ def main():
             check_chains(layout, library, report)
         if arguments.settings:
             check_settings(arguments.settings, report)
+        if arguments.spares:
+            reference = files.read_def(arguments.spares_reference, library) if arguments.spares_reference else None
+            spare_checks.check(layout, library, report, reference, arguments.revision)
     except (files.InputError, OSError, ValueError, IndexError, KeyError) as error:
         print("check_floorplan: FAIL, can't judge %s: %s" % (arguments.def_file, error))
         return 1

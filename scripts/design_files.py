@@ -134,7 +134,7 @@ def read_def(path, library):
         token = tokens[index]
         index += 1
         if section is None:
-            if token in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS"):
+            if token in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS", "NONDEFAULTRULES"):
                 section = token
                 while index < len(tokens) and tokens[index] != ";":
                     index += 1
@@ -208,11 +208,13 @@ def section_statement(section, words, layout, library):
     if section == "COMPONENTS":
         cell = words[2]
         place = None
+        status = None
         for keyword in ("PLACED", "FIXED", "COVER"):
             if keyword in words:
                 at = words.index(keyword)
                 place = (float(words[at + 2]), float(words[at + 3]), words[at + 5])
-        layout["components"][name] = {"cell": cell, "place": place}
+                status = keyword
+        layout["components"][name] = {"cell": cell, "place": place, "status": status}
         layout["design"].instances[name] = cell
     elif section == "PINS":
         pin = {"net": name, "direction": "INPUT", "use": "SIGNAL", "layers": [], "rects": [],
