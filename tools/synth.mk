@@ -16,7 +16,7 @@ SYNTH_LIBS      := $(foreach vt,RVT LVT SLVT, \
                      $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
                    $(SYNTH_LIB_DIR)/fakeregfile_128x64.lib
 
-.PHONY: synth equiv
+.PHONY: synth equiv equiv-netlists
 
 synth: $(SYNTH_NETLIST)
 
@@ -56,6 +56,35 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: 4"; \
 	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: 'report.json'"; \
+	} > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && { eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  grep -E 'Verdict' eqcheck.log || tail -n 20 eqcheck.log; exit $$status; }
+
+# One netlist against another with the same register names, such as an ECO's gates against a synthesis of
+# the patched RTL: no stages guide it, and the registers need not pair one to one.
+EQUIV_REFERENCE ?=
+equiv-netlists: $(EQUIV_NETLIST) $(EQUIV_REFERENCE)
+	@[ -n "$(EQUIV_REFERENCE)" ] || { echo "equiv-netlists: EQUIV_REFERENCE names no netlist"; exit 1; }
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	cp $(EQUIV_REFERENCE) $(EQUIV_DIR)/in/ref.v
+	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v']"; \
+	  echo "  - ['in/net.v']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files:"; \
+	  printf "  - '%s'\n" $(SYNTH_LIBS); \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'hclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: 'report.json'"; \
 	} > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && { eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
