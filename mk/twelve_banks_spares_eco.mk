@@ -35,10 +35,10 @@ b12-eco1-bench: b12-eco1-copy
 	@printf '%s\n' $(call b12s_checked_files,$(B12E_COPY),$(B12E_COPY)) > $(B12E_BENCH_DIR)/files.f
 	$(call bench_runs,$(B12E_BENCH_DIR)/files.f,$(B12E_BENCH_RUNS),$(B12E_BENCH_DIR))
 
-# Planted cases: 3.2's bench on 3.1's RTL, on a copy of 3.2's RTL without the refusal, and on copies with the three faults of a refusal
-# term that is not qualified as the Specification requires: taken without an access (the bus parked on
-# HTRANS IDLE at 0x00 with HWRITE high), taken outside IDLE (an access right after a refused write), and
-# reaching the state but not the request. Each must fail the read-only test with the message that its
+# Planted cases: 3.2's bench on 3.1's RTL, on a copy of 3.2's RTL without the refusal, and on copies with
+# the three faults of a refusal term that is not qualified as the Specification requires: taken without an
+# access (the bus parked on HTRANS IDLE at 0x00 with HWRITE high), taken outside IDLE (an access right
+# after a refused write), and reaching the state but not the request. Each must fail the read-only test with the message that its
 # case names.
 B12E_FAULT_DIR := $(B12E_DIR)/checks/faults
 B12E_PLANTS    := no_refusal unqualified outside_idle request_high
@@ -72,10 +72,10 @@ signoff-b12-eco1-function: b12-eco1-copy
 	signoff run $(B12E_CONFIG) -j $(SIGNOFF_JOBS) --only $(B12_CI_CHECKS) --out $(B12E_DIR)/signoff/function
 
 # The ECO's draft: the change mapped on 3.1's synthesized netlist onto the spare cells nearest the register
-# port, checked against 3.1's final layout. The committed table must equal the one written here. The
-# synthesized netlist with the draft applied must be equal to the synthesis of the patched RTL, which in
-# turn must be equal to the patched RTL: two proofs, since the draft's netlist against the RTL directly came
-# back undecided in both forms tried (runs/b12_spares.rst).
+# port, checked against 3.1's final layout. The committed table must equal the one written here, and the
+# synthesized netlist with the draft applied must be equal to the synthesis of the patched RTL. The project's
+# equivalence job of either netlist against the patched RTL itself ends undecided (b12-eco1-equiv, and the
+# record in runs/b12_spares.rst); sign-off's checks of release 3.2's layout judge that step.
 B12E_DRAFT     := b12_eco1/eco_draft.tsv
 B12E_DRAFT_DIR := $(B12E_DIR)/draft
 .PHONY: b12-eco1-draft b12-eco1-draft-equiv b12-eco1-draft-sim b12-eco1-equiv
@@ -90,7 +90,7 @@ b12-eco1-equiv: b12-eco1-synth
 	$(MAKE) --no-print-directory equiv NUM_BANKS=$(B12_BANKS) SYNTH_DIR=$(B12E_DIR)/synth SYNTH_RTL="$(B12E_RTL)" \
 	  SYNTH_SDC=$(B12_SDC_DIR)/func.sdc SYNTH_SDC_FILES="$(B12_SDC)"
 
-b12-eco1-draft-equiv: b12-eco1-draft b12-eco1-equiv
+b12-eco1-draft-equiv: b12-eco1-draft b12-eco1-synth
 	$(MAKE) --no-print-directory equiv-netlists EQUIV_NETLIST=$(B12E_DRAFT_DIR)/patched.v \
 	  EQUIV_REFERENCE=$(B12E_DIR)/synth/$(TOP).synth.v EQUIV_DIR=$(B12E_DRAFT_DIR)/equiv
 
