@@ -13,7 +13,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 all: place
 
 help:
-	@echo "targets: lint bench bench-12 model synth floorplan place cts route final views signoff eco1 eco1-views signoff-eco1 grade-1200 g1200-classes g1200-band g1200-benches g1200-bench-faults g1200-gate-check g1200-gate-check-faults g1200-hold-buffers signoff-1200 b12-copy b12-synth b12-place b12-check-floorplan b12-early b12-lane-order b12-grid b12 b12-classes b12-bench b12-bench-16 b12-drain-enable b12-bench-fault b12-check-faults b12-xcheck-refused signoff-b12-function signoff-b12 ci clean"
+	@echo "targets: lint bench bench-12 model synth floorplan place cts route final views signoff eco1 eco1-views signoff-eco1 grade-1200 g1200-classes g1200-band g1200-benches g1200-bench-faults g1200-gate-check g1200-gate-check-faults g1200-hold-buffers signoff-1200 b12-copy b12-synth b12-place b12-check-floorplan b12-early b12-lane-order b12-grid b12 b12-classes b12-bench b12-bench-16 b12-drain-enable b12-bench-fault b12-check-faults b12-xcheck-refused signoff-b12-function signoff-b12 b12-spares-copy b12-spares-synth b12-spares-islands b12-spares-place b12-spares b12-spares-bench b12-spares-check-floorplan b12-spares-check-final b12-spares-check-faults b12-spares-list b12-spares-picture b12-spares-early signoff-b12-spares-function signoff-b12-spares b12-eco1-copy b12-eco1-synth b12-eco1-bench b12-eco1-bench-fault b12-eco1-draft b12-eco1-draft-equiv b12-eco1-draft-sim b12-eco1-equiv signoff-b12-eco1-function ci clean"
 
 include $(sort $(wildcard tools/*.mk))
 include $(sort $(wildcard mk/*.mk))

@@ -415,3 +415,72 @@ the project had run with two tests only. The derivative carries every fix.
        the lock before closure.
      - sign-off's lock check with the patch locked (0 of 10 locked files
        missing or changed, in release 3.0's sign-off and in CI)
+
+Review of the spare-cell base and the metal-only ECO
+====================================================
+
+The plan for release 3.1 (spare-cell islands and revision cells in the
+derivative) and release 3.2 (a change in metal alone on 3.1's layout) was
+reviewed against the requirements, the two levels' draft limits and the
+project as built, by reading and arithmetic. Three findings came from that
+review. The design carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - ME-1
+     - A refusal term built from ``phase_write`` and the address bits alone
+       fails three ways. Taken without an access, the bus parked on HTRANS
+       IDLE at 0x00 with HWRITE high gets ERROR on an idle cycle and the
+       state cycles through the error states. Taken outside IDLE, ERROR_SECOND
+       turns into ERROR_FIRST while the refused write is still the registered
+       phase, so a read of ``CTRL`` taken back to back gets ERROR. Reaching
+       the state but not the request, it leaves the request high and every
+       later access waits with HREADYOUT low until a fabric reset.
+     - high
+     - The term is IDLE, ``phase_valid``, ``phase_write``, the address decode
+       and the fabric reset low, and it reaches every register that the
+       existing refusal reaches (``state[1]``, ``state[0]``, and ``request``,
+       which keeps its value). The ECO's draft maps it on 3.1's own
+       synthesized netlist.
+     - release 3.2's read-only test (``make b12-eco1-bench``), which fails on
+       3.1's RTL and on three planted copies of 3.2's RTL, one for each case
+       (``make b12-eco1-bench-fault``); the draft applied to 3.1's
+       synthesized netlist and checked for equivalence with the patched RTL
+       (``make b12-eco1-draft-equiv``). Sign-off's gate simulation and
+       equivalence of the ECO's netlist belong to release 3.2's layout.
+   * - ME-2
+     - A NOR4 and a three-input AND are not in the island mix, the kit's NOR4
+       cells are barred by the dont-use list, and the phase registers give an
+       inverted output only, so the change takes more cells than one island
+       holds and a goal drawn from "about six gates" would be too low.
+     - medium
+     - Islands of 15 allowed spare cells and two tie cells (Specification,
+       Spare cells and revision cells); the change is mapped onto the islands
+       nearest the register port, and its counts come from the mapped table.
+     - the floorplan check's items islands, spare_mix, spare_reach and
+       spare_ties on the placed and final layouts of 3.1, each with a planted
+       fault (``make b12-spares-check-faults``); the draft's table and counts
+       (``make b12-eco1-draft``). The frozen check and goals of 3.2 come with
+       its layout.
+   * - ME-3
+     - A dont_touch spare flip-flop stops the tree builder; made at the
+       floorplan, the scan swap turns it into a scan cell and the stitch stops
+       on its tied clock; the chain check counts it as a flip-flop on no
+       chain. Used later, it adds a clock-tree sink.
+     - medium
+     - The spare flip-flop is FIXED and not dont_touch, its clock pin is tied
+       low, it is made after the scan swap and the stitch and the chain check
+       leave it out by name. A change that uses it lists the new sink under
+       the frozen table's except.
+     - the flow's tree and stitch stages on 3.1; the floorplan check's scan
+       item (43 spare flip-flops left out by name) and the shift of every
+       chain through 3.1's final netlist (``make scan-shift``); the flow
+       check's constraints item, which takes only the spare flip-flops'
+       clock pins as unclocked. 3.2's frozen check comes with its layout.

@@ -969,3 +969,64 @@ same as the flow's final report, and +6,059.1 ps and +2.4 ps in shift mode.
 ``make signoff-b12`` also runs the views' eight fault cases on the
 derivative's views. The chip must place the block with a VDD bump at (28, 24)
 um from its lower-left corner (Supply and bumps).
+
+Release 3.1 of the derivative
+=============================
+
+Release 3.1, ``choshi_grc_b12_spares``, drops into release 3.0's slot
+unchanged at the block's edge: the same ports, pin shapes and positions, pin
+order, outline (181.062 x 122.580 um), M7 supply straps and bump origin
+(a VDD bump at (28, 24) um from the lower-left corner). Everything in
+Derivative choshi_grc_b12 above holds for it. Inside, it has 43 islands of
+spare cells for later changes in metal alone, and ``ID[7:0]``, the revision,
+is 0x01, set by tie cells that a change of metal can set otherwise
+(Interface Specification, Releases 3.1 and 3.2 of the derivative).
+
+Views
+-----
+
+``make b12-spares`` writes release 3.1's views into ``build/b12_spares/views/``
+from its final database, in the same set and the same way as release 3.0's
+(Views, above), and reads them back. ``make b12-spares-list`` writes, from the
+final layout, ``spare_cells.tsv`` beside them: one line for each spare and
+revision cell with its instance, cell, island, lower-left corner (um),
+orientation and the net on each pin, so that a later change can be drawn
+against it. ``make signoff-b12-spares`` builds all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``choshi_grc.gds``, ``choshi_grc.lef``
+     - as release 3.0's; the spare and revision cells are in the GDS and
+       under the abstract's obstructions
+   * - ``choshi_grc_slow.lib``, ``choshi_grc_fast.lib``
+     - timing models of release 3.1's layout, each written in a session that
+       loads only its own corner
+   * - ``choshi_grc.v``
+     - netlist with the 16 scan chains stitched, without tap, fill and decap
+       cells; it holds the spare cells (``spare_NN_kind``) with their inputs
+       on their island's tie nets and their outputs open, and the revision
+       cells (``u_csr.u_revision.g_bit[b].u_high`` and ``u_low``)
+   * - ``choshi_grc_slow.spef``, ``choshi_grc_fast.spef``,
+       ``choshi_grc.func.sdc``, ``choshi_grc.shift.sdc``, ``readback.txt``
+     - as release 3.0's, of release 3.1's layout
+   * - ``spare_cells.tsv``
+     - the 731 spare cells and ties of the 43 islands and the 16 revision
+       cells, with places and nets
+
+Release 3.1 was signed off from a clean checkout of commit cd7e8e2. Its
+sign-off's mean clock arrivals, from which the port budgets count, are 313.6
+ps (SS), 229.2 ps (TT) and 183.1 ps (FF) for ``clk`` and 73.0, 51.6 and 40.6
+ps for ``hclk``: ``clk`` arrives 32 ps later at SS than in release 3.0, and
+the chip's timing must take release 3.1's views, not 3.0's. Its static drop
+is 1.61% (11.3 mV) on VDD and 2.48% (17.4 mV) on VSS against the 3% bar, and
+its power on the workload at TT is 115.0 mW.
+
+The spare flip-flops (one an island) have their clock pin tied low and are
+on no scan chain; the chains hold the 7,361 functional registers, 486 to 487
+on the 15 ``clk`` chains and 63 on the ``hclk`` chain, as in release 3.0.
+A chip-level timing run sees 43 registers without a clock, the spare
+flip-flops, and nothing else unclocked.

@@ -411,7 +411,8 @@ ignores a write and gets the OKAY response.
      - ``ID``
      - RO
      - 0x47524301
-     - [31:0] identifier
+     - [31:8] identifier, [7:0] revision (see Releases 3.1 and 3.2 of the
+       derivative)
    * - 0x04
      - ``CTRL``
      - RW
@@ -804,3 +805,59 @@ the group's beat then appears only after the drain is enabled again. A beat
 already valid stays until it is accepted. Release 1.1's RTL at 12 banks
 completed a half-loaded beat at the edge after such a write and raised
 ``dr_valid``, which the derivative's drain does not.
+
+Releases 3.1 and 3.2 of the derivative
+======================================
+
+Release 3.1 (``choshi_grc_b12_spares``) is release 3.0 with spare cells and
+revision cells in its layout. Its ports, pin positions, budgets, function,
+registers and responses are release 3.0's, unchanged.
+
+The low byte of ``ID``, ``ID[7:0]``, is the revision. Each of its bits is
+taken from one of a pair of tie cells, a tie-high and a tie-low, so that a
+new revision needs a change of metal and vias only. ``ID[31:8]`` reads
+0x475243 in every release. The revision is 0x01 in releases 1.0 to 3.1, so
+``ID`` reads 0x47524301 there.
+
+Release 3.2 (``choshi_grc_b12_eco1``) is a change of metal alone on release
+3.1's layout. Everything in this specification holds for it as for release
+3.1 except the two items below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Releases 1.0 to 3.1
+     - Release 3.2
+   * - ``ID`` reads
+     - 0x47524301
+     - 0x47524302
+   * - write access to ``ID`` (0x00), ``OCCUPANCY`` (0x20) or ``CONFIG``
+       (0x24) at any 256-byte repeat
+     - OKAY response, no effect
+     - two-cycle ERROR response, no effect
+
+In release 3.2 such a write is refused as an access to an unlisted offset is
+from release 1.1 (Access timing and responses): ``ahb_haddr[7:2]`` of 0x00,
+0x08 or 0x09 in an address phase that is an access with ``ahb_hwrite`` at 1,
+whatever ``ahb_haddr[1:0]`` and ``ahb_hsize``, gets one cycle with
+``ahb_hreadyout`` low and ``ahb_hresp`` high, then one with both high, and
+may follow wait cycles with ``ahb_hresp`` low. No request reaches the core,
+and no register, flag or counter changes. The next address phase can be taken
+in the second cycle of the response and is answered by its own offset and
+direction, so a read or a write of another register taken there gets OKAY.
+A write there to one of the three is refused again.
+
+Unchanged in release 3.2:
+
+* reads of ``ID``, ``OCCUPANCY`` and ``CONFIG``, at any repeat and size;
+* writes to ``CTRL``, ``ERR`` and the counters (any write to a counter
+  clears it);
+* a transfer that is not an access, ``ahb_htrans`` IDLE or ``ahb_hsel`` at
+  0 included, with any ``ahb_haddr`` and ``ahb_hwrite``: it completes with no
+  wait state and the OKAY response, also while the bus rests on address 0x00
+  with ``ahb_hwrite`` at 1;
+* while the core is in reset, every access gets the ERROR response as before;
+  the first access after the fabric reset or the core reset ends is answered
+  by its own offset and direction.

@@ -1805,3 +1805,193 @@ below.
      - 181.062 x 122.580 um (22,194.6 um2)
    * - mutants caught, coverage of lines and branches
      - 27 of 30 (20 of 20 in control logic), 99.57% and 99.43%
+
+Spare cells and revision cells (release 3.1)
+============================================
+
+Release 3.1, ``choshi_grc_b12_spares``, is the derivative's base for changes
+in metal alone: release 3.0's function, ports, pins, pin order, outline,
+bumps and grid, with spare-cell islands over the standard-cell area and the
+revision of ``ID`` in tie cells. A later fix to the part in volume can then
+keep the base layers (cells and their places, fill, taps and decaps) and
+change only wires and vias. It is built from ``b12_spares/`` into
+``build/b12_spares``, beside the derivative, and never over it.
+
+Revision cells
+--------------
+
+``ID[7:0]`` is the revision (Interface Specification, Releases 3.1 and 3.2 of
+the derivative). The register unit takes it from ``grc_revision``, a wrapper
+like the clock gates' and the macros': for each bit a tie-high and a
+tie-low cell (``TIEHIx1``, ``TIELOx1``, regular threshold), the bit's net on
+one of them and the other's output open. Release 3.1 reads 0x01, as releases
+1.0 to 3.0 do. Setting a bit to the other value is moving its readers from one
+tie's output to the other's, a change of metal and vias only, with no timing
+arc and no effect on scan capture.
+
+Synthesis keeps all 16 cells (a ``dont_touch`` attribute on each instance in
+the wrapper), and the read multiplexer reads the tie outputs, not constants.
+The layout sets them and their output nets dont_touch before global
+placement, so that the placement stage's tie-fanout repair, which gives every
+other tie load a tie cell of its own, passes them over. After global
+placement they stand beside the register unit's read multiplexer: at the
+median of the cells that read them, each bit's pair side by side, bits 0 to 3
+in one row and 4 to 7 in the next, FIXED, and legalization places the logic
+around them.
+
+Island mix
+----------
+
+Each island holds one cell of each kind below, two of NAND2 and NOR2, and two
+tie-low cells, all of the regular threshold, the design's main flavor (87% of
+the synthesized cells), and all allowed by the flow's dont-use list (no ``xp`` or ``x1p``
+cell, no ``DFFHQx4``, no ICG):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Row
+     - Cells
+     - Width
+   * - first
+     - ``DFFHQNx1``, ``NAND3x1``, ``NOR3x1``, ``AOI22x1``, ``OAI22x1``,
+       ``TIELOx1``
+     - 3.51 um (65 sites)
+   * - second
+     - ``NAND2x1`` (2), ``NOR2x1`` (2), ``AND2x2``, ``OR2x2``, ``INVx1``,
+       ``INVx4``, ``BUFx2``, ``BUFx4``, ``TIELOx1``
+     - 3.24 um (60 sites)
+
+That is 15 spare cells and two ties an island, 1.82 um\ :sup:`2`. The 16
+inputs of each row are tied low by that row's tie cell, over a net of the
+island's own (``spare_NN_tied_a`` and ``_b``); the spare cells' outputs are
+open. Cells are named ``spare_NN_kind``.
+
+Grid and count
+--------------
+
+The islands are made in a stage of their own after the scan swap and before
+global placement (so logic places around them), by query of the rows, the
+placed taps and end caps, the macros with their 1.08 um halo and the
+placement blockages over the pin channels. The grid's columns are spread
+evenly across the core, round(176.742 / 20) = 9 of them, 19.6 um apart. Its
+lines are spread evenly over each band that the staging row leaves:
+ceil(height / 20) lines in the band below it (4 lines, 16.6 um apart) and in
+the drain band above it (1 line), and one line at the middle of the staging
+row's own band, where the row's strip of cells (29.7 um of rows between the
+pairs) takes ceil(29.7 / 20) = 2 columns. A grid point that lies on free row
+sites gets an island at the nearest free spot within half a pitch; points in
+a macro, halo or channel get none. Then, while a row site lies more than 15 um
+from every island centre (judged every 0.54 um along each row), an island is
+added at the free spot nearest the farthest such site.
+
+On the derivative's rows this gives 41 islands on the grid (none in a macro,
+halo or channel, two in the staging row's strip) and 2 added beside the list
+macros: 43 islands, 645 spare cells and 86 ties, 731 cells in all. The
+floorplan check finds the largest distance from any row site centre to the
+nearest island centre exactly (at the row ends and beside the changes of
+nearest island along each row): 14.97 um.
+
+Area: 43 x 1.82 = 78.4 um\ :sup:`2` of spare cells and ties, and 0.7 um\
+:sup:`2` of revision cells, 0.38% of the core. The die is unchanged. The
+floorplan check's utilization after the islands are made is 46.30%, within
+46 +- 1%.
+
+What holds them
+---------------
+
+No repair, tie-fanout, tree or ECO stage may resize, move, remove or
+reconnect a spare or revision cell, and none does:
+
+* every spare and revision cell is FIXED, so placement, legalization and the
+  ECO rounds move none;
+* the spare logic gates, the ties and the revision cells are dont_touch, and
+  so are the tie nets and the revision nets, so no repair resizes, removes or
+  buffers them, and the tie-fanout repair passes their ties over (its log
+  names the 86 island ties as kept);
+* the spare flip-flop is not dont_touch, since a dont_touch flip-flop stops
+  the tree builder: FIXED holds it, and with its clock pin tied low it is no
+  sink of the tree;
+* the tie and revision nets are routed like any signal net.
+
+The floorplan check reads this on the placed and on the final layout,
+against the stage that placed the revision cells (the scan stitch, after
+which no stage may touch them): the island count and the same cells as
+then, the mix, the largest distance, every input on its island's tie and
+every output open, FIXED, each cell's cell, place and pins unchanged, and
+the revision cells' ties and value. Each item has a planted fault that fails
+it.
+
+The spare flip-flop
+-------------------
+
+The flip-flop (``DFFHQNx1``) is made after the scan swap, so it stays plain,
+and the stitch and the floorplan check's scan item leave out cells named
+``spare_*`` by name: a spare flip-flop has its clock tied low and belongs to
+no chain until a change uses it. The scan figures count the functional
+registers (7,361). The flow's own constraints check takes the spare
+flip-flops' clock pins, and only those, as unclocked. A later change that
+uses a spare flip-flop connects its clock and adds a sink to the tree, which
+that change lists under its frozen table's except.
+
+Release 3.2's change
+--------------------
+
+Release 3.2 refuses a write to ``ID``, ``OCCUPANCY`` or ``CONFIG`` and reads
+``ID`` as 0x47524302 (Interface Specification). In the RTL the refusal is one
+more term of the register port's IDLE arm:
+``phase_valid && (core_in_reset || phase_address > 10 || read_only_write)``
+with ``read_only_write = phase_write & (phase_address in {0, 8, 9})``, and the
+revision wrapper's value 0x02. In gates, on 3.1's synthesized netlist, the
+term is IDLE, ``phase_valid``, ``phase_write``, the decode (address bits 5,
+4, 2 and 1 low, and not bit 3 low with bit 0 high) and the fabric reset low,
+built from the phase and state registers' inverted outputs; it sets
+``state[1]`` and ``state[0]`` (IDLE to ERROR_FIRST) and keeps ``request``,
+as the RTL's refusal arm does. The revision moves bit 1's reader to its
+tie-high and bit 0's to its tie-low. The mapped draft is in
+``b12_eco1/eco_draft.tsv``, with its counts in its head: 14 spare cells in two
+islands, 19 cells whose connections change and 38 nets.
+
+Status of release 3.1
+---------------------
+
+Release 3.1's sign-off configuration takes its own locked limits (the
+derivative's, with a comment of its own) and release 3.0's final DEF as the
+start of its frozen check, which keeps the ports, pin shapes, pin order and
+outline. Release 3.1 was signed off from a clean checkout of commit cd7e8e2:
+``make signoff-b12-spares`` ended in SIGNOFF PASS, on the development build's
+final DEF, and rebuilt release 3.0's final DEF unchanged. Its figures are
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - release 3.1
+     - release 3.0
+   * - setup slack, func, SS / TT / FF
+     - +11.5 / +87.0 / +130.2 ps
+     - +16.4 ps at SS
+   * - hold slack, func, FF / TT / SS
+     - +2.1 / +3.0 / +5.9 ps
+     - +1.8 ps at FF
+   * - setup and hold slack, shift
+     - +5,908.6 ps at SS, +2.1 ps at FF
+     - +6,051.7 ps, +1.8 ps
+   * - static drop, VDD and VSS
+     - 1.61% and 2.48%
+     - 1.61% and 2.39%
+   * - power on the workload, TT
+     - 115.0 mW
+     - 115.2 mW
+   * - placed cells without fill, taps and decaps
+     - 38,152, of them 731 spare cells and ties and 16 revision cells
+     - 38,445
+   * - utilization after the islands, routed
+     - 46.30%, 50.0%
+     - 46.07% after the scan swap, 49.7%
+   * - islands, farthest row site
+     - 43, 14.97 um
+     -

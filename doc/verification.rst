@@ -708,6 +708,70 @@ beat is not specified. In trial runs 89 pairs counted at 12 banks and 88 at
 measured with conflict-free lines only. The held-beat check does not judge
 the pins at the first edge below 16 banks, since they are undefined there.
 
+Releases 3.1 and 3.2 of the derivative
+======================================
+
+Release 3.1
+-----------
+
+Release 3.1's function is release 3.0's, with ``ID[7:0]`` taken from the
+revision cells. The derivative's bench runs on its copy unchanged, under the
+derivative's white-box checkers (``make b12-spares-bench``): all 11 runs
+pass, the register test reading ``ID`` as 0x47524301 through the tie cells.
+The project's own runs take the two tie cells from models in
+``b12_spares/cells``; sign-off's bench, mutant and gate-level runs take the
+kit's cells, and its rtl and equiv checks prove the final netlist against
+the RTL with the cells' Liberty view. Sign-off's function checks on 3.1 are
+those of the derivative: bench, coverage and mutants at 12 banks.
+
+The spare cells have no function until a change uses them. What the
+floorplan check reads of them (count, mix, reach, ties, the revision value,
+and that nothing moved, resized or reconnected them since they were placed)
+is in the choshi_grc Specification (Spare cells and revision cells), and
+each of its five items has a planted fault in ``make
+b12-spares-check-faults``: an island taken out, a spare cell resized, one
+of another threshold, the strip's two islands taken out, a spare input on a
+logic net, a spare cell no longer FIXED, bit 1's reader moved to its
+tie-high (the value then reads 0x03), and a revision cell taken out.
+
+Release 3.2 (on RTL)
+--------------------
+
+Release 3.2's bench patch adds ``test=read_only`` and makes the bench's
+model of refused accesses take the write bit (Interface Specification,
+Releases 3.1 and 3.2 of the derivative). The test counts each of its cases
+and fails if one never ran; a run at seed 1 covers refused writes to ``ID``
+(12), ``OCCUPANCY`` (10) and ``CONFIG`` (11) as bytes, halfwords and words,
+at other repeats of the map and with the low address bits set; reads of the
+three (21, 7 of ``OCCUPANCY`` while it is not 0); a ``CTRL`` read taken in a
+refusal's second cycle (3), refused writes back to back, refused writes
+followed at once by writes of ``CTRL``, ``ERR`` and a counter; 104 cycles of
+the bus parked on HTRANS IDLE at 0x00 with HWRITE high, and 80 on other
+idle transfers; 333 accesses after a refusal; the first access after a
+fabric reset (12) and after a core reset (6), and 30 accesses during a core
+reset. After every refusal every register is read back and must be as
+before.
+
+It passes on the patched copy at 12 banks with the derivative's runs (``make
+b12-eco1-bench``, seeds 1 and 2 for the new test), also in Verilator. It
+fails on 3.1's RTL and on four planted copies of 3.2's RTL (``make
+b12-eco1-bench-fault``): without the refusal, and with a refusal term that is
+taken without an access, taken outside IDLE, or reaches the state but not the
+request (review finding ME-1). Sign-off's lock, design, bench and mutant
+checks on release 3.2's configuration, with the planted copy without the
+refusal as its fault, are in the run record of release 3.1. The bench patch joins the
+locked limits before 3.2 is laid out; it is not locked yet.
+
+Known gaps: the read-only test makes the first write after a core reset four
+``hclk`` cycles after the release, where a refused write and a write still in
+the core's reset get the same response, so that case cannot tell the two
+apart (the reads at the same point do). That no request reaches the core on a
+refusal is judged only by the registers' values. The test's cases do not
+depend on the seed beyond data and line IDs. The ECO's gate-level change is
+only a draft here (the run record of release 3.1); its netlist ran under this bench from
+the cell models and is proved equal to a synthesis of the patched RTL, but not
+yet to the RTL itself.
+
 Not run
 =======
 

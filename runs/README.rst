@@ -84,6 +84,16 @@ b12 first full pass          sign-off          +16.4     0          +1.8        
                                                                                                     49.7%, drop 2.39%, 115.2 mW
 release 3.0, clean checkout  sign-off          +16.4     0          +1.8                     0      SIGNOFF PASS, same DEF;
 (``b12.rst``)                                                                                       1.0, 1.1, 2.1 PASS again
+3.1 islands, uniform 20 um   islands stage                                                          51 islands, 16 added,
+lattice (``b12_spares.rst``)                                                                        not kept
+3.1 islands, band lines      islands stage                                                          43 islands, 2 added, 14.97
+(``b12_spares.rst``)                                                                                um farthest; kept
+3.1 development sign-off     sign-off          +11.5     0          +2.1                     0      9 checks failed: tie nets
+(``b12_spares.rst``)                                                                                named as their tie cells
+3.1 development, nets        sign-off          +11.5     0          +2.1                     0      all but record; 38,152
+renamed (``b12_spares.rst``)                                                                        cells, 50.0%, drop 2.48%
+release 3.1, clean checkout  sign-off          +11.5     0          +2.1                     0      SIGNOFF PASS; same DEF,
+(``b12_spares.rst``)                                                                                3.0 DEF 9b6f9b93 again
 ============================ ================= ========= ========== ======== =============== ====== ============================
 
 The trial synthesis ran on the RTL of commit ff9c562 and the placement runs on the RTL before the timing
@@ -100,7 +110,10 @@ builds, the hold trial a variant of it, the tap-buffer run commit 8668195's and 
 on the working tree before commit f54c126, which holds the kept settings; its first full pass is the build
 of commit 9d3329b, on a fresh machine, which gave the same final DEF as an earlier build of the same
 settings. Release 3.0's sign-offs, the derivative's and the three earlier releases', ran on one clean
-checkout of commit b9d6931.
+checkout of commit b9d6931. Release 3.1's islands trials and development sign-offs ran on the working tree before
+commit af680b0, which holds the kept grid and the renamed tie nets and builds the same final DEF
+(a3109115) as the second development run; its clean-checkout sign-off ran on
+commit cd7e8e2.
 
 Bank count
 ----------

@@ -52,6 +52,25 @@ choshi_grc_b12,setup_slack_ns,0.016369
 choshi_grc_b12,synth_cells,31063
 choshi_grc_b12,timed_endpoints,34680
 choshi_grc_b12,wire_length_um,453546
+choshi_grc_b12_spares,bench_cycles,5205
+choshi_grc_b12_spares,bench_drain_cycles,31
+choshi_grc_b12_spares,bench_drain_period_cycles,32
+choshi_grc_b12_spares,bench_line_accept_pct,100
+choshi_grc_b12_spares,bench_line_rate_pct,72
+choshi_grc_b12_spares,bench_write_latency_cycles,5
+choshi_grc_b12_spares,cell_area_um2,5898.44
+choshi_grc_b12_spares,core_area_um2,20901.5
+choshi_grc_b12_spares,die_area_um2,22194.6
+choshi_grc_b12_spares,excepted_endpoints,5738
+choshi_grc_b12_spares,exceptions,18
+choshi_grc_b12_spares,hold_slack_ns,0.00211
+choshi_grc_b12_spares,max_delays_ns,13.409
+choshi_grc_b12_spares,period_ns,0.909
+choshi_grc_b12_spares,power_mw,115.028
+choshi_grc_b12_spares,setup_slack_ns,0.011474
+choshi_grc_b12_spares,synth_cells,30008
+choshi_grc_b12_spares,timed_endpoints,34680
+choshi_grc_b12_spares,wire_length_um,455746
 choshi_grc_eco1,bench_cycles,3467
 choshi_grc_eco1,bench_drain_cycles,16
 choshi_grc_eco1,bench_line_rate_pct,100

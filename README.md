@@ -6,7 +6,8 @@ line's element list names, and drains every completed 256-element vector to the 
 elements a cycle. It is built flat in ASAP7 on a seven-layer metal stack (M1 to M7) at 1.1 GHz at the slow
 corner, with 16 staging banks and 20 two-port 128x64 register-file macros. Release 2.0 is its 1.2 GHz speed grade,
 choshi_grc_1200, in the same outline and pin map, and release 2.1 is that grade with each register-file port's
-clock gated by its enable. Release 3.0 is choshi_grc_b12, a 12-bank derivative in an outline of its own.
+clock gated by its enable. Release 3.0 is choshi_grc_b12, a 12-bank derivative in an outline of its own, and
+release 3.1 is that derivative with spare cells and revision cells for changes in metal alone.
 
 ![routed layout](runs/closure.png)
 
@@ -45,6 +46,49 @@ time its ECO rounds on sign-off's extraction, which it now follows within 0.3 ps
 buffer, reordered the scan chains by clock-tree leaf and halved the hold buffers. The outline that 46%
 utilization gives from the frozen netlist is a die of 197.208 x 133.380 um (26,304 um2), a goal of the
 specification's limits.
+
+## Release 3.1, derivative with spare cells (choshi_grc_b12_spares)
+
+Release 3.1 is release 3.0 with a base for changes in metal alone: 43 islands of spare cells (each 15
+spare cells of the regular threshold, among them one flip-flop, and two tie-low cells that hold every
+input low) on a grid derived from the derivative's rows and staging row, and `ID[7:0]`, the revision
+(0x01), taken from a tie-high and a tie-low cell per bit. Ports, pins, pin order, outline, bumps and grid
+are release 3.0's, and so is the function. It is built beside the derivative into `build/b12_spares` from
+`b12_spares/`; `rtl/`, `tb/`, `model/`, `eco/`, `grade1200/` and `b12/` are unchanged, and release 3.0,
+1.0 and 2.1 rebuild to their final DEFs (9b6f9b93, 211ef19e, 688777a5). `make b12-spares` builds it with
+its views, `make b12-spares-list` lists every spare and revision cell with its place and nets, and `make
+signoff-b12-spares` runs the project's checks and its sign-off. Record: [runs/b12_spares.rst](runs/b12_spares.rst).
+
+Release 3.1 was signed off from one clean checkout of commit cd7e8e2: `make signoff-b12-spares
+SIGNOFF_FLAGS=--record`, first and alone, rebuilt release 3.0 to its final DEF (9b6f9b93) for the frozen
+check, ran the project's checks (all passed) and ended in SIGNOFF PASS (29 checks; not applicable:
+antenna, rebuilt, levels, faults, record), with 3.1's 19 figures written to `runs/signoff.csv`;
+`signoff/pending` is empty. The figures below come from that run.
+
+| figure (sign-off of release 3.1) | release 3.1 | release 3.0 |
+|---|---|---|
+| setup, func, at SS / TT / FF | +11.5 / +87.0 / +130.2 ps | +16.4 ps at SS |
+| hold, func, at FF / TT / SS | +2.1 / +3.0 / +5.9 ps | +1.8 ps at FF |
+| setup / hold, shift | +5,908.6 ps at SS / +2.1 ps at FF | +6,051.7 / +1.8 ps |
+| static IR drop, VDD / VSS | 1.61% (11.3 mV) / 2.48% (17.4 mV) | 1.61% / 2.39% |
+| power at TT on the workload (register files, clock, leakage) | 115.0 mW (97.5, 4.1, 2.1) | 115.2 mW |
+| placed cells without fill, taps and decaps | 38,152: 37,405 functional, 731 spare cells and ties, 16 revision cells | 38,445 |
+| utilization after the scan swap / with the islands / routed | 45.92% / 46.30% / 50.0% | 46.07% / - / 49.7% |
+| islands, farthest row site from an island centre | 43 (two in the staging row's strip), 14.97 um | - |
+| SLVT share, mutants, coverage (lines, branches) | 3.15%, 27 of 30, 99.57% / 99.43% | 4.16%, 27 of 30, same |
+
+The worst setup path is release 3.0's, `lr_valid` into an intake clock gate's enable; 3.1's clock tree is
+32 ps deeper on average at SS, and the port's input delay counts from that mean arrival, which takes the
+4.9 ps. Release 3.2's change (writes to `ID`, `OCCUPANCY` and `CONFIG` refused, `ID` 0x47524302) is ready
+on RTL only: its RTL and bench patches are in `b12_eco1/` (`make b12-eco1-bench`, and `make
+b12-eco1-bench-fault` with five planted cases), and its draft on 3.1's netlist, 14 spare cells in two
+islands, 19 cells and 38 nets changed, is `b12_eco1/eco_draft.tsv`, proved equal to a synthesis of the
+patched RTL (`make b12-eco1-draft-equiv`).
+
+Open: the project's equivalence job of a netlist against the patched RTL itself ended undecided for the
+draft and for 3.2's own synthesis, so that step waits for sign-off's checks of 3.2's layout; release 3.2's
+bench patch is not in the locked limits yet, which must come before its layout; hold at FF (+2.1 ps) and
+the worst setup (+11.5 ps) are thin; the known limits of releases 1.x and 3.0 stand.
 
 ## Release 3.0, derivative choshi_grc_b12
 
