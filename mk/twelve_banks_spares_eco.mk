@@ -75,7 +75,7 @@ signoff-b12-eco1-function: b12-eco1-copy
 # port, checked against 3.1's final layout. The committed table must equal the one written here, and the
 # synthesized netlist with the draft applied must be equal to the synthesis of the patched RTL. The project's
 # equivalence job of either netlist against the patched RTL itself ends undecided (b12-eco1-equiv, and the
-# record in runs/b12_spares.rst); sign-off's checks of release 3.2's layout judge that step.
+# run record of release 3.1); sign-off's checks of release 3.2's layout judge that step.
 B12E_DRAFT     := b12_eco1/eco_draft.tsv
 B12E_DRAFT_DIR := $(B12E_DIR)/draft
 .PHONY: b12-eco1-draft b12-eco1-draft-equiv b12-eco1-draft-sim b12-eco1-equiv
