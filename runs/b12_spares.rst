@@ -213,3 +213,17 @@ FF) and hold the same as the functional mode's; mean ``clk`` arrival 313.6 ps at
 FF; clock skew 36.0 ps; 115.0 mW on the workload at TT (register files 97.5, clock network 4.1, leakage
 2.1 mW); 38,152 placed cells, 731 of them spare cells and ties and 16 revision cells; 50.0% routed;
 455,746 um of wire; 0 router and 0 DRC violations. Coverage is 99.57% of lines and 99.43% of branches.
+
+In the same checkout, after the sign-off, ``make build/final/choshi_grc.def g1200-layout`` rebuilt release
+1.0's and release 2.1's final DEFs to their release checksums (211ef19e and 688777a5) in 8 min 23 s, so
+the flow's new stage and the changed global placement, stitch and flow-check scripts changed neither
+release's layout, nor release 3.0's (9b6f9b93).
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 292903f (the release commit's files with the documents, the tools
+log excerpt and a comment), with an empty ``HOME``, ran its five lanes side by side: 31 of 31 steps passed
+in 12 min 22 s. The new lane ran release 3.1's lock, design, bench and mutant checks, its bench under the
+derivative's checkers, its flow through placement with the floorplan check and the eight spare faults, the
+early check, and release 3.2's patched bench with its five planted cases.
