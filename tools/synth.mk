@@ -64,6 +64,9 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 # One netlist against another with the same register names, such as an ECO's gates against a synthesis of
 # the patched RTL: no stages guide it, and the registers need not pair one to one.
 EQUIV_REFERENCE ?=
+# the checker's verdict on two netlists that differ, for planted faults that must be caught as such
+EQUIV_DIFFERS := Verdict: NOT-EQUIVALENT
+
 equiv-netlists: $(EQUIV_NETLIST) $(EQUIV_REFERENCE)
 	@[ -n "$(EQUIV_REFERENCE)" ] || { echo "equiv-netlists: EQUIV_REFERENCE names no netlist"; exit 1; }
 	rm -rf $(EQUIV_DIR)
