@@ -1,14 +1,15 @@
 # continuous integration steps, in five lanes that run side by side: the sign-off checks of release 1.x's
 # sources, the flow through global placement with the project's checks, the speed grade's sign-off checks
 # with its flow through placement and its floorplan check, the same for the 12-bank derivative, and for
-# its release 3.1 with spare cells, with release 3.2's patched bench and its planted faults
+# its release 3.1 with spare cells, with release 3.2's patched bench, its planted faults and the ECO stage's
+# checks of planted change tables on 3.1's placed database
 CI_SIGNOFF_STEPS ?= signoff-function signoff-eco1-function
 CI_FLOW_STEPS    ?= gplace equiv-placed early check-floorplan xcheck check-faults check-flow-faults
 CI_GRADE_STEPS   ?= signoff-1200-function g1200-benches g1200-bench-faults g1200-gate-check g1200-gate-check-faults g1200-check-floorplan
 CI_B12_STEPS     ?= signoff-b12-function b12-bench b12-bench-16 b12-drain-enable b12-bench-fault b12-check-faults \
                     b12-xcheck-refused b12-check-floorplan b12-early
 CI_B12S_STEPS    ?= signoff-b12-spares-function b12-spares-bench b12-spares-check-floorplan b12-spares-check-faults \
-                    b12-spares-early b12-eco1-bench b12-eco1-bench-fault
+                    b12-spares-early b12-eco1-bench b12-eco1-bench-fault b12-eco1-apply-faults-placed
 CI_DIR           := $(BUILD)/ci
 
 define ci_lane

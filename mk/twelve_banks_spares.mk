@@ -155,3 +155,14 @@ signoff-b12-spares: b12-spares
 .PHONY: b12-spares-picture
 b12-spares-picture: $(B12S_FINAL)/$(TOP).def scripts/draw_spares.py
 	$(PYTHON_EXE) scripts/draw_spares.py $< --out $(B12S_DIR)/spares.png
+
+# the clock trees of releases 3.0 and 3.1 side by side: trunk cells, cells by type, wire, sinks and the
+# arrival at each stage at the slow corner
+.PHONY: b12-tree-report
+b12-tree-report: $(B12_FINAL)/$(TOP).odb $(B12_FINAL)/$(TOP).spef $(B12S_FINAL)/$(TOP).odb $(B12S_FINAL)/$(TOP).spef flow/tree_report.tcl
+	for release in 3.0 3.1; do \
+	  if [ $$release = 3.0 ]; then dir=$(B12_DIR); settings=$(B12_SETTINGS); else dir=$(B12S_DIR); settings=$(B12S_SETTINGS); fi; \
+	  FLOW_VARIANT=$$settings FLOW_VARIANT_BUILD=$$dir TREE_DB=$$dir/final/$(TOP).odb TREE_SPEF=$$dir/final/$(TOP).spef \
+	    $(PNR) -log $(B12S_DIR)/tree_$$release.log flow/tree_report.tcl > /dev/null || { tail -n 20 $(B12S_DIR)/tree_$$release.log; exit 1; }; \
+	done
+	grep -E '^(trunk|clock wire|sinks|all sinks|mean clk|clock gates:)' $(B12S_DIR)/tree_3.0.log $(B12S_DIR)/tree_3.1.log

@@ -398,7 +398,11 @@ def main():
                         help="DEF of the stage that placed the spare and revision cells, which later stages keep")
     parser.add_argument("--revision", type=lambda text: int(text, 0),
                         help="the value that the revision cells must give, such as 0x01")
+    parser.add_argument("--eco-table",
+                        help="table of a metal-only ECO (instance, pin, net); the spare pins that it connects are in use")
     arguments = parser.parse_args()
+    if arguments.eco_table and not arguments.spares:
+        parser.error("--eco-table needs --spares")
 
     global BANKS
     BANKS = arguments.banks
@@ -429,7 +433,8 @@ def main():
             check_settings(arguments.settings, report)
         if arguments.spares:
             reference = files.read_def(arguments.spares_reference, library) if arguments.spares_reference else None
-            spare_checks.check(layout, library, report, reference, arguments.revision)
+            eco_rows = spare_checks.read_eco_table(arguments.eco_table) if arguments.eco_table else None
+            spare_checks.check(layout, library, report, reference, arguments.revision, eco_rows)
     except (files.InputError, OSError, ValueError, IndexError, KeyError) as error:
         print("check_floorplan: FAIL, can't judge %s: %s" % (arguments.def_file, error))
         return 1

@@ -71,7 +71,10 @@ def main():
     parser.add_argument("final_def", help="release 3.1's final layout")
     parser.add_argument("--out", required=True, help="the draft table")
     parser.add_argument("--netlist-out", help="the synthesized netlist with the change applied, for equivalence")
+    parser.add_argument("--table", help="apply this table to the synthesized netlist instead of drafting one")
     arguments = parser.parse_args()
+    if arguments.table:
+        return apply_table(arguments)
 
     library = files.Library(files.platform_lefs())
     design = files.read_verilog(arguments.netlist, "choshi_grc", library)
@@ -217,11 +220,42 @@ def main():
     return 0
 
 
+def apply_table(arguments):
+    """the synthesized netlist with a given table applied, so that the table itself is proved"""
+    if not arguments.netlist_out:
+        sys.exit("eco_draft: --table needs --netlist-out")
+    library = files.Library(files.platform_lefs())
+    layout = files.read_def(arguments.final_def, library)
+    cells, moves, new_nets = {}, {}, set()
+    with open(arguments.table) as handle:
+        for line in handle:
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4:
+                sys.exit("eco_draft: table line without four fields: %s" % line.strip())
+            name, pin, net, note = fields
+            if spare_checks.SPARE_NAME.match(name):
+                if name not in layout["components"]:
+                    sys.exit("eco_draft: the layout has no spare cell %s" % name)
+                cells.setdefault(name, {})[pin] = net
+                if note == "spare output, new net":
+                    new_nets.add(net)
+            else:
+                moves[(name, pin)] = net
+    spares = [(layout["components"][name]["cell"], name, pins) for name, pins in cells.items()]
+    write_patched(arguments.netlist, arguments.netlist_out, spares, [(name, pin, net) for (name, pin), net in moves.items()],
+                  {}, new_nets)
+    print("eco_draft: %d spare cells and %d moved pins of %s applied, in %s" % (
+        len(spares), len(moves), arguments.table, arguments.netlist_out))
+    return 0
+
+
 def escaped(name):
     return "\\" + name + " " if any(char in name for char in "[].$") else name
 
 
-def write_patched(source, target, cells, revision_moves, register_data):
+def write_patched(source, target, cells, revision_moves, register_data, new_nets=None):
     """the synthesized netlist with the spare cells instantiated as the draft wires them: a check that the
     draft computes release 3.2's function, not a layout"""
     with open(source) as handle:
@@ -251,7 +285,9 @@ def write_patched(source, target, cells, revision_moves, register_data):
         sys.exit("eco_draft: the netlist has no pin %s/%s to move" % sorted(missing)[0])
     # the new nets are declared ahead of the first use, with the netlist's own wires
     first_wire = next(index for index, line in enumerate(out) if line.strip().startswith("wire "))
-    out[first_wire:first_wire] = ["  wire %s;" % escaped(net) for net in sorted({PREFIX + name for name, _, _ in GATES})]
+    if new_nets is None:
+        new_nets = {PREFIX + name for name, _, _ in GATES}
+    out[first_wire:first_wire] = ["  wire %s;" % escaped(net) for net in sorted(new_nets)]
     body = "\n".join(out)
     end = body.rindex("endmodule")
     instances = ""

@@ -3,6 +3,8 @@ Specification, Spare cells and revision cells)."""
 import math
 import re
 
+from design_files import InputError
+
 # each island: the cells of the specification's mix, regular threshold, with two tie-low cells
 ISLAND_MIX = {
     "DFFHQNx1": 1, "NAND3x1": 1, "NOR3x1": 1, "AOI22x1": 1, "OAI22x1": 1,
@@ -94,11 +96,31 @@ def farthest_site(layout, scale, points):
     return worst
 
 
-def check(layout, library, report, reference=None, revision=None):
+def read_eco_table(path):
+    """rows of instance, pin and net; lines beginning with # are comments, and a first row may name the columns"""
+    rows = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if fields[:3] == ["instance", "pin", "net"]:
+                continue
+            if len(fields) < 3 or not all(fields[:3]) or any(" " in field for field in fields[:3]):
+                raise InputError("%s line %d is not instance, pin and net apart by tabs: %s" % (path, number, line.strip()))
+            rows.append(tuple(fields[:3]))
+    if not rows:
+        raise InputError("%s holds no rows" % path)
+    return rows
+
+
+def check(layout, library, report, reference=None, revision=None, eco_rows=None):
     scale = layout["units"]
     design = layout["design"]
     components = layout["components"]
     islands = islands_of(layout)
+    # pins that the ECO connects are judged by its table, not as spares
+    used = {(instance, pin) for instance, pin, _ in eco_rows or [] if SPARE_NAME.match(instance)}
 
     # count, and the same islands and cells as the stage that made them
     faults = []
@@ -160,7 +182,7 @@ def check(layout, library, report, reference=None, revision=None):
                 faults.append("%s is %s, not FIXED" % (name, component["status"]))
             cell = library.cell(component["cell"])
             for pin, attributes in cell["pins"].items():
-                if attributes["use"] in ("POWER", "GROUND"):
+                if attributes["use"] in ("POWER", "GROUND") or (name, pin) in used:
                     continue
                 net = design.connections.get(name, {}).get(pin)
                 if attributes["direction"] == "OUTPUT":
@@ -184,16 +206,58 @@ def check(layout, library, report, reference=None, revision=None):
                     faults.append("%s resized from %s to %s" % (name, before["cell"], components[name]["cell"]))
                 if before["place"] != components[name]["place"]:
                     faults.append("%s moved from %s to %s" % (name, before["place"], components[name]["place"]))
-                now = design.connections.get(name, {})
-                then = reference["design"].connections.get(name, {})
+                now = [pin for pin in design.connections.get(name, {}) if (name, pin) not in used]
+                then = [pin for pin in reference["design"].connections.get(name, {}) if (name, pin) not in used]
                 if sorted(now) != sorted(then):
                     faults.append("%s has pins %s connected, the reference %s" % (name, sorted(now), sorted(then)))
-    report.add("spare_ties", bool(islands) and not faults, "%d inputs on their island's tie-low cells, outputs open, all FIXED%s%s" % (
+    report.add("spare_ties", bool(islands) and not faults, "%d inputs on their island's tie-low cells, outputs open, all FIXED%s%s%s" % (
         inputs, ", unchanged since the reference" if reference is not None and not faults else "",
+        ", %d pins of %d cells left to the ECO table" % (len(used), len({name for name, _ in used})) if eco_rows else "",
         "; " + "; ".join(faults[:4]) + (" and %d more" % (len(faults) - 4) if len(faults) > 4 else "") if faults else ""))
 
     if revision is not None:
         check_revision(layout, library, report, reference, revision)
+    if eco_rows is not None:
+        check_eco_table(layout, library, report, eco_rows)
+
+
+def check_eco_table(layout, library, report, rows):
+    design = layout["design"]
+    components = layout["components"]
+    nets_of = {}
+    for net, members in design.net_members.items():
+        for member in members:
+            nets_of.setdefault(member, []).append(net)
+    faults = []
+    seen = set()
+    for instance, pin, net in rows:
+        if (instance, pin) in seen:
+            faults.append("%s/%s has two rows" % (instance, pin))
+            continue
+        seen.add((instance, pin))
+        if instance not in components:
+            faults.append("no cell %s" % instance)
+            continue
+        cell = components[instance]["cell"]
+        if pin not in library.cell(cell)["pins"]:
+            faults.append("%s (%s) has no pin %s" % (instance, cell, pin))
+            continue
+        found = sorted(nets_of.get((instance, pin), []))
+        if found != [net]:
+            faults.append("%s/%s is on %s, not %s" % (instance, pin, " ".join(found) or "no net", net))
+            continue
+        drivers = ["%s/%s" % (driver[0] or "port", driver[1]) for driver in design.drivers(net, library)]
+        if library.is_output(cell, pin):
+            if drivers != ["%s/%s" % (instance, pin)]:
+                faults.append("%s is driven by %s, not by %s/%s alone" % (net, " ".join(drivers), instance, pin))
+        elif len(drivers) != 1:
+            faults.append("%s/%s reads %s, which has %d drivers" % (instance, pin, net, len(drivers)))
+    spares = {instance for instance, _, _ in rows if SPARE_NAME.match(instance)}
+    report.add("eco_table", not faults, "%d rows: %d pins of %d spare cells, %d other pins%s" % (
+        len(rows), sum(1 for row in rows if row[0] in spares), len(spares),
+        sum(1 for row in rows if row[0] not in spares),
+        "; " + "; ".join(faults[:4]) + (" and %d more" % (len(faults) - 4) if len(faults) > 4 else "")
+        if faults else ", each pin on its row's net alone"))
 
 
 def check_revision(layout, library, report, reference, revision):
