@@ -453,8 +453,9 @@ review. The design carries every fix.
        3.1's RTL and on three planted copies of 3.2's RTL, one for each case
        (``make b12-eco1-bench-fault``); the draft applied to 3.1's
        synthesized netlist and checked for equivalence with the patched RTL
-       (``make b12-eco1-draft-equiv``). Sign-off's gate simulation and
-       equivalence of the ECO's netlist belong to release 3.2's layout.
+       (``make b12-eco1-draft-equiv``); on release 3.2's layout, sign-off's
+       gate simulation of the final netlist under 3.2's bench and its
+       equivalence check against the synthesis of the patched RTL.
    * - ME-2
      - A NOR4 and a three-input AND are not in the island mix, the kit's NOR4
        cells are barred by the dont-use list, and the phase registers give an
@@ -467,8 +468,8 @@ review. The design carries every fix.
      - the floorplan check's items islands, spare_mix, spare_reach and
        spare_ties on the placed and final layouts of 3.1, each with a planted
        fault (``make b12-spares-check-faults``); the draft's table and counts
-       (``make b12-eco1-draft``). The frozen check and goals of 3.2 come with
-       its layout.
+       (``make b12-eco1-draft``); sign-off's frozen check and goals on release
+       3.2 (no cell added, removed, moved or resized, 38 nets rerouted).
    * - ME-3
      - A dont_touch spare flip-flop stops the tree builder; made at the
        floorplan, the scan swap turns it into a scan cell and the stitch stops
@@ -483,4 +484,80 @@ review. The design carries every fix.
        item (43 spare flip-flops left out by name) and the shift of every
        chain through 3.1's final netlist (``make scan-shift``); the flow
        check's constraints item, which takes only the spare flip-flops'
-       clock pins as unclocked. 3.2's frozen check comes with its layout.
+       clock pins as unclocked; release 3.2 uses no spare flip-flop, and
+       sign-off's frozen check keeps 3.2's clock tree with no except.
+
+Review of the metal-only ECO on the routed database
+===================================================
+
+Once release 3.1 was signed off with the ECO's draft, the application of the
+table to 3.1's routed database was reviewed against the plan, the draft, the
+RTL patch, 3.1's run record and flow, and release 1.1's ECO stage, by reading
+alone. Four findings came from that review. The plan now also holds M6, V6
+and M7 (the upper grid and the long routes), so that a revision of the part
+orders masks up to M5 and V5 only. The design carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - ME-4
+     - Release 3.1 marks every spare logic gate, every island tie net and the
+       16 revision output nets dont_touch, so the database refuses the table's
+       first row (``spare_15_nand3`` pin A off its tie net) and the revision
+       rows. On 3.2's final layout the floorplan check's spare and revision
+       items would also fail, since 14 spares are no longer tied and the
+       revision reads 0x02.
+     - high
+     - The ECO stage clears dont_touch on exactly the table's cells and nets
+       (14 cells, 8 nets), applies the table and sets the flags again. For
+       3.2 the floorplan check takes the table: its cells in use with its
+       connections, every other spare tied and open, and revision 0x02.
+     - the ECO stage on 3.1's final database (``make b12-eco1-layout``); the
+       floorplan check on 3.2's final layout (``make b12-eco1-check-final``)
+       and its planted row, the request's data pin left on its old net
+       (``make b12-eco1-check-table-faults``).
+   * - ME-5
+     - Nothing keeps the changed nets off M6 and M7, which are the router's
+       cheapest layers, and an existing changed net with an M6 or M7 segment
+       in 3.1 loses it when its wire is destroyed. Lowering the top layer on
+       a routed database stops at the old guides.
+     - high
+     - The changed nets are routed in a session of their own, read from the
+       patched DEF, in which every other net's wiring is held as special
+       wiring and M5 is the top routing layer; their wiring is spliced into
+       the patched DEF, and the GDS is streamed with the LEFs given in full
+       so that the signal vias stay. The stage lists the M6, V6 and M7 shapes
+       of the existing changed nets first (there are none in 3.1) and stops
+       if it finds one.
+     - sign-off's frozen check with the layers M6, V6 and M7; the layer-by-
+       layer comparison of 3.1's and 3.2's GDS (``make b12-eco1-masks``,
+       with a planted M7 shape in ``make b12-eco1-masks-fault``).
+   * - ME-6
+     - A detailed route of the whole database can rip up neighbouring nets in
+       its repair windows, clock nets among them, and the incremental global
+       route also reroutes nets that cross overflowed cells. The goal allows
+       exactly the table's 38 nets, and a moved clock wire shifts latency
+       against +2.1 ps of hold at FF with no hold buffer allowed.
+     - high
+     - The held-net routing of ME-5, so that no other net is routed at all.
+       Sign-off's frozen check and goals run alone on the ECO's DEF before
+       the whole sign-off, and the run record lists every net whose wiring
+       changed.
+     - sign-off's frozen check (``clock_tree``, ``layers``) and goals
+       (``nets_rerouted`` at most 38), alone and in the whole run; hold at FF
+       in both modes in sign-off's slack check.
+   * - ME-7
+     - Applied before the incremental global route starts, the table's 14 new
+       nets are not recorded as edited, get no guides, and stay unrouted or
+       fail in detailed routing.
+     - medium
+     - The stage starts the incremental global route, applies the table,
+       destroys the changed nets' wires and ends the incremental route, in
+       that order, before the changed nets are routed.
+     - sign-off's routing check (no open, no short) on 3.2.

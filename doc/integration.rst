@@ -1030,3 +1030,139 @@ on no scan chain; the chains hold the 7,361 functional registers, 486 to 487
 on the 15 ``clk`` chains and 63 on the ``hclk`` chain, as in release 3.0.
 A chip-level timing run sees 43 registers without a clock, the spare
 flip-flops, and nothing else unclocked.
+
+Release 3.2 of the derivative
+=============================
+
+Release 3.2, ``choshi_grc_b12_eco1``, is release 3.1's layout with a change
+in metal and vias alone: writes to ``ID``, ``OCCUPANCY`` and ``CONFIG`` are
+refused with an AHB ERROR, and ``ID[7:0]``, the revision, reads 0x02
+(Interface Specification, Releases 3.1 and 3.2 of the derivative). It drops
+into release 3.1's slot unchanged: the same ports, pin shapes and positions,
+pin order, outline, M7 supply straps, bumps (a VDD bump at (28, 24) um from
+the lower-left corner) and clock tree. Every cell is release 3.1's, in its
+place and of its size; 14 spare cells that were tied and open now carry the
+change.
+
+Views
+-----
+
+``make b12-eco1-views`` writes release 3.2's views into
+``build/b12_eco1/views/`` from the ECO's final database, in the same set and
+the same way as release 3.1's (Views, above), and reads them back; ``make
+b12-eco1-list`` writes ``spare_cells.tsv`` beside them, each spare cell
+marked ``used`` or ``free``. ``make signoff-b12-eco1`` builds all of them.
+Release 3.1's own spare-cell list stays as it was.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``choshi_grc.gds``, ``choshi_grc.lef``
+     - as release 3.1's, of release 3.2's layout; the abstract has release
+       3.1's ports, pin shapes and positions and outline, which sign-off's
+       frozen check holds to 3.1's final DEF
+   * - ``choshi_grc_slow.lib``, ``choshi_grc_fast.lib``
+     - timing models of release 3.2's layout, each written in a session that
+       loads only its own corner
+   * - ``choshi_grc.v``
+     - netlist with the 16 scan chains stitched, without tap, fill and decap
+       cells: the 14 used spare cells on the change's nets (``eco2_*`` and
+       the synthesis' nets they read), the other spare cells tied and open,
+       and the revision cells giving 0x02
+   * - ``choshi_grc_slow.spef``, ``choshi_grc_fast.spef``,
+       ``choshi_grc.func.sdc``, ``choshi_grc.shift.sdc``, ``readback.txt``
+     - as release 3.1's, of release 3.2's layout
+   * - ``spare_cells.tsv``
+     - the 731 spare cells and ties of the 43 islands and the 16 revision
+       cells, with places, nets and state
+
+Masks
+-----
+
+``make b12-eco1-masks`` compares release 3.1's and 3.2's GDS layer by layer
+(each layer flattened and compared by XOR, labels by text and place) and
+writes ``build/b12_eco1/masks.tsv``. A metal-only revision of the part
+orders the masks of the layers that differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Layer
+     - Shapes in 3.1
+     - Shapes in 3.2
+     - Differing shapes (XOR)
+   * - M2
+     - 604,808
+     - 604,922
+     - 112
+   * - V1
+     - 1,694,016
+     - 1,694,030
+     - 112
+   * - V2
+     - 219,786
+     - 219,852
+     - 148
+   * - M3
+     - 467,265
+     - 467,435
+     - 98
+   * - V3
+     - 99,917
+     - 99,959
+     - 52
+   * - M4
+     - 228,502
+     - 228,607
+     - 38
+   * - V4
+     - 75,904
+     - 75,928
+     - 24
+   * - M5
+     - 150,080
+     - 150,116
+     - 12
+
+Eight masks: M2 to M5 and V1 to V4. M1 has 14 shapes more in 3.2's GDS (the
+new vias' M1 enclosures), but they lie inside the cells' M1 pins and the
+layer's geometry is the same, so M1's mask is unchanged. V5, M6, V6, M7,
+their labels and pins, the cell layers and the fill are the same in both.
+The comparison is seen to fail once: 3.1's GDS with one rectangle added on
+M7 lists exactly M7 with one differing shape (``make b12-eco1-masks-fault``).
+
+The change as applied
+---------------------
+
+The applied change table is the one of the Specification (Release 3.2 on
+the routed database), read from the ECO stage's own list of what it changed
+(``build/b12_eco1/pnr/applied.tsv``): 49 pin connections of 19 cells, 38
+nets changed (14 new).
+
+.. list-table:: Spare cells of the islands that the change uses (from the
+   ECO's final database)
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Island
+     - Used
+     - Still free
+   * - ``spare_15``
+     - 10: ``nand3``, ``nor3``, ``oai22``, ``nand2_a``, ``nand2_b``,
+       ``nor2_a``, ``nor2_b``, ``or2``, ``inv_x1``, ``inv_x4``
+     - 5: ``aoi22``, ``and2``, ``buf_x2``, ``buf_x4``, ``ff``
+   * - ``spare_09``
+     - 4: ``nand3``, ``nand2_a``, ``or2``, ``inv_x1``
+     - 11: ``nor3``, ``aoi22``, ``oai22``, ``nand2_b``, ``nor2_a``,
+       ``nor2_b``, ``and2``, ``inv_x4``, ``buf_x2``, ``buf_x4``, ``ff``
+   * - the other 41 islands
+     - none
+     - 15 each (615)
+
+14 spare cells are used and 631 stay free. Every island keeps its two tie
+cells, and no spare flip-flop is used, so the clock tree has no new sink. The revision reads 0x02 (bit 1 on its tie-high, every other bit on
+its tie-low).

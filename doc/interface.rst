@@ -820,8 +820,10 @@ new revision needs a change of metal and vias only. ``ID[31:8]`` reads
 ``ID`` reads 0x47524301 there.
 
 Release 3.2 (``choshi_grc_b12_eco1``) is a change of metal alone on release
-3.1's layout. Everything in this specification holds for it as for release
-3.1 except the two items below.
+3.1's layout, and it is released with exactly the two changes below.
+Everything else in this specification holds for it as for release 3.1: its
+ports, pin positions, budgets and timing, and every other register and
+response.
 
 .. list-table::
    :header-rows: 1

@@ -1995,3 +1995,165 @@ below.
    * - islands, farthest row site
      - 43, 14.97 um
      -
+
+Release 3.2 on the routed database
+----------------------------------
+
+Release 3.2 is release 3.1's final database with the change table applied in
+wires and vias. Its cells, their places, the fill, the clock tree and the
+layers M6, V6 and M7 are release 3.1's, so that a revision of the part orders
+the masks from M2 to M5 and from V1 to V4 only (the list below). Release 3.1
+rebuilds to its final DEF (md5 a3109115) from the committed files, and the
+ECO stage starts from that database.
+
+The stage runs in four steps, each with its own database or DEF in
+``build/b12_eco1/pnr``:
+
+#. The table is checked against 3.1's database before anything changes. A
+   cell, pin or net that the database lacks, a spare input that is not on
+   its island's tie net, a spare that is already in use (an input off its
+   ties, its output on a net, or a pin that an earlier row takes), a spare
+   whose output the table leaves open, a new net without a load and a
+   register or revision pin that is not on the net that the table's note
+   names each stop the stage with a message. Each is seen to stop it once,
+   on a planted table (``tests/cases/b12_eco1_table``).
+#. The M6, V6 and M7 shapes of the existing nets that the table changes are
+   listed (``upper_shapes.txt``). In 3.1 none of the 24 has one: their
+   wiring lies on M1 to M4. A shape there would stop the stage, because its
+   net is routed again below M6.
+#. In this order: the incremental global route is started, dont_touch is
+   cleared on exactly the table's cells and nets (14 spare cells, the four
+   tie nets and four revision nets), the table is applied, the flags are set
+   again (and on the 14 new nets), the changed nets' wires are destroyed and
+   the incremental route is ended. No cell is added, moved, resized or
+   removed, and no filler, tie-fanout, hold or timing repair runs.
+#. The 38 changed nets are routed in a session of their own, read from the
+   patched DEF. Every other net's wiring is first turned into special wiring
+   of its own net (39,399 nets, about one million shapes), which the router
+   keeps as it is and never routes, and M5 is the top routing layer. The
+   router moves wires that it may touch, clock trunks too, and a fixed wire
+   status does not stop it, so nothing but the changed nets may be routable
+   in that session. Their wiring (36 nets, since two revision nets are left
+   with their tie alone) is spliced into the patched DEF in place of their
+   unrouted statements, and the final database is read from that DEF, with
+   the dont_touch flags set again from the apply step's list.
+
+The GDS is streamed from the final DEF with every LEF named in full, so that
+the signal vias stay. Extraction and timing at SS, TT and FF in both modes
+follow, one mode and corner a session, and then the hand-off views.
+
+.. csv-table:: The change table as applied to release 3.1's final database
+   :header: instance, pin, old net, new net
+   :widths: 40 8 26 26
+
+   "``spare_15_nand3``", A, "``spare_15_tied_a``", "``_05456_``"
+   "``spare_15_nand3``", B, "``spare_15_tied_a``", "``_05457_``"
+   "``spare_15_nand3``", C, "``spare_15_tied_a``", "``_05458_``"
+   "``spare_15_nand3``", Y, open, "``eco2_idle_n``"
+   "``spare_15_nor2_a``", A, "``spare_15_tied_b``", "``_05748_``"
+   "``spare_15_nor2_a``", B, "``spare_15_tied_b``", "``_05815_``"
+   "``spare_15_nor2_a``", Y, open, "``eco2_access_write``"
+   "``spare_15_nand2_a``", A, "``spare_15_tied_b``", "``_05464_``"
+   "``spare_15_nand2_a``", B, "``spare_15_tied_b``", "``_05463_``"
+   "``spare_15_nand2_a``", Y, open, "``eco2_high_bits_a``"
+   "``spare_15_nand2_b``", A, "``spare_15_tied_b``", "``_05461_``"
+   "``spare_15_nand2_b``", B, "``spare_15_tied_b``", "``_05460_``"
+   "``spare_15_nand2_b``", Y, open, "``eco2_high_bits_b``"
+   "``spare_15_nor2_b``", A, "``spare_15_tied_b``", "``eco2_high_bits_a``"
+   "``spare_15_nor2_b``", B, "``spare_15_tied_b``", "``eco2_high_bits_b``"
+   "``spare_15_nor2_b``", Y, open, "``eco2_high_bits_low``"
+   "``spare_09_inv_x1``", A, "``spare_09_tied_b``", "``_05459_``"
+   "``spare_09_inv_x1``", Y, open, "``eco2_address_0``"
+   "``spare_09_nand2_a``", A, "``spare_09_tied_b``", "``_05462_``"
+   "``spare_09_nand2_a``", B, "``spare_09_tied_b``", "``eco2_address_0``"
+   "``spare_09_nand2_a``", Y, open, "``eco2_low_bits_ok``"
+   "``spare_09_nand3``", A, "``spare_09_tied_a``", "``eco2_access_write``"
+   "``spare_09_nand3``", B, "``spare_09_tied_a``", "``eco2_high_bits_low``"
+   "``spare_09_nand3``", C, "``spare_09_tied_a``", "``eco2_low_bits_ok``"
+   "``spare_09_nand3``", Y, open, "``eco2_write_decoded_n``"
+   "``spare_15_nor3``", A, "``spare_15_tied_a``", "``eco2_write_decoded_n``"
+   "``spare_15_nor3``", B, "``spare_15_tied_a``", "``eco2_idle_n``"
+   "``spare_15_nor3``", C, "``spare_15_tied_a``", "``_11872_``"
+   "``spare_15_nor3``", Y, open, "``eco2_refuse``"
+   "``spare_15_inv_x1``", A, "``spare_15_tied_b``", "``eco2_refuse``"
+   "``spare_15_inv_x1``", Y, open, "``eco2_refuse_n``"
+   "``spare_15_or2``", A, "``spare_15_tied_b``", "``_23664_``"
+   "``spare_15_or2``", B, "``spare_15_tied_b``", "``eco2_refuse``"
+   "``spare_15_or2``", Y, open, "``eco2_state_1_next``"
+   "``spare_09_or2``", A, "``spare_09_tied_b``", "``_23661_``"
+   "``spare_09_or2``", B, "``spare_09_tied_b``", "``eco2_refuse``"
+   "``spare_09_or2``", Y, open, "``eco2_state_0_next``"
+   "``spare_15_inv_x4``", A, "``spare_15_tied_b``", "``_29875_``"
+   "``spare_15_inv_x4``", Y, open, "``eco2_request_data_n``"
+   "``spare_15_oai22``", A1, "``spare_15_tied_a``", "``eco2_refuse``"
+   "``spare_15_oai22``", A2, "``spare_15_tied_a``", "``eco2_request_data_n``"
+   "``spare_15_oai22``", B1, "``spare_15_tied_a``", "``eco2_refuse_n``"
+   "``spare_15_oai22``", B2, "``spare_15_tied_a``", "``_07354_``"
+   "``spare_15_oai22``", Y, open, "``eco2_request_next``"
+   "``u_ahb_slave.state[1]$_SDFFE_PP0P_``", D, "``_23664_``", "``eco2_state_1_next``"
+   "``u_ahb_slave.state[0]$_SDFFE_PP0P_``", D, "``_23661_``", "``eco2_state_0_next``"
+   "``u_ahb_slave.request$_SDFFE_PP0P_``", D, "``_29875_``", "``eco2_request_next``"
+   "``_34388_``", A1, "``_11940_``", "``_29876_``"
+   "``_34408_``", A, "``_11966_``", "``_29879_``"
+
+
+The change uses 14 of the 645 spare logic cells, in the two islands nearest
+the register port (10.4 and 12.1 um from its registers): ``spare_15`` gives
+its NAND3, NOR3, OAI22, both NAND2, both NOR2, OR2 and both inverters, and
+``spare_09`` its NAND3, OR2, one NAND2 and the small inverter. The other 631
+stay tied and open, five of them in ``spare_15`` and eleven in ``spare_09``;
+no spare flip-flop is used, so the clock tree gains no sink. The revision
+reads 0x02.
+
+.. list-table:: Masks of release 3.2 (GDS of 3.1 and 3.2 compared layer by layer)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Layers
+     - Release 3.2
+   * - M2, M3, M4, M5, V1, V2, V3, V4
+     - changed (the changed nets' wires and vias)
+   * - M1
+     - unchanged as a mask: the new vias' M1 enclosures lie inside cell
+       pins
+   * - V5, M6, V6, M7, the cell layers, fill and pins
+     - unchanged
+
+.. list-table:: Changed paths of release 3.2 (worst through the table's cells)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Mode
+     - setup, SS
+     - setup, FF
+     - hold, SS
+     - hold, FF
+   * - func
+     - +1,823.7 ps
+     - +2,159.7 ps
+     - +111.9 ps
+     - +48.7 ps
+   * - shift
+     - +6,546.0 ps
+     - +6,777.3 ps
+     - +111.9 ps
+     - +48.7 ps
+
+The figures of the two tables above and of the paths below come from the
+clean-checkout sign-off run of commit 1aa0cb0 (the stage's mask list and
+timing report of the changed paths, one mode and corner a session). The
+changed paths are on the fabric clock (2.5 ns) and keep over 1.8 ns of
+setup and 48 ps of hold, so no hold or slew fix is needed and the table has
+no row beyond the draft's. The block's worst paths are release 3.1's: in the
+flow's report +10.6 ps of setup at SS and +2.1 ps of hold at FF in the
+functional mode, as in 3.1. Sign-off's own timing gives +10.5 ps of setup
+(3.1: +11.5 ps) on the same path, ``lr_valid`` into an intake clock gate,
+with the same data path delays; the port's input delay counts from a
+register's clock arrival that is 1.0 ps later (340.0 against 339.0 ps). The
+clock tree's wiring is unchanged (sign-off's frozen check), so the 1 ps comes
+from the extraction of the wiring around that clock path; which shapes cause
+it was not traced. Hold is +2.1 ps at FF, as in 3.1.
+
+Status: release 3.2 is signed off. The clean-checkout run of ``make
+signoff-b12-eco1`` at commit 1aa0cb0 ended in SIGNOFF PASS, with no cell
+added, removed, moved or resized and 38 nets rerouted.

@@ -759,8 +759,8 @@ b12-eco1-bench-fault``): without the refusal, and with a refusal term that is
 taken without an access, taken outside IDLE, or reaches the state but not the
 request (review finding ME-1). Sign-off's lock, design, bench and mutant
 checks on release 3.2's configuration, with the planted copy without the
-refusal as its fault, are in the run record of release 3.1. The bench patch joins the
-locked limits before 3.2 is laid out; it is not locked yet.
+refusal as its fault, are in the run record of release 3.1. The bench patch is
+now one of the locked limits (sign-off's lock check, 13 locked files).
 
 Known gaps: the read-only test makes the first write after a core reset four
 ``hclk`` cycles after the release, where a refused write and a write still in
@@ -771,6 +771,40 @@ depend on the seed beyond data and line IDs. The ECO's gate-level change is
 only a draft here (the run record of release 3.1); its netlist ran under this bench from
 the cell models and is proved equal to a synthesis of the patched RTL, but not
 yet to the RTL itself.
+
+Release 3.2 (on the layout)
+---------------------------
+
+On release 3.2's layout (the clean-checkout sign-off run of commit 1aa0cb0):
+
+* sign-off's gate simulation of the final netlist under 3.2's locked bench
+  (24 of 24 items) and its bench, coverage and mutant checks on the patched
+  copy (bench 16 of 16; mutants 27 of 30, control 20 of 20);
+* sign-off's equiv check: the ECO's final netlist against the synthesis of
+  the patched RTL, whose register names match 3.1's, 7,361 of 7,361
+  registers, 1,096 outputs and 2,336 macro inputs proved equal, no point
+  undecided;
+* sign-off's rtl check of the final netlist against the patched RTL: passed,
+  but not a full proof. 4 of 25,515 compare points, the next states of
+  ``u_csr.event_count[1]`` to ``[4]``, stay undecided and rest on 20,000
+  random cycles (64 runs, 0 differences). Their cause was not looked into in
+  this release; the equiv check above proves those registers against the
+  synthesis of the patched RTL;
+* the planted tables of ``tests/cases/b12_eco1_table``: seven fail the ECO
+  stage's checks on 3.1's final database with the message each names
+  (``make b12-eco1-apply-faults``; CI runs the same on 3.1's placed
+  database), one fails the floorplan check on 3.2's final layout (``make
+  b12-eco1-check-table-faults``) and one the draft's equivalence (``make
+  b12-eco1-equiv-faults``: NOT-EQUIVALENT);
+* the mask comparison with its planted M7 shape (``make
+  b12-eco1-masks-fault``).
+
+Known gaps: the stage's check for a spare already in use in the database
+(an input off its tie net or an output on a net) has no planted case of its
+own, since every spare is free in 3.1's database; the planted case
+``used_twice`` catches a spare that two rows of the table take. The
+project's own equivalence job of a netlist against the patched RTL ends
+undecided on the derivative (INCONCLUSIVE) and is never counted as a pass.
 
 Not run
 =======

@@ -7,7 +7,8 @@ elements a cycle. It is built flat in ASAP7 on a seven-layer metal stack (M1 to 
 corner, with 16 staging banks and 20 two-port 128x64 register-file macros. Release 2.0 is its 1.2 GHz speed grade,
 choshi_grc_1200, in the same outline and pin map, and release 2.1 is that grade with each register-file port's
 clock gated by its enable. Release 3.0 is choshi_grc_b12, a 12-bank derivative in an outline of its own, and
-release 3.1 is that derivative with spare cells and revision cells for changes in metal alone.
+release 3.1 is that derivative with spare cells and revision cells for changes in metal alone. Release 3.2 is
+release 3.1 changed in metal and vias alone: writes to `ID`, `OCCUPANCY` and `CONFIG` refused, revision 0x02.
 
 ![routed layout](runs/closure.png)
 
@@ -47,6 +48,46 @@ buffer, reordered the scan chains by clock-tree leaf and halved the hold buffers
 utilization gives from the frozen netlist is a die of 197.208 x 133.380 um (26,304 um2), a goal of the
 specification's limits.
 
+## Release 3.2, metal-only change of release 3.1 (choshi_grc_b12_eco1)
+
+Release 3.2 is release 3.1's routed database with the change table `b12_eco1/eco_draft.tsv` applied in
+wires and vias: 14 spare cells of islands `spare_15` and `spare_09`, three register data pins and two
+revision readers rewired, so that writes to `ID`, `OCCUPANCY` and `CONFIG` are refused with an AHB ERROR and
+`ID` reads 0x47524302. `make b12-eco1-layout` rebuilds release 3.1 to its final DEF (md5 a3109115), checks
+the table against that database, applies it, routes the 38 changed nets with every other net held as fixed
+wiring and M5 as the top layer, and splices their wiring into the final DEF; `make b12-eco1-masks` lists
+the masks that differ from 3.1's GDS, and `make signoff-b12-eco1` runs the project's checks and the whole
+sign-off. Record: [runs/b12_eco1.rst](runs/b12_eco1.rst).
+
+Release 3.2 was signed off from one clean checkout of commit 1aa0cb0: `make signoff-b12-eco1
+SIGNOFF_FLAGS=--record`, first and alone, ended in SIGNOFF PASS (30 checks; not applicable: antenna,
+rebuilt, levels, record) with 3.2's 19 figures in `runs/signoff.csv`; `signoff/pending` is empty. The
+figures below come from that run.
+
+| figure (sign-off of release 3.2) | release 3.2 | release 3.1 |
+|---|---|---|
+| cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; 38 (at most 38) | - |
+| frozen against 3.1's final DEF | ports, pins, pin order, outline, base layers, clock tree, M6, V6, M7: 0 changes | - |
+| masks that differ from 3.1 | M2, M3, M4, M5, V1, V2, V3, V4 | - |
+| changed paths, func, setup SS / FF, hold SS / FF | +1,823.7 / +2,159.7 / +111.9 / +48.7 ps (flow's report) | - |
+| changed paths, shift, setup SS / FF, hold SS / FF | +6,546.0 / +6,777.3 / +111.9 / +48.7 ps (flow's report) | - |
+| setup, func, at SS / TT / FF | +10.5 / +87.0 / +130.2 ps | +11.5 / +87.0 / +130.2 ps |
+| hold, func, at FF / TT / SS | +2.1 / +3.0 / +4.9 ps | +2.1 / +3.0 / +5.9 ps |
+| setup / hold, shift | +5,907.6 ps at SS / +2.1 ps at FF | +5,908.6 / +2.1 ps |
+| static IR drop, VDD / VSS | 1.61% (11.3 mV) / 2.48% (17.4 mV) | the same |
+| power at TT on the workload | 115.0 mW | 115.0 mW |
+| wire | 456,069 um | 455,746 um |
+
+Closed: the change on the routed database, its sign-off, the mask list, the spare cells used (14) and free
+(631) per island in the integration notes. Open: sign-off's rtl check passed but 4 of its 25,515 compare
+points (`u_csr.event_count[1]` to `[4]`) rest on random cycles, not a proof (its equiv check against the
+synthesis of the patched RTL proves all 7,361 registers); the project's own netlist-against-RTL
+equivalence job ends undecided (INCONCLUSIVE) on the derivative and is never counted as a pass (see
+tools/README.rst); sign-off's setup at SS is 1 ps lower than 3.1's, from a 1 ps later reference clock
+arrival of the port budget, whose cause in the extraction was not traced; hold at FF (+2.1 ps) and setup
+(+10.5 ps) stay thin; the apply stage's check for a spare already in use in the database has no planted
+case of its own.
+
 ## Release 3.1, derivative with spare cells (choshi_grc_b12_spares)
 
 Release 3.1 is release 3.0 with a base for changes in metal alone: 43 islands of spare cells (each 15
@@ -85,10 +126,10 @@ b12-eco1-bench-fault` with five planted cases), and its draft on 3.1's netlist, 
 islands, 19 cells and 38 nets changed, is `b12_eco1/eco_draft.tsv`, proved equal to a synthesis of the
 patched RTL (`make b12-eco1-draft-equiv`).
 
-Open: the project's equivalence job of a netlist against the patched RTL itself ended undecided for the
-draft and for 3.2's own synthesis, so that step waits for sign-off's checks of 3.2's layout; release 3.2's
-bench patch is not in the locked limits yet, which must come before its layout; hold at FF (+2.1 ps) and
-the worst setup (+11.5 ps) are thin; the known limits of releases 1.x and 3.0 stand.
+Open: the project's equivalence job of a netlist against the patched RTL itself ends undecided for the
+draft and for 3.2's own synthesis (release 3.2 above for what sign-off proved); hold at FF (+2.1 ps) and
+the worst setup (+11.5 ps) are thin; the known limits of releases 1.x and 3.0 stand. Release 3.2's bench
+patch is now one of the locked limits.
 
 ## Release 3.0, derivative choshi_grc_b12
 
@@ -341,7 +382,7 @@ which tool runs each step.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in four lanes side by side: sign-off's lock, design, bench and mutant checks, the same first three on release 1.1's patched copy; synthesis, the flow through global placement with its checks, equivalence of the placed netlist to the RTL, sign-off's early check, the floorplan and scan check and the checks' fault cases; for the grade, sign-off's lock, design and bench checks, its three benches and their faults, the gate-path check on its synthesized netlist with its netlist cases, and its flow through global placement with its floorplan check; and for the 12-bank derivative, sign-off's lock, design, bench and mutant checks on its patched copy, its planted drain fault, and its flow through global placement with the floorplan check and sign-off's early check |
+| `make ci` | the test command, in five lanes side by side: sign-off's lock, design, bench and mutant checks, the same first three on release 1.1's patched copy; synthesis, the flow through global placement with its checks, equivalence of the placed netlist to the RTL, sign-off's early check, the floorplan and scan check and the checks' fault cases; for the grade, sign-off's lock, design and bench checks, its three benches and their faults, the gate-path check on its synthesized netlist with its netlist cases, and its flow through global placement with its floorplan check; for the 12-bank derivative, sign-off's lock, design, bench and mutant checks on its patched copy, its planted drain fault, and its flow through global placement with the floorplan check and sign-off's early check; and in a fifth lane release 3.1's lock, design, bench and mutant checks, its flow through placement with the floorplan check and its spare faults, release 3.2's patched bench with its planted cases, and the ECO stage's checks on its planted change tables, run on 3.1's placed database (on the final database only in the release run) |
 | `make bench`, `make bench-12` | the testbench with the simulator, at 16 banks and on a 12-bank copy |
 | `make model` | the two protocol models (needs the rumur package) |
 | `make place`, `make eco`, `make views` | the layout through placement, through routing and the ECO rounds, and the hand-off views with their read-back |
@@ -361,6 +402,11 @@ which tool runs each step.
 | `make b12-bench`, `make b12-bench-16`, `make b12-bench-fault` | the derivative's patched bench at 12 banks under the white-box checkers of `tests/b12`, release 1.1's RTL under release 1.1's bench and the patched bench with the logs compared (and the patched bench under the checkers), and release 1.1's drain in the derivative, which the drain-disable run, the checker and the drain-enable bench must each fail on |
 | `make b12-drain-enable`, `make b12-check-faults`, `make b12-xcheck-refused` | the drain-enable bench at 12 and 16 banks; the checkers' planted faults (refusal of vector IDs 5 to 7 removed, clear address left on group 1 after reset, and the four-state run on the first); the four-state check with lists for vector IDs 5 to 7 |
 | `make b12-early`, `make signoff-b12-function`, `make signoff-b12` | sign-off's early check on the derivative's global placement; its lock, design, bench and mutant checks; the derivative's layout, views, release 1.0's final DEF, the project's checks and its whole sign-off (`signoff/choshi_grc_b12.toml`) |
+
+| `make b12-eco1-layout`, `make b12-eco1-views`, `make b12-eco1-list` | release 3.2: release 3.1's final database, the ECO stage's check, apply, held-net route, splice, extraction and timing into `build/b12_eco1`; its views with their read-back; its spare cells marked used or free |
+| `make b12-eco1-masks`, `make b12-eco1-masks-fault`, `make b12-eco1-picture` | the GDS layers that differ between releases 3.1 and 3.2, with the planted M7 shape that must be listed; the pictures of the used spare cells and changed nets |
+| `make b12-eco1-apply-faults`, `make b12-eco1-check-table-faults`, `make b12-eco1-equiv-faults` | the planted change tables that the ECO stage's checks, the floorplan check and the draft's equivalence must each fail on |
+| `make signoff-b12-eco1` | release 3.2's layout, views and project checks, then its whole sign-off (`signoff/choshi_grc_b12_eco1.toml`) |
 
 `build/` holds every result and is rebuilt from the committed files.
 
