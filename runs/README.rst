@@ -94,6 +94,10 @@ lattice (``b12_spares.rst``)                                                    
 renamed (``b12_spares.rst``)                                                                        cells, 50.0%, drop 2.48%
 release 3.1, clean checkout  sign-off          +11.5     0          +2.1                     0      SIGNOFF PASS; same DEF,
 (``b12_spares.rst``)                                                                                3.0 DEF 9b6f9b93 again
+release 3.2, ECO dev run     sign-off          +10.5     0          +2.1                     0      SIGNOFF FAIL on record only;
+(``b12_eco1.rst``)                                                                                  0 cells changed, 38 nets
+release 3.2, clean checkout  sign-off          +10.5     0          +2.1                     0      SIGNOFF PASS; 3.1 DEF a3109115,
+(``b12_eco1.rst``)                                                                                  8 masks (M2-M5, V1-V4)
 ============================ ================= ========= ========== ======== =============== ====== ============================
 
 The trial synthesis ran on the RTL of commit ff9c562 and the placement runs on the RTL before the timing

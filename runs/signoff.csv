@@ -52,6 +52,25 @@ choshi_grc_b12,setup_slack_ns,0.016369
 choshi_grc_b12,synth_cells,31063
 choshi_grc_b12,timed_endpoints,34680
 choshi_grc_b12,wire_length_um,453546
+choshi_grc_b12_eco1,bench_cycles,5205
+choshi_grc_b12_eco1,bench_drain_cycles,31
+choshi_grc_b12_eco1,bench_drain_period_cycles,32
+choshi_grc_b12_eco1,bench_line_accept_pct,100
+choshi_grc_b12_eco1,bench_line_rate_pct,72
+choshi_grc_b12_eco1,bench_write_latency_cycles,5
+choshi_grc_b12_eco1,cell_area_um2,5898.44
+choshi_grc_b12_eco1,core_area_um2,20901.5
+choshi_grc_b12_eco1,die_area_um2,22194.6
+choshi_grc_b12_eco1,excepted_endpoints,5738
+choshi_grc_b12_eco1,exceptions,18
+choshi_grc_b12_eco1,hold_slack_ns,0.002081
+choshi_grc_b12_eco1,max_delays_ns,13.409
+choshi_grc_b12_eco1,period_ns,0.909
+choshi_grc_b12_eco1,power_mw,115.029
+choshi_grc_b12_eco1,setup_slack_ns,0.010491
+choshi_grc_b12_eco1,synth_cells,30005
+choshi_grc_b12_eco1,timed_endpoints,34680
+choshi_grc_b12_eco1,wire_length_um,456069
 choshi_grc_b12_spares,bench_cycles,5205
 choshi_grc_b12_spares,bench_drain_cycles,31
 choshi_grc_b12_spares,bench_drain_period_cycles,32
