@@ -194,3 +194,17 @@ setup +5,907.6 ps at SS and hold +2.1 ps at FF; 115.0 mW on the workload at TT; 
 The rtl check's four undecided points are the next states of ``u_csr.event_count[1]`` to ``[4]``; they rest
 on random cycles, not on a proof. The equiv check proves the same registers of 3.2's netlist equal to the
 synthesis of the patched RTL. Why the rtl check's proof stops on them was not looked into.
+
+In the same checkout, after the sign-off, ``make build/final/choshi_grc.def g1200-layout b12-layout``
+rebuilt the final DEFs of releases 1.0, 2.1 and 3.0 in 6 min 36 s: 211ef19e, 688777a5 and 9b6f9b93, each
+its release checksum, beside release 3.1's a3109115 from the sign-off's own build. Release 3.2's final DEF
+is 1be1e790.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 1573f47 (the release commit's files with the documents and this
+record), with an empty ``HOME``: 32 of 32 steps passed in 9 min 31 s. The fifth lane ran release 3.1's
+checks and flow through placement and, on 3.1's placed database, the ECO stage's checks against the seven
+planted tables (all failed as they must, and the committed table passed); the final database's own cases
+are left to the release run.

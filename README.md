@@ -62,7 +62,8 @@ sign-off. Record: [runs/b12_eco1.rst](runs/b12_eco1.rst).
 Release 3.2 was signed off from one clean checkout of commit 1aa0cb0: `make signoff-b12-eco1
 SIGNOFF_FLAGS=--record`, first and alone, ended in SIGNOFF PASS (30 checks; not applicable: antenna,
 rebuilt, levels, record) with 3.2's 19 figures in `runs/signoff.csv`; `signoff/pending` is empty. The
-figures below come from that run.
+figures below come from that run. In the same checkout the final DEFs of releases 3.1, 3.0, 1.0 and 2.1
+rebuilt unchanged (a3109115, 9b6f9b93, 211ef19e, 688777a5); 3.2's is 1be1e790.
 
 | figure (sign-off of release 3.2) | release 3.2 | release 3.1 |
 |---|---|---|
