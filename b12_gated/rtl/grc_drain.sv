@@ -1,0 +1,283 @@
+module grc_drain #(
+  parameter  int NUM_BANKS = 16,
+  localparam int ROWS      = (256 + NUM_BANKS - 1) / NUM_BANKS,
+  localparam int PASSES    = (NUM_BANKS == 16) ? 1 : 2
+) (
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    scan_enable,
+  input  logic                    drain_enable,
+
+  input  logic                    queue_valid,
+  input  logic [2:0]              queue_vector,
+  output logic                    queue_pop,
+
+  output logic                    read_clock_enable,
+  output logic                    read_enable,
+  output logic [6:0]              read_address,
+  input  logic [NUM_BANKS*64-1:0] read_data,
+  output logic [6:0]              held_address,
+  input  logic [NUM_BANKS-1:0]    drain_bits,
+
+  output logic [NUM_BANKS-1:0]    clear_low,
+  output logic [6:0]              clear_low_address,
+  output logic [NUM_BANKS-1:0]    clear_high,
+  output logic [6:0]              clear_high_address,
+
+  output logic                    dr_valid,
+  output logic [1023:0]           dr_data,
+  output logic [15:0]             dr_elem_valid,
+  output logic [2:0]              dr_vector_id,
+  output logic [3:0]              dr_group,
+  input  logic                    dr_ready,
+
+  output logic                    vd_valid,
+  output logic [2:0]              vd_vector_id
+);
+
+  // read position
+  logic       current_valid;
+  logic [2:0] current_vector;
+  logic [3:0] current_group;
+  logic       current_pass;
+  logic       current_last;
+
+  // data held in the staging macros
+  logic       held_valid;
+  logic [2:0] held_vector;
+  logic [3:0] held_group;
+  logic       held_pass;
+  logic       held_last_pass;
+
+  // output register
+  logic       partial;
+  logic       accept;
+
+  assign current_last   = (current_group == 4'hf) & (current_pass == 1'(PASSES - 1));
+  assign held_last_pass = held_pass == 1'(PASSES - 1);
+  assign accept         = dr_valid & dr_ready;
+  assign read_address   = row_address(current_vector, current_group, current_pass);
+
+  // dr_ready is used as it arrives so that a beat moves every cycle. The next state is formed from
+  // registers alone for dr_ready low and for dr_ready high, and kept as nets, so that dr_ready only
+  // selects between the two within its budget.
+  for (genvar ready = 0; ready < 2; ready++) begin : g_ready
+    (* keep *) logic        output_load;
+    (* keep *) logic        read_issue;
+    (* keep *) logic        current_load;
+    (* keep *) logic [33:0] control_next;
+
+    logic       current_valid_next;
+    logic [2:0] current_vector_next;
+    logic [3:0] current_group_next;
+    logic       current_pass_next;
+    logic       held_valid_next;
+    logic [2:0] held_vector_next;
+    logic [3:0] held_group_next;
+    logic       held_pass_next;
+    logic [6:0] held_address_next;
+    logic       dr_valid_next;
+    logic       partial_next;
+    logic [2:0] dr_vector_id_next;
+    logic [3:0] dr_group_next;
+
+    // a cleared drain enable also stops the second pass of a half-loaded beat
+    assign output_load  = held_valid & drain_enable & (partial | ~dr_valid | 1'(ready));
+    assign read_issue   = current_valid & (~held_valid | output_load);
+    assign current_load = queue_valid & (~current_valid | (read_issue & current_last));
+
+    // read position
+    always_comb begin
+      current_valid_next  = current_valid;
+      current_vector_next = current_vector;
+      current_group_next  = current_group;
+      current_pass_next   = current_pass;
+      if (current_load) begin
+        current_valid_next  = 1'b1;
+        current_vector_next = queue_vector;
+        current_group_next  = 4'd0;
+        current_pass_next   = 1'b0;
+      end else if (read_issue) begin
+        if (current_last) begin
+          current_valid_next = 1'b0;
+        end
+        if (current_pass == 1'(PASSES - 1)) begin
+          current_group_next = current_group + 4'd1;
+          current_pass_next  = 1'b0;
+        end else begin
+          current_pass_next  = 1'b1;
+        end
+      end
+    end
+
+    // held data
+    always_comb begin
+      held_valid_next   = read_issue | (held_valid & ~output_load);
+      held_vector_next  = held_vector;
+      held_group_next   = held_group;
+      held_pass_next    = held_pass;
+      held_address_next = held_address;
+      if (read_issue) begin
+        held_vector_next  = current_vector;
+        held_group_next   = current_group;
+        held_pass_next    = current_pass;
+        held_address_next = read_address;
+      end
+    end
+
+    // output register
+    always_comb begin
+      dr_valid_next     = (output_load & held_last_pass) | (dr_valid & ~1'(ready));
+      partial_next      = partial;
+      dr_vector_id_next = dr_vector_id;
+      dr_group_next     = dr_group;
+      if (output_load) begin
+        partial_next      = ~held_last_pass;
+        dr_vector_id_next = held_vector;
+        dr_group_next     = held_group;
+      end
+    end
+
+    assign control_next = {current_valid_next, current_vector_next, current_group_next, current_pass_next,
+                           held_valid_next, held_vector_next, held_group_next, held_pass_next,
+                           held_address_next, dr_valid_next, partial_next, dr_vector_id_next,
+                           dr_group_next};
+  end
+
+  assign read_enable = dr_ready ? g_ready[1].read_issue : g_ready[0].read_issue;
+
+  // the staging macros' read clocks run whenever either arm could read: dr_ready arrives too late for a
+  // clock gate's enable, so it selects only the exact enable on ren_in
+  assign read_clock_enable = g_ready[0].read_issue | g_ready[1].read_issue;
+  assign queue_pop   = dr_ready ? g_ready[1].current_load : g_ready[0].current_load;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      {current_valid, current_vector, current_group, current_pass,
+       held_valid, held_vector, held_group, held_pass, held_address,
+       dr_valid, partial, dr_vector_id, dr_group} <= 34'd0;
+    end else begin
+      {current_valid, current_vector, current_group, current_pass,
+       held_valid, held_vector, held_group, held_pass, held_address,
+       dr_valid, partial, dr_vector_id, dr_group} <= dr_ready ? g_ready[1].control_next
+                                                              : g_ready[0].control_next;
+    end
+  end
+
+  for (genvar lane = 0; lane < 16; lane++) begin : g_lane
+    logic [7:0]  element;
+    logic [3:0]  source;
+    logic        lane_match;
+    logic        lane_load;
+    logic        lane_clock;
+    logic [63:0] data_q;
+    logic        valid_q;
+
+    // the bitmap bit and both next values are kept, so that dr_ready selects at the end
+    (* keep *) logic       lane_bit;
+    (* keep *) logic [1:0] lane_load_by;
+    (* keep *) logic [1:0] valid_next;
+
+    assign element    = {held_group, 4'(lane)};
+    assign source     = bank_of(element);
+    assign lane_match = pass_of(element) == held_pass;
+    assign lane_bit   = drain_bits[source];
+
+    assign lane_load_by  = {g_ready[1].output_load, g_ready[0].output_load} & {2{lane_match}};
+    assign valid_next[0] = lane_load_by[0] ? lane_bit : valid_q;
+    assign valid_next[1] = lane_load_by[1] ? lane_bit : valid_q;
+
+    assign lane_load = dr_ready ? lane_load_by[1] : lane_load_by[0];
+
+    grc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (lane_load),
+      .test_enable (scan_enable),
+      .gated_clk   (lane_clock)
+    );
+
+    always_ff @(posedge lane_clock) begin
+      data_q <= read_data[64*source +: 64];
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= dr_ready ? valid_next[1] : valid_next[0];
+      end
+    end
+
+    assign dr_data[64*lane +: 64] = data_q;
+    assign dr_elem_valid[lane]    = valid_q;
+  end
+
+  // bitmap clear, one cycle after the beat is taken
+  logic       clear_valid;
+  logic [2:0] clear_vector;
+  logic [3:0] clear_group;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_valid  <= 1'b0;
+      clear_vector <= 3'd0;
+      clear_group  <= 4'd0;
+      vd_valid     <= 1'b0;
+      vd_vector_id <= 3'd0;
+    end else begin
+      clear_valid <= accept;
+      vd_valid    <= accept & (dr_group == 4'hf);
+      if (accept) begin
+        clear_vector <= dr_vector_id;
+        clear_group  <= dr_group;
+        vd_vector_id <= dr_vector_id;
+      end
+    end
+  end
+
+  assign clear_low_address  = row_address(clear_vector, clear_group, 1'b0);
+  assign clear_high_address = row_address(clear_vector, clear_group, 1'b1);
+
+  always_comb begin
+    clear_low  = '0;
+    clear_high = '0;
+    for (int lane = 0; lane < 16; lane++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        if (bank_of({clear_group, 4'(lane)}) == 4'(bank)) begin
+          if (pass_of({clear_group, 4'(lane)})) begin
+            clear_high[bank] = clear_valid;
+          end else begin
+            clear_low[bank] = clear_valid;
+          end
+        end
+      end
+    end
+  end
+
+  // element map: lane d of group g is element 16g+d
+  function automatic logic [3:0] bank_of(input logic [7:0] element);
+    if (NUM_BANKS == 16) begin
+      return element[3:0];
+    end else begin
+      return 4'(element % 8'(NUM_BANKS));
+    end
+  endfunction
+
+  function automatic logic pass_of(input logic [7:0] element);
+    if (NUM_BANKS == 16) begin
+      return 1'b0;
+    end else begin
+      return 1'(element / 8'(NUM_BANKS) - {element[7:4], 4'd0} / 8'(NUM_BANKS));
+    end
+  endfunction
+
+  function automatic logic [6:0] row_address(input logic [2:0] vector, input logic [3:0] group,
+                                             input logic pass);
+    if (NUM_BANKS == 16) begin
+      return {vector, group};
+    end else begin
+      return 7'(vector * 7'(ROWS)) + 7'({group, 4'd0} / 8'(NUM_BANKS)) + {6'd0, pass};
+    end
+  endfunction
+
+endmodule
