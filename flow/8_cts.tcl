@@ -82,6 +82,30 @@ foreach inst [$block getInsts] {
 # register tree
 create_ndr -name clock_double -width [list $clock_rule_layers *2] -spacing [list $clock_rule_layers *2]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -max_skew $max_skew
+
+# The tree builder sizes each trunk buffer by the sinks it sees, and on shifted sinks it can put a small one
+# at the top, which delays every register and eats the port budgets. Where the settings name trunk levels,
+# each buffer within them takes the root buffer.
+if {[info exists clock_trunk_levels] && $clock_trunk_levels > 0} {
+    set root_master [[ord::get_db] findMaster [lindex $clock_buffers end]]
+    set level_nets [list [[[ord::get_db_block] findBTerm $core_clock] getNet]]
+    for {set level 1} {$level <= $clock_trunk_levels} {incr level} {
+        set next {}
+        foreach net $level_nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {![string match BUF* [[$inst getMaster] getName]]} continue
+                if {[$inst getMaster] ne $root_master} {
+                    puts "clock trunk level $level: [$inst getName] [[$inst getMaster] getName] -> [$root_master getName]"
+                    $inst swapMaster $root_master
+                }
+                lappend next [[$inst findITerm Y] getNet]
+            }
+        }
+        set level_nets $next
+    }
+}
 estimate_parasitics -placement
 
 # mean late clock arrival at the registers that launch into a register file, and the nearest of them

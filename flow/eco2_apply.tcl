@@ -9,6 +9,14 @@ proc refuse {message} {
     error "eco2: $message"
 }
 
+# the checks against the database report every problem they find before the stage stops, so that a table
+# that fails on more than one count names each of them
+set problems {}
+proc problem {message} {
+    puts "eco2: $message"
+    lappend ::problems $message
+}
+
 # the change table: instance, pin, net, note
 set rows {}
 set handle [open $::env(ECO2_TABLE)]
@@ -38,18 +46,18 @@ set spares [dict create]
 foreach row $rows {
     lassign $row name pin net note
     set inst [$block findInst $name]
-    if {$inst eq "NULL"} { refuse "the database has no cell $name" }
+    if {$inst eq "NULL"} { problem "the database has no cell $name"; continue }
     set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} { refuse "$name ([[$inst getMaster] getName]) has no pin $pin" }
-    if {[dict exists $seen $name/$pin]} { refuse "$name/$pin is already used by an earlier row" }
+    if {$iterm eq "NULL"} { problem "$name ([[$inst getMaster] getName]) has no pin $pin"; continue }
+    if {[dict exists $seen $name/$pin]} { problem "$name/$pin is already used by an earlier row" }
     dict set seen $name/$pin 1
     set current [$iterm getNet]
     set current_name [expr {$current eq "NULL" ? "" : [$current getName]}]
 
     if {[dict exists $new_nets $net]} {
-        if {[$block findNet $net] ne "NULL"} { refuse "the new net $net is already in the database" }
+        if {[$block findNet $net] ne "NULL"} { problem "the new net $net is already in the database" }
     } elseif {[$block findNet $net] eq "NULL"} {
-        refuse "the database has no net $net"
+        problem "the database has no net $net"
     }
     if {![$iterm isOutputSignal]} { dict lappend loads $net $name/$pin }
 
@@ -57,18 +65,18 @@ foreach row $rows {
     if {[regexp {^(spare_\d+)_} $name -> island]} {
         dict set spares $name $island
         if {$note eq "spare output, new net"} {
-            if {![$iterm isOutputSignal]} { refuse "$name/$pin is not an output" }
+            if {![$iterm isOutputSignal]} { problem "$name/$pin is not an output" }
             continue
         }
     }
     if {$note eq "spare input, from its tie"} {
         if {$island eq "" || ![regexp "^${island}_tied_\[ab\]\$" $current_name]} {
-            refuse "$name/$pin is on '$current_name', not on its island's tie net"
+            problem "$name/$pin is on '$current_name', not on its island's tie net"
         }
     } elseif {[regexp {from (\S+)$} $note -> old]} {
-        if {$current_name ne $old} { refuse "$name/$pin is on '$current_name', not on $old as the table says" }
+        if {$current_name ne $old} { problem "$name/$pin is on '$current_name', not on $old as the table says" }
     } else {
-        refuse "row $name/$pin: note '$note' names no old net"
+        problem "row $name/$pin: note '$note' names no old net"
     }
 }
 
@@ -79,22 +87,23 @@ foreach {name island} $spares {
         if {[$iterm getSigType] ne "SIGNAL"} continue
         set net [$iterm getNet]
         if {[$iterm isOutputSignal]} {
-            if {$net ne "NULL"} { refuse "$name is already used: its output drives [$net getName]" }
+            if {$net ne "NULL"} { problem "$name is already used: its output drives [$net getName]" }
         } elseif {$net eq "NULL" || ![regexp "^${island}_tied_\[ab\]\$" [$net getName]]} {
-            refuse "$name is already used: [[$iterm getMTerm] getName] is not on its island's tie"
+            problem "$name is already used: [[$iterm getMTerm] getName] is not on its island's tie"
         }
     }
 }
 foreach {name island} $spares {
     foreach iterm [[$block findInst $name] getITerms] {
         if {[$iterm isOutputSignal] && ![dict exists $seen $name/[[$iterm getMTerm] getName]]} {
-            refuse "$name is used, but the table gives its output no net"
+            problem "$name is used, but the table gives its output no net"
         }
     }
 }
 dict for {net driver} $new_nets {
-    if {![dict exists $loads $net]} { refuse "the new net $net drives nothing" }
+    if {![dict exists $loads $net]} { problem "the new net $net drives nothing" }
 }
+if {[llength $problems]} { refuse "[llength $problems] problems in the table against [file tail $::env(ECO2_START)]" }
 puts "eco2: [llength $rows] rows agree with the database"
 if {[info exists ::env(ECO2_CHECK_ONLY)] && $::env(ECO2_CHECK_ONLY)} { exit 0 }
 

@@ -38,11 +38,25 @@ proc kind_of {object} {
     set master [get_property $cell ref_name]
     set unit [unit_of [get_full_name $cell]]
     if {[string match ICG* $master]} {
-        if {[regexp {u_regfile.*u_(read|write)_gate} [get_full_name $cell]]} { return "macro gate $unit" }
+        if {[regexp {u_regfile.*u_(read|write)_gate} [get_full_name $cell] -> port]} { return "macro gate $unit $port" }
         return "gate $unit"
     }
     if {[string match fakeregfile* $master]} { return "macro $unit" }
     return "flop $unit"
+}
+
+# planted case: one staging read gate enabled by its macro's ren_in, which dr_ready reaches, so that the
+# class of ports into register-file gate enables must show it
+if {[info exists ::env(CLASS_PLANT)] && $::env(CLASS_PLANT) eq "read_gate_on_ren"} {
+    set block [ord::get_db_block]
+    set gate [$block findInst {u_staging.u_regfile[0].u_read_gate.u_icg}]
+    set macro [$block findInst {u_staging.u_regfile[0].u_macro}]
+    set enable [$gate findITerm ENA]
+    set ren [[$macro findITerm ren_in] getNet]
+    $enable disconnect
+    $enable connect $ren
+    puts "planted: [$gate getName] ENA on [$ren getName]"
+    estimate_parasitics -placement
 }
 
 set worst [dict create]
@@ -71,5 +85,10 @@ foreach row [lsort -real -index 1 $rows] {
     lassign $row class slack count missed example
     puts $report [format "%-44s %9.1f %9d %7d  %s" $class $slack $count $missed $example]
 }
+set from_ports 0
+dict for {class figures} $worst {
+    if {[string match "port * -> macro gate *" $class]} { incr from_ports [lindex $figures 1] }
+}
+puts $report "ports into register-file gate enables: $from_ports endpoints"
 close $report
 puts "path classes written to $::env(CLASS_REPORT)"
