@@ -13,16 +13,26 @@ GATED_PINS = (("rclk", "ren_in"), ("wclk", "wen_in"))
 BUFFER = re.compile(r"^BUF")
 INVERTER = re.compile(r"^INV")
 CLOCK_GATE = re.compile(r"^ICGx")
+TWO_INPUT_OR = re.compile(r"^OR2x")
 NAME = r"\\\S+(?=\s)|[A-Za-z_][\w$]*"
 INSTANCE = re.compile(r"(%s)\s+(%s)\s*\((.*)\)" % (NAME, NAME), re.S)
 TOKEN = re.compile(r"\s*(\\\S+(?=\s)|[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'[bBhHdD][0-9a-fA-F_]+|[.(){},])")
 PUNCTUATION = set(".(){},")
+CONSTANT = re.compile(r"^\d+'[bBhHdD][0-9a-fA-F_]+$")
 
 
 def plain(name):
     """an escaped name that needs no escape is the same net as its plain spelling"""
     name = name.strip()
     return name[1:] if re.match(r"^\\[A-Za-z_][\w$]*$", name) else name
+
+
+def escaped(text):
+    """a net named on the command line, escaped as the netlist spells it"""
+    text = plain(text)
+    if text.startswith("\\") or re.match(r"^[A-Za-z_][\w$]*(\[\d+\])?$", text):
+        return text
+    return "\\" + text
 
 
 def tokens(text, where):
@@ -73,7 +83,7 @@ def read_netlist(path, library):
         text = handle.read()
     # comments are blanked rather than cut, so that line numbers still hold
     text = re.sub(r"//[^\n]*|/\*.*?\*/", lambda match: re.sub(r"[^\n]", " ", match.group(0)), text, flags=re.S)
-    netlist = {"cells": {}, "pins": {}, "drivers": {}, "inputs": set()}
+    netlist = {"cells": {}, "pins": {}, "drivers": {}, "inputs": set(), "assigns": {}}
     modules = ends = 0
     line = 1
     for statement in text.split(";"):
@@ -92,10 +102,11 @@ def read_netlist(path, library):
             names = re.sub(r"\[\d+:\d+\]", " ", statement.split(None, 1)[1]).split(",")
             netlist["inputs"].update(plain(name) for name in names)
         elif words[0] == "assign":
-            match = re.fullmatch(r"\s*assign\s+(%s(?:\[\d+\])?)\s*=\s*(%s(?:\[\d+\])?)\s*" % (NAME, NAME), statement)
+            match = re.fullmatch(r"\s*assign\s+(%s(?:\[\d+\])?)\s*=\s*(%s(?:\[\d+\])?|\d+'[bB][01]+)\s*" % (NAME, NAME), statement)
             if not match:
                 raise files.InputError("%s: can't read the assign" % where)
             netlist["drivers"].setdefault(plain(match.group(1)), []).append((None, "an assign from %s" % plain(match.group(2))))
+            netlist["assigns"][plain(match.group(1))] = plain(match.group(2))
         else:
             match = INSTANCE.fullmatch(statement.strip())
             if not match:
@@ -144,7 +155,7 @@ def enable_source(netlist, net):
     return net, inverted
 
 
-def gate_path(netlist, macro, clock, enable):
+def gate_path(netlist, macro, clock, enable, clock_enable=None):
     """clock gate and buffers between a macro clock pin and its gate"""
     pins = netlist["pins"][macro]
     net = pins.get(clock)
@@ -169,6 +180,8 @@ def gate_path(netlist, macro, clock, enable):
             raise files.InputError("buffer %s is in a loop or has no input%s" % (instance, through))
         buffers.append(instance)
         net = netlist["pins"][instance]["A"]
+    if clock_enable is not None:
+        return instance, list(reversed(buffers)), clock_enable_error(netlist, instance, clock_enable)
     return instance, list(reversed(buffers)), enable_error(netlist, instance, pins.get(enable), enable)
 
 
@@ -179,11 +192,136 @@ def enable_error(netlist, gate, macro_enable, enable):
     expected, found = enable_source(netlist, macro_enable), enable_source(netlist, gate_enable)
     if expected == found:
         return None
-
-    def traced(net, source):
-        name, inverted = source
-        return net if net == name and not inverted else "%s (from %s%s)" % (net, "inverted " if inverted else "", name)
     return "gate %s ENA is %s, but %s is %s" % (gate, traced(gate_enable, found), enable, traced(macro_enable, expected))
+
+
+def traced(net, source):
+    name, inverted = source
+    return net if net == name and not inverted else "%s (from %s%s)" % (net, "inverted " if inverted else "", name)
+
+
+def clock_enable_error(netlist, gate, clock_enable):
+    gate_enable = netlist["pins"][gate].get("ENA")
+    if gate_enable is None:
+        return "gate %s ENA is not connected" % gate
+    expected, found = enable_source(netlist, clock_enable), enable_source(netlist, gate_enable)
+    if not drivers(netlist, clock_enable):
+        return "gate %s ENA is %s, and the clock enable %s has no driver" % (gate, traced(gate_enable, found), clock_enable)
+    if expected == found:
+        return None
+    return "gate %s ENA is %s, not the clock enable %s" % (gate, traced(gate_enable, found), traced(clock_enable, expected))
+
+
+def trace_back(netlist, net, inverters):
+    """first net back from net that no buffer (nor inverter, where allowed) drives, its drivers, the cells
+    passed on the way and whether they invert; assigns are followed as wires"""
+    passed = []
+    inverted = False
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        if net in netlist["assigns"] and len(drivers(netlist, net)) == 1:
+            net = netlist["assigns"][net]
+            continue
+        found = drivers(netlist, net)
+        if len(found) != 1 or found[0][0] is None:
+            return net, found, passed, inverted
+        instance = found[0][0]
+        cell = netlist["cells"][instance]
+        if inverters and files.INVERTER_CELL.match(cell):
+            inverted = not inverted
+        elif not files.BUFFER_CELL.match(cell):
+            return net, found, passed, inverted
+        if "A" not in netlist["pins"][instance]:
+            return net, found, passed, inverted
+        passed.append(instance)
+        net = netlist["pins"][instance]["A"]
+    return net, None, passed, inverted
+
+
+def origin(netlist, net, found):
+    if CONSTANT.match(net):
+        return "tied to %s" % net
+    if found is None:
+        return "net %s, on a loop of buffers" % net
+    if not found:
+        return "net %s, which has no driver" % net
+    if len(found) > 1:
+        return "net %s, which has %d drivers" % (net, len(found))
+    instance, pin = found[0]
+    if instance is None:
+        return pin
+    return "net %s from %s (%s) pin %s" % (net, instance, netlist["cells"][instance], pin)
+
+
+def through(passed):
+    return " through %s" % " ".join(reversed(passed)) if passed else ""
+
+
+def test_enable_error(netlist, gate, port):
+    net = netlist["pins"][gate].get("SE")
+    if net is None:
+        return "gate %s SE is not connected" % gate
+    source, found, passed, inverted = trace_back(netlist, net, inverters=True)
+    if source != port or found != [(None, "input port %s" % port)]:
+        return "gate %s SE is %s%s, not input port %s" % (gate, origin(netlist, source, found), through(passed), port)
+    if inverted:
+        return "gate %s SE is input port %s inverted%s" % (gate, port, through(passed))
+    return None
+
+
+def tree_error(netlist, gate, port):
+    """the clock pin of a gate must hang on the clock tree alone, so every cell back to the port is a
+    buffer or an inverter and the inversions cancel"""
+    net = netlist["pins"][gate].get("CLK")
+    if net is None:
+        return "gate %s CLK is not connected" % gate
+    source, found, passed, inverted = trace_back(netlist, net, inverters=True)
+    if source != port or found != [(None, "input port %s" % port)]:
+        return "gate %s CLK is %s%s, not the clock tree of input port %s" % (
+            gate, origin(netlist, source, found), through(passed), port)
+    if inverted:
+        return "gate %s CLK is input port %s inverted%s" % (gate, port, through(passed))
+    return None
+
+
+def or_check(netlist, net, inputs):
+    """net is a two-input OR of the given nets, with buffers and inverter pairs allowed on every branch"""
+    source, found, passed, inverted = trace_back(netlist, net, inverters=True)
+    if not found or len(found) != 1 or found[0][0] is None:
+        return False, "is %s%s, not a two-input OR" % (origin(netlist, source, found), through(passed))
+    instance = found[0][0]
+    cell = netlist["cells"][instance]
+    if not TWO_INPUT_OR.match(cell):
+        return False, "is %s%s, not a two-input OR" % (origin(netlist, source, found), through(passed))
+    pins = netlist["pins"][instance]
+    sources = sorted(trace_back(netlist, pins[pin], inverters=True)[::3] for pin in ("A", "B") if pin in pins)
+    wanted = sorted(trace_back(netlist, other, inverters=True)[::3] for other in inputs)
+    names = " and ".join(name + (" inverted" if flip else "") for name, flip in sources) or "nothing"
+    described = "the %sOR %s (%s)%s of %s" % ("inverse of the " if inverted else "", instance, cell, through(passed), names)
+    if inverted or sources != wanted:
+        return False, "is %s, not of %s" % (described, " and ".join(inputs))
+    return True, "is %s" % described
+
+
+def glob(pattern):
+    return re.compile(".*".join(re.escape(part) for part in pattern.split("*")))
+
+
+def clock_enable_rule(text):
+    """PATTERN/PIN=NET, where * in the instance pattern stands for any run of characters"""
+    match = re.fullmatch(r"(.+)/(\w+)=(\S+)", text)
+    if not match or match.group(2) not in dict(GATED_PINS):
+        raise argparse.ArgumentTypeError("expected INSTANCE/PIN=NET with PIN one of %s, got %r" % (
+            " ".join(dict(GATED_PINS)), text))
+    return glob(match.group(1)), match.group(2), escaped(match.group(3)), text
+
+
+def or_rule(text):
+    match = re.fullmatch(r"(\S+?)=(\S+),(\S+)", text)
+    if not match:
+        raise argparse.ArgumentTypeError("expected NET=INPUT,INPUT, got %r" % text)
+    return escaped(match.group(1)), (escaped(match.group(2)), escaped(match.group(3)))
 
 
 def natural(key):
@@ -193,6 +331,13 @@ def natural(key):
 def main():
     parser = argparse.ArgumentParser(description="clock gate of every %s clock pin in a flat netlist" % MACRO)
     parser.add_argument("netlist")
+    parser.add_argument("--clock-enable", metavar="INSTANCE/PIN=NET", action="append", default=[],
+                        type=clock_enable_rule, help="gate ENA of the matching macro clock pins is NET, "
+                        "not the macro's own port enable (* matches any characters)")
+    parser.add_argument("--or-of", metavar="NET=INPUT,INPUT", action="append", default=[], type=or_rule,
+                        help="NET is a two-input OR of the two nets, through buffers and inverter pairs")
+    parser.add_argument("--test-enable", metavar="PORT", help="every gate SE comes from PORT through buffers and inverter pairs")
+    parser.add_argument("--clock", metavar="PORT", help="every gate CLK comes from PORT through buffers and inverter pairs")
     arguments = parser.parse_args()
     try:
         if not os.path.isfile(arguments.netlist):
@@ -206,13 +351,36 @@ def main():
         print("gate-path check: FAIL, %s holds no instance of %s" % (arguments.netlist, MACRO))
         return 1
 
+    clock_enables = {}
+    for pattern, clock, net, text in arguments.clock_enable:
+        matched = [macro for macro in macros if pattern.fullmatch(macro)]
+        if not matched:
+            print("gate-path check: FAIL --clock-enable %s matches no %s in %s" % (text, MACRO, arguments.netlist))
+            return 1
+        for macro in matched:
+            if clock_enables.get((macro, clock), net) != net:
+                print("gate-path check: FAIL --clock-enable gives %s %s two clock enables" % (macro, clock))
+                return 1
+            clock_enables[macro, clock] = net
+
     results = {}
     for macro in macros:
         for clock, enable in GATED_PINS:
             try:
-                results[macro, clock] = gate_path(netlist, macro, clock, enable)
+                results[macro, clock] = gate_path(netlist, macro, clock, enable, clock_enables.get((macro, clock)))
             except files.InputError as error:
                 results[macro, clock] = (None, [], str(error))
+
+    # test enable and clock of the gates, where asked for
+    for key, (gate, buffers, error) in results.items():
+        if gate is None:
+            continue
+        errors = [error]
+        if arguments.test_enable:
+            errors.append(test_enable_error(netlist, gate, escaped(arguments.test_enable)))
+        if arguments.clock:
+            errors.append(tree_error(netlist, gate, escaped(arguments.clock)))
+        results[key] = (gate, buffers, "; ".join(filter(None, errors)) or None)
 
     # each gated pin is a net of its own in the layout, so a gate may drive one macro pin only
     by_gate = {}
@@ -234,8 +402,24 @@ def main():
             print("%s %s: FAIL %s" % (key + (error,)))
         else:
             print("%s %s: PASS gate %s, buffers %s" % (key + (gate, " ".join(buffers) or "none")))
+
+    wrong = 0
+    for net, inputs in arguments.or_of:
+        passed, text = or_check(netlist, net, inputs)
+        wrong += not passed
+        print("%s: %s %s" % (net, "PASS" if passed else "FAIL", text))
+    rules = ["ENA of %d pins is the clock enable given" % len(clock_enables)] if clock_enables else []
+    if arguments.test_enable:
+        rules.append("every SE is %s" % escaped(arguments.test_enable))
+    if arguments.clock:
+        rules.append("every CLK is on the tree of %s" % escaped(arguments.clock))
+    if rules:
+        print("gate-path check: also checked that %s" % ", ".join(rules))
     if failed:
         print("gate-path check: FAIL %d of %d macro pins in %s" % (failed, len(results), arguments.netlist))
+        return 1
+    if wrong:
+        print("gate-path check: FAIL %d of %d clock enables in %s" % (wrong, len(arguments.or_of), arguments.netlist))
         return 1
     print("gate-path check: PASS %d macro pins of %d %s in %s" % (len(results), len(macros), MACRO, arguments.netlist))
     return 0
