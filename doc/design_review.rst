@@ -561,3 +561,73 @@ orders masks up to M5 and V5 only. The design carries every fix.
        destroys the changed nets' wires and ends the incremental route, in
        that order, before the changed nets are routed.
      - sign-off's routing check (no open, no short) on 3.2.
+
+Review of the derivative's next base-layer revision (release 3.3)
+=================================================================
+
+The plan of release 3.3 was read against the requirements before any RTL was
+written. Two findings came from that reading, and two gaps of release 2.1's
+checks are closed in the same release. The design carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - G3-1
+     - The derivative's drain forms the staging read enable after ``dr_ready``
+       arrives. Gating ``rclk`` by that enable moves the capture from
+       ``ren_in``, which leads the flip-flops by about 60 ps, to the gate's
+       enable, which is checked about 135 ps ahead. With the port's 450 ps
+       budget about 230 ps are left from the pin to twelve gates, some 65 ps
+       short, and a gate check that asks only for ``ren_in`` would not see it.
+     - serious
+     - The wrapper takes a clock enable beside ``ren`` and ``wen``. The
+       staging read gates open on ``read_clock_enable``, the OR of both arms'
+       read issue, formed from registers alone and high whenever either arm
+       could read, and ``ren_in`` stays the exact enable. The write and list
+       gates open on their port enables, which the path report shows to be
+       register-only.
+     - the clock bench's rule that no port enable is high while its clock
+       enable is low, with a planted clock enable of one arm only
+       (``make b12-gated-clock-bench b12-gated-clock-faults``); the gate check
+       on the synthesized and final netlists, with the staging read gate on
+       ``ren_in`` as a planted netlist (``make b12-gated-gate-check
+       b12-gated-gate-check-faults``); the path classes at placement, global
+       route and on the final layout, whose class of ports into register-file
+       gate enables must stay empty, with a planted read gate on ``ren_in``
+       (``make b12-gated-classes b12-gated-classes-fault``).
+   * - G3-2
+     - The power estimate took the list store's duty as 0.6, below the line
+       rate. Every accepted line takes one list write and one list read, so
+       both duties are at least the accepted line rate.
+     - minor
+     - The estimate takes the line rate for both list duties and is corrected
+       from the duties that the clock bench measures before layout, with the
+       margin to the 90 mW goal that they leave.
+     - the clock bench's duty counts on ``test=workload``
+       (``make b12-gated-duties``) in the Specification's power estimate;
+       sign-off's ``power_mw`` goal.
+   * - G3-3
+     - Release 2.1's gate check did not look at a gate's test enable or at
+       where its clock input comes from, so a gate on a tied test enable or
+       clocked from another gate's output would pass.
+     - medium
+     - The gate check also finds ``scan_en`` on every register-file gate's
+       test enable, through buffers or inverter pairs, and the tree of
+       ``clk`` on its clock input, through buffers only.
+     - ``make b12-gated-gate-check`` on the synthesized and final netlists,
+       with planted netlists for a tied, a foreign and an inverted test
+       enable and for a clock from another gate, from logic and inverted
+       (``make b12-gated-gate-check-faults``).
+   * - G3-4
+     - Release 2.1's clock bench never drove ``scan_en`` high, so a gate whose
+       test enable does not open it was not seen in simulation.
+     - medium
+     - The clock bench has a case with ``scan_en`` high in which every one of
+       the 32 macro clocks must run at every edge.
+     - the scan case of ``make b12-gated-clock-bench``.
