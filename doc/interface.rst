@@ -863,3 +863,14 @@ Unchanged in release 3.2:
 * while the core is in reset, every access gets the ERROR response as before;
   the first access after the fabric reset or the core reset ends is answered
   by its own offset and direction.
+
+Release 3.3 of the derivative
+=============================
+
+Release 3.3 (``choshi_grc_b12_gated``) is the derivative's next base-layer
+revision. Its function is release 3.2's, with the refusal of writes to
+``ID``, ``OCCUPANCY`` and ``CONFIG`` built into the RTL rather than made in
+metal, and its revision is 0x03, so ``ID`` reads 0x47524303. Its ports, pin
+positions and order, outline, budgets and every other register and response
+are release 3.2's. The clock gates on the register-file clock pins are
+inside the block and change nothing at its edge.

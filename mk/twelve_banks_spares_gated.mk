@@ -70,6 +70,7 @@ b12-gated: b12-gated-layout
 # drain-enable bench on its drain
 B12G_BENCH_DIR  := $(B12G_DIR)/checks/bench
 B12G_ENABLE_DIR := $(B12G_DIR)/checks/drain_enable
+B12G_ID_ARG     := ,id=47524303
 .PHONY: b12-gated-bench b12-gated-drain-enable b12-gated-bench-fault signoff-b12-gated-function
 b12-gated-bench: BENCH_TOP = $(B12_CHECKS_TOP)
 b12-gated-bench: b12-gated-copy
@@ -80,8 +81,8 @@ b12-gated-bench: b12-gated-copy
 b12-gated-drain-enable: BENCH_TOP = $(B12_ENABLE_TOP)
 b12-gated-drain-enable: b12-gated-copy
 	@mkdir -p $(B12G_ENABLE_DIR)
-	@printf '%s\n' $(call b12_enable_files,$(B12G_COPY),$(B12G_COPY)) > $(B12G_ENABLE_DIR)/files.f
-	$(call bench_runs,$(B12G_ENABLE_DIR)/files.f,$(B12_ENABLE_RUNS),$(B12G_ENABLE_DIR))
+	@printf '%s\n' $(B12S_CELLS) $(call b12_enable_files,$(B12G_COPY),$(B12G_COPY)) > $(B12G_ENABLE_DIR)/files.f
+	$(call bench_runs,$(B12G_ENABLE_DIR)/files.f,$(addsuffix $(B12G_ID_ARG),$(B12_ENABLE_RUNS)),$(B12G_ENABLE_DIR))
 
 # the gated copy without the refusal of writes to ID, OCCUPANCY and CONFIG: the read-only test must fail
 B12G_FAULT_DIR := $(B12G_DIR)/checks/faults/no_refusal
@@ -107,31 +108,31 @@ B12G_FLOW_ENV   = FLOW_VARIANT=$(B12G_SETTINGS) FLOW_VARIANT_BUILD=$(B12G_DIR)
 B12G_CLASSES   := placed groute final
 B12G_CLASS_SAYS := ports into register-file gate enables: 0 endpoints
 .PHONY: b12-gated-classes-placed b12-gated-classes-groute b12-gated-classes-final b12-gated-classes b12-gated-classes-fault
-b12-gated-classes-placed: $(B12G_PNR)/7_place.odb flow/path_classes.tcl
-	$(B12G_FLOW_ENV) CLASS_DB=$< CLASS_STAGE="placed, ideal clocks" CLASS_REPORT=$(B12G_DIR)/classes_placed.txt \
+b12-gated-classes-placed: b12-gated-place flow/path_classes.tcl
+	$(B12G_FLOW_ENV) CLASS_DB=$(B12G_PNR)/7_place.odb CLASS_STAGE="placed, ideal clocks" CLASS_REPORT=$(B12G_DIR)/classes_placed.txt \
 	  $(PNR) -log $(B12G_DIR)/classes_placed.log flow/path_classes.tcl > /dev/null
 	@cat $(B12G_DIR)/classes_placed.txt
 	@grep -q '^$(B12G_CLASS_SAYS)$$' $(B12G_DIR)/classes_placed.txt
 
-b12-gated-classes-groute: $(B12G_PNR)/9_groute.odb flow/path_classes.tcl
-	$(B12G_FLOW_ENV) CLASS_DB=$< CLASS_PROPAGATED=1 CLASS_STAGE="global route, clocks propagated" \
+b12-gated-classes-groute: b12-gated-groute flow/path_classes.tcl
+	$(B12G_FLOW_ENV) CLASS_DB=$(B12G_PNR)/9_groute.odb CLASS_PROPAGATED=1 CLASS_STAGE="global route, clocks propagated" \
 	  CLASS_REPORT=$(B12G_DIR)/classes_groute.txt $(PNR) -log $(B12G_DIR)/classes_groute.log flow/path_classes.tcl > /dev/null
 	@cat $(B12G_DIR)/classes_groute.txt
 	@grep -q '^$(B12G_CLASS_SAYS)$$' $(B12G_DIR)/classes_groute.txt
 
-b12-gated-classes-final: $(B12G_FINAL)/$(TOP).odb $(B12G_FINAL)/$(TOP).spef flow/path_classes.tcl
-	$(B12G_FLOW_ENV) CLASS_DB=$< CLASS_SPEF=$(B12G_FINAL)/$(TOP).spef CLASS_STAGE="final layout, extracted" \
+b12-gated-classes-final: b12-gated-layout flow/path_classes.tcl
+	$(B12G_FLOW_ENV) CLASS_DB=$(B12G_FINAL)/$(TOP).odb CLASS_SPEF=$(B12G_FINAL)/$(TOP).spef CLASS_STAGE="final layout, extracted" \
 	  CLASS_REPORT=$(B12G_DIR)/classes_final.txt $(PNR) -log $(B12G_DIR)/classes_final.log flow/path_classes.tcl > /dev/null
 	@cat $(B12G_DIR)/classes_final.txt
 	@grep -q '^$(B12G_CLASS_SAYS)$$' $(B12G_DIR)/classes_final.txt
 
 b12-gated-classes: b12-gated-classes-placed b12-gated-classes-groute b12-gated-classes-final
 
-b12-gated-classes-fault: $(B12G_PNR)/7_place.odb flow/path_classes.tcl
+b12-gated-classes-fault: b12-gated-place flow/path_classes.tcl
 	@mkdir -p $(B12G_DIR)/checks/faults/classes
 	@scripts/expect_failure.sh classes/read_gate_on_ren $(B12G_DIR)/checks/faults/classes/read_gate_on_ren.log \
 	  'ports into register-file gate enables: [1-9][0-9]* endpoints' \
-	  sh -c '$(B12G_FLOW_ENV) CLASS_DB=$< CLASS_PLANT=read_gate_on_ren CLASS_STAGE="placed, planted" \
+	  sh -c '$(B12G_FLOW_ENV) CLASS_DB=$(B12G_PNR)/7_place.odb CLASS_PLANT=read_gate_on_ren CLASS_STAGE="placed, planted" \
 	    CLASS_REPORT=$(B12G_DIR)/checks/faults/classes/read_gate_on_ren.txt $(PNR) \
 	    -log $(B12G_DIR)/checks/faults/classes/read_gate_on_ren.pnr.log flow/path_classes.tcl > /dev/null; \
 	    cat $(B12G_DIR)/checks/faults/classes/read_gate_on_ren.txt; \

@@ -819,6 +819,7 @@ module drain_enable_tb;
 
   initial begin
     logic [31:0] value;
+    logic [31:0] expected_id;
     int round_index;
 
     void'($value$plusargs("seed=%d", seed));
@@ -832,8 +833,10 @@ module drain_enable_tb;
     hresetn = 1'b1;
     repeat (24) @(negedge clk);
 
+    // a later revision names its own ID
+    if (!$value$plusargs("id=%h", expected_id)) expected_id = 32'h4752_4301;
     ahb_read(32'h00, value);
-    if (value !== 32'h4752_4301) bench_fail($sformatf("ID reads %08h", value));
+    if (value !== expected_id) bench_fail($sformatf("ID reads %08h, expected %08h", value, expected_id));
     ahb_read(32'h24, value);
     banks = int'(value[4:0]);
     rows = int'(value[12:8]);
