@@ -2157,3 +2157,164 @@ it was not traced. Hold is +2.1 ps at FF, as in 3.1.
 Status: release 3.2 is signed off. The clean-checkout run of ``make
 signoff-b12-eco1`` at commit 1aa0cb0 ended in SIGNOFF PASS, with no cell
 added, removed, moved or resized and 38 nets rerouted.
+
+Next base-layer revision (release 3.3)
+======================================
+
+Release 3.3 (``choshi_grc_b12_gated``) is the derivative's next full mask
+set. It folds release 3.2's change into the RTL and gates the clock of every
+register-file port, the derivative's largest power load. Its ports, pin
+positions and order, outline, bands, macro places, bumps, clocks, port
+budgets, modes, write latency and drain are release 3.0's, and its function
+is release 3.2's: a write to ``ID``, ``OCCUPANCY`` or ``CONFIG`` gets the
+ERROR response, and ``ID`` reads 0x47524303 (Interface Specification,
+Release 3.3 of the derivative). Releases 3.0, 3.1 and 3.2 stay buildable
+beside it, each with its own folder and final DEF.
+
+What it folds in
+----------------
+
+The copy in ``build/b12_gated/src`` is built from committed files in this
+order:
+
+#. release 1.1's RTL, bench and model with release 1.1's bench patch;
+#. the derivative's bench patch, its drain and ``NUM_BANKS`` = 12 (release
+   3.0);
+#. release 3.1's register unit and revision wrapper;
+#. release 3.2's RTL patch and bench patch, unchanged;
+#. the gated units of ``b12_gated/rtl`` as whole files: the register-file
+   wrapper, the staging unit, the list store, the drain and the top;
+#. ``b12_gated/revision.patch``, which sets the revision cells to 0x03, and
+   ``b12_gated/bench.patch``, which changes the bench's and the model's
+   expected ``ID`` to 0x47524303 and nothing else.
+
+Nothing else changes: the registers, responses and every other unit are
+release 3.2's.
+
+Register-file clock gates
+-------------------------
+
+``grc_regfile_128x64`` holds two ``grc_clock_gate`` cells. The read gate
+drives ``rclk`` and opens on the wrapper's ``read_clock_enable``, the write
+gate drives ``wclk`` and opens on ``write_clock_enable``, and both take
+``scan_en`` as test enable like every other gate of the block. ``ren_in``
+and ``wen_in`` stay on the exact port enables, so the macro acts as with a
+free clock: it does nothing at an edge without its port enable, and a clock
+edge with the port enable low costs energy but changes nothing.
+
+A gate samples its enable about 135 ps before the flip-flops' clock edge,
+because the gate's clock leads the launching flip-flops by the macro clock
+lead plus the gate and buffer delays. A clock enable must therefore come from
+registers alone. The derivative's drain selects its staging read enable by
+``dr_ready`` as the port's value arrives (``ren`` = ``dr_ready`` ?
+``g_ready[1].read_issue`` : ``g_ready[0].read_issue``), and with the port's
+450 ps budget that enable would reach a gate about 65 ps late. The staging
+read gates therefore open on the OR of both arms' read issue, which is high
+whenever either arm could read, and ``ren_in`` keeps the exact enable. Each
+of the 32 gates takes its clock enable as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 40 30
+
+   * - Gate
+     - Gates
+     - Clock enable
+     - Launched by
+   * - staging read (``rclk``)
+     - 12
+     - ``read_clock_enable``, the OR of the drain's
+       ``g_ready[0].read_issue`` and ``g_ready[1].read_issue``
+     - ``u_drain`` read position, held beat and output registers,
+       ``u_csr.control``
+   * - staging write (``wclk``)
+     - 12
+     - the bank's write enable, equal to ``wen``
+     - ``u_bank[*].write_enable``
+   * - list store read (``rclk``)
+     - 4
+     - the intake's list read enable, equal to ``ren``
+     - ``u_intake`` stage and entry registers
+   * - list store write (``wclk``)
+     - 4
+     - ``take``, equal to ``wen``
+     - ``u_list_store`` port registers
+
+The path classes at placement, global route and on the final layout
+(``make b12-gated-classes``) show each group launched from the registers
+above, and the class of ports into register-file gate enables is empty at
+every stage. No cycle of latency is added.
+
+Duties and power estimate
+-------------------------
+
+A port's clock pin costs 2 x 1.345 pJ a cycle whatever its enables, 2.96 mW
+at 909 ps, so the 32 free-running pins of release 3.0 draw 94.7 mW. The
+clock bench counts, on ``test=workload`` at 12 banks (about 5,285 edges a
+port), the edges with each port's clock enable and port enable high
+(``make b12-gated-duties``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 20 20 20
+
+   * - Port
+     - Ports
+     - Clock enable
+     - Port enable
+     - Planned
+   * - staging read
+     - 12
+     - 84.1%
+     - 79.9%
+     - 65%
+   * - staging write
+     - 12
+     - 49.5%
+     - 49.5%
+     - 70%
+   * - list store read
+     - 4
+     - 55.1%
+     - 55.1%
+     - 72%
+   * - list store write
+     - 4
+     - 55.1%
+     - 55.1%
+     - 72%
+
+The staging read clock runs at 84.1% because the drain reads in almost every
+cycle of a vector, and the clock enable adds 4.2 points over ``ren`` in the
+cycles where only the ready arm would read. The list duties lie below the
+plan's line rate because the line rate is taken over the workload's measuring
+window, while the duties count every edge of the run, the idle cycles before
+the first line and after the last included. With the measured duties the register files
+are expected to draw 12 x 2.96 x (0.841 + 0.495) + 4 x 2.96 x (0.551 +
+0.551) + 3 = 63.5 mW, and the block about 81.5 mW with release 3.1's 18 mW
+of cells, clock and leakage, 8.5 mW under the 90 mW goal. Gating the staging
+read by ``ren`` itself would save a further 1.5 mW and is not needed.
+
+Clock tree
+----------
+
+The tree stage is release 2.1's at 12 banks. The gates leave the tree while
+it is built and keep their macro pins. Each gated pin is a net of its own,
+driven by a macro clock buffer (BUFx8) beside the pin, and one more buffer
+beside the tap's driver feeds both gates of a register file, with the tap
+rule of release 1.0 applied to the gates' clock input. The settings of release
+3.3 hold the top two levels of the register tree at the root buffer
+(BUFx16f), since release 3.1's tree took a BUFx8 there on shifted sinks and
+lost about 5 ps of the input ports' budgets. The tree builder chose
+BUFx16f at both levels of release 3.3's tree on its own, so the rule changed
+no cell there, and no other release sets it.
+
+Spares and revision
+-------------------
+
+The 43 spare islands of release 3.1 (731 cells, every one free) and the
+eight pairs of revision cells are made by query on release 3.3's own
+placement, with the same settings as release 3.1's. The revision cells read
+0x03. The floorplan check judges the islands, their mix, reach and ties and
+the revision on the placed and final layouts (``make b12-gated-check-floorplan
+b12-gated-check-final``).
