@@ -6,6 +6,9 @@ SYNTH_SDC       := constraints/func.sdc
 SYNTH_SDC_FILES := $(SYNTH_SDC) constraints/environment.sdc constraints/crossings.sdc
 SYNTH_NETLIST   := $(SYNTH_DIR)/$(TOP).synth.v
 EQUIV_NETLIST   ?= $(SYNTH_NETLIST)
+EQUIV_BUDGET_S  ?= 3600
+# set where the reference's findings name x, such as reads past an end: the x may then take any value
+EQUIV_X_ANY     ?=
 
 SYNTH_LIB_DIR   := $(PLATFORM_DIR)/lib/NLDM
 SYNTH_LIBS      := $(foreach vt,RVT LVT SLVT, \
@@ -48,14 +51,14 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	  echo "liberty_files:"; \
 	  printf "  - '%s'\n" $(SYNTH_LIBS); \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: $(if $(EQUIV_X_ANY),dont_care,free)"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk', 'hclk']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: 4"; \
-	  echo "budget_wall_s: 3600"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
 	  echo "report_json: 'report.json'"; \
 	} > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && { eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
