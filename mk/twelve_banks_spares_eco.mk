@@ -179,9 +179,9 @@ b12-eco1-apply-faults-placed: b12-spares-place
 # the committed table against release 3.2's own final database, where its spares already carry the change:
 # the check step must refuse it for spares that are in use
 .PHONY: b12-eco1-apply-in-use
-b12-eco1-apply-in-use: $(B12E_FINAL)/$(TOP).odb $(B12E_DRAFT)
+b12-eco1-apply-in-use: b12-eco1-layout $(B12E_DRAFT)
 	@rm -rf $(B12E_TABLE_FAULTS)/in_use && mkdir -p $(B12E_TABLE_FAULTS)/in_use
-	@$(B12E_APPLY_ENV) ECO2_CHECK_ONLY=1 ECO2_START=$< ECO2_TABLE=$(B12E_DRAFT) ECO2_OUT=$(B12E_TABLE_FAULTS)/in_use \
+	@$(B12E_APPLY_ENV) ECO2_CHECK_ONLY=1 ECO2_START=$(B12E_FINAL)/$(TOP).odb ECO2_TABLE=$(B12E_DRAFT) ECO2_OUT=$(B12E_TABLE_FAULTS)/in_use \
 	  scripts/expect_failure.sh apply/in_use $(B12E_TABLE_FAULTS)/in_use/apply.log 'eco2: spare_[0-9]+_[a-z0-9_]+ is already used' \
 	    $(PNR) flow/eco2_apply.tcl
 	@grep -c 'is already used' $(B12E_TABLE_FAULTS)/in_use/apply.log | sed 's/^/b12-eco1-apply-in-use: spares refused as in use: /'
