@@ -806,6 +806,71 @@ own, since every spare is free in 3.1's database; the planted case
 project's own equivalence job of a netlist against the patched RTL ends
 undecided on the derivative (INCONCLUSIVE) and is never counted as a pass.
 
+Release 3.3 (the gated revision)
+--------------------------------
+
+Release 3.3's copy runs the locked bench with the locked patches of releases
+1.1, 3.0 and 3.2 and its own patch for ``ID`` 0x47524303, under the
+derivative's white-box checkers (``make b12-gated-bench``, 13 of 13 runs),
+and the drain-enable bench with the expected ``ID`` as an argument (``make
+b12-gated-drain-enable``, seeds 1 and 2). The copy without the refusal fails
+the read-only test (``make b12-gated-bench-fault``, and sign-off's fault
+check). The drain is release 3.0's with one more output, so its tests run
+unchanged.
+
+The clock bench (``tests/b12_gated/macro_clock_tb.sv``) wraps the locked
+bench and binds a checker into every register-file wrapper, 32 ports in
+all. At every ``clk`` edge it fails if a port enable is high while that
+port's clock enable is low, if a macro clock rises without its clock enable
+or ``scan_en``, or if an enabled access gets no clock edge. The run
+``test=registers,scan_cycles=400`` holds ``scan_en`` high for 400 edges, in
+which all 32 clocks must rise at every edge. Its planted faults each fail
+with their own message (``make b12-gated-clock-faults``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Fault
+     - Run
+     - Message
+   * - every read gate held open
+     - ``test=registers``
+     - ``rclk rose with read_clock_enable low``
+   * - staging read clock enable of one arm only
+     - ``test=drain,seed=3``
+     - ``ren_in high with read_clock_enable low``
+   * - write gates' test enable tied low
+     - scan case
+     - ``wclk did not rise ... with scan_en high``
+   * - copy without the refusal
+     - ``test=read_only,seed=1``
+     - the locked bench's ``read_only refused write``
+
+The gate check (``scripts/check_macro_gates.py`` with release 3.3's options)
+finds each of the 32 macro clock pins behind a gate of its own, reached
+through buffers only, whose enable is that port's clock enable, whose test
+enable is ``scan_en`` and whose clock input is on the tree of ``clk``. It
+passes on the synthesized and final netlists, and 11 planted netlists fail
+it while a buffered one passes (``make b12-gated-gate-check-faults``).
+
+The project's equivalence job proves release 3.3's synthesis equal to its
+RTL (``make b12-gated-equiv``: EQUIVALENT, 3,987 compare points) with the
+reference's reads past the end of the five-entry vector arrays taken as any
+value, and a netlist with one XOR changed to XNOR is found NOT-EQUIVALENT.
+Sign-off's rtl check still leaves the next states of ``u_csr.event_count[0]``
+to ``[4]`` on 20,000 random cycles: the RTL's chain of 28 six-bit additions
+and the netlist's full-adder tree share no inner points, and the check's
+solver stops at 3,000 conflicts. A run of that check with ``patience = 4``
+in a trial configuration left the same five points. The project's proof of
+the synthesis against the RTL and sign-off's equiv check of the final
+netlist against the synthesis prove those registers between them.
+
+Release 3.2's ECO stage check now has a planted case of its own for spares
+already in use: release 3.2's committed table against 3.2's own final
+database must be refused for spares in use (``make b12-eco1-apply-in-use``,
+run in the release run of 3.3, which builds that database).
+
 Not run
 =======
 
