@@ -98,6 +98,12 @@ release 3.2, ECO dev run     sign-off          +10.5     0          +2.1        
 (``b12_eco1.rst``)                                                                                  0 cells changed, 38 nets
 release 3.2, clean checkout  sign-off          +10.5     0          +2.1                     0      SIGNOFF PASS; 3.1 DEF a3109115,
 (``b12_eco1.rst``)                                                                                  8 masks (M2-M5, V1-V4)
+3.3 first full pass          sign-off, part    +18.7     0          +1.3     78 edges, free  0      81.46 mW; hold too thin,
+(``b12_gated.rst``)                                                                                 ECO hold margin raised to 4
+3.3 hold margin 4            sign-off, part    +18.7     0          +3.5                     0      slack and electrical PASS
+(``b12_gated.rst``)
+release 3.3, clean checkout  sign-off          +18.7     0          +3.5                     0      SIGNOFF PASS, 81.47 mW;
+(``b12_gated.rst``)                                                                                 38,299 cells, 50.1%
 ============================ ================= ========= ========== ======== =============== ====== ============================
 
 The trial synthesis ran on the RTL of commit ff9c562 and the placement runs on the RTL before the timing
@@ -117,7 +123,9 @@ settings. Release 3.0's sign-offs, the derivative's and the three earlier releas
 checkout of commit b9d6931. Release 3.1's islands trials and development sign-offs ran on the working tree before
 commit af680b0, which holds the kept grid and the renamed tie nets and builds the same final DEF
 (a3109115) as the second development run; its clean-checkout sign-off ran on
-commit cd7e8e2.
+commit cd7e8e2. Release 3.3's first full pass is the layout that commit 4eca598's files build (hold margin
+2), the second is commit b46aa7d's, whose final DEF (847579a9) the clean-checkout sign-off of commit
+b792c3d rebuilt byte for byte.
 
 Bank count
 ----------

@@ -71,6 +71,25 @@ choshi_grc_b12_eco1,setup_slack_ns,0.010491
 choshi_grc_b12_eco1,synth_cells,30005
 choshi_grc_b12_eco1,timed_endpoints,34680
 choshi_grc_b12_eco1,wire_length_um,456069
+choshi_grc_b12_gated,bench_cycles,5205
+choshi_grc_b12_gated,bench_drain_cycles,31
+choshi_grc_b12_gated,bench_drain_period_cycles,32
+choshi_grc_b12_gated,bench_line_accept_pct,100
+choshi_grc_b12_gated,bench_line_rate_pct,72
+choshi_grc_b12_gated,bench_write_latency_cycles,5
+choshi_grc_b12_gated,cell_area_um2,5917.63
+choshi_grc_b12_gated,core_area_um2,20901.5
+choshi_grc_b12_gated,die_area_um2,22194.6
+choshi_grc_b12_gated,excepted_endpoints,5738
+choshi_grc_b12_gated,exceptions,18
+choshi_grc_b12_gated,hold_slack_ns,0.00351
+choshi_grc_b12_gated,max_delays_ns,13.409
+choshi_grc_b12_gated,period_ns,0.909
+choshi_grc_b12_gated,power_mw,81.4658
+choshi_grc_b12_gated,setup_slack_ns,0.018741
+choshi_grc_b12_gated,synth_cells,29954
+choshi_grc_b12_gated,timed_endpoints,34744
+choshi_grc_b12_gated,wire_length_um,464411
 choshi_grc_b12_spares,bench_cycles,5205
 choshi_grc_b12_spares,bench_drain_cycles,31
 choshi_grc_b12_spares,bench_drain_period_cycles,32
