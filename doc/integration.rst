@@ -1166,3 +1166,21 @@ nets changed (14 new).
 14 spare cells are used and 631 stay free. Every island keeps its two tie
 cells, and no spare flip-flop is used, so the clock tree has no new sink. The revision reads 0x02 (bit 1 on its tie-high, every other bit on
 its tie-low).
+
+Release 3.3 of the derivative
+=============================
+
+Release 3.3 (``choshi_grc_b12_gated``) has release 3.0's views at the
+block's edge: the same ports, pin shapes, pin order, outline and bumps, and
+its frozen check against release 3.0's final DEF finds no change. Its views
+are built by ``make b12-gated`` into ``build/b12_gated/views`` with their
+read-back, and ``make b12-gated-list`` writes its spare and revision cells
+(645 spare cells, every one free, and 16 revision cells reading 0x03) to
+``build/b12_gated/views/spare_cells.tsv``. A metal-only change of release
+3.3 takes those islands as release 3.2 took release 3.1's.
+
+The block draws 81.5 mW at TT on the workload against release 3.2's
+115.0 mW, and the static drop is 1.18% on VDD and 1.72% on VSS, so the
+supply and bump plan of release 3.0 holds with more margin. Timing at the
+ports is unchanged in kind: the port budgets are release 3.0's, and the
+mean ``clk`` arrival at SS is 288.3 ps (release 3.2: 314 ps).

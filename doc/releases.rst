@@ -6,7 +6,7 @@ choshi_grc is released as three parts built from one repository. The block
 itself (releases 1.0 and 1.1) runs at 1.1 GHz with 16 staging banks. The
 speed grade ``choshi_grc_1200`` (releases 2.0 and 2.1) runs at 1.2 GHz in the
 same outline and pin map. The derivative ``choshi_grc_b12`` (releases 3.0,
-3.1 and 3.2) has 12 staging banks and an outline of its own. Every part is
+3.1, 3.2 and 3.3) has 12 staging banks and an outline of its own. Every part is
 built beside the others into a build folder of its own.
 
 Every release was signed off from a clean checkout of the commit named in
@@ -754,3 +754,134 @@ Open items
 - Hold at FF (+2.1 ps) and setup (+10.5 ps) stay thin.
 - The apply stage's check for a spare already in use in the database has no
   planted case of its own.
+
+Release 3.3
+===========
+
+Release 3.3 (``choshi_grc_b12_gated``) is the derivative's next base-layer
+revision. It folds release 3.2's change into the RTL (writes to ``ID``,
+``OCCUPANCY`` and ``CONFIG`` refused, ``ID`` 0x47524303 with revision 0x03)
+and clocks each of the 32 register-file ports through a gate of its own.
+Release 3.0's ports, pins, pin order, outline, bands, macro places and bumps
+and release 3.1's spare islands and revision cells, made by query on the new
+placement with every spare free, are kept. The design is in the choshi_grc
+Specification (Next base-layer revision, release 3.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - Action
+   * - ``make b12-gated-copy``, ``make b12-gated-synth``,
+       ``make b12-gated-layout``, ``make b12-gated``
+     - the copy, its synthesis, the layout through the ECO rounds into
+       ``build/b12_gated``, and the views with their read-back
+   * - ``make b12-gated-bench``, ``make b12-gated-bench-fault``,
+       ``make b12-gated-drain-enable``
+     - the locked bench with its patches under the derivative's checkers,
+       the copy without the refusal, and the drain-enable bench
+   * - ``make b12-gated-clock-bench``, ``make b12-gated-clock-faults``,
+       ``make b12-gated-duties``
+     - the clock bench with its scan case, its four planted faults, and the
+       duties of every port on the workload
+   * - ``make b12-gated-gate-check``, ``make b12-gated-gate-check-faults``
+     - the gate check on the synthesized netlist (``B12G_GATE_NETLIST``
+       names the final one) and its planted netlists
+   * - ``make b12-gated-classes``, ``make b12-gated-classes-fault``
+     - the path classes at placement, global route and on the final layout,
+       with the gate enables by group, and the planted read gate on
+       ``ren_in``
+   * - ``make b12-gated-check-floorplan``, ``make b12-gated-check-final``,
+       ``make b12-gated-check-faults``, ``make b12-gated-list``
+     - the floorplan check with the spare items and revision 0x03, its
+       planted faults, and the spare cells of the final layout
+   * - ``make b12-gated-equiv``, ``make b12-gated-tree-report``
+     - the synthesis proved equal to the RTL, and the trees of releases 3.0,
+       3.1 and 3.3 side by side
+   * - ``make signoff-b12-gated``
+     - release 3.3's layout, views and project checks, then its whole
+       sign-off (``signoff/choshi_grc_b12_gated.toml``)
+
+Sign-off
+--------
+
+Release 3.3 was signed off from one clean checkout of commit b792c3d.
+``make signoff-b12-gated SIGNOFF_FLAGS=--record``, first and alone, ended in
+SIGNOFF PASS (30 checks, not applicable: antenna, rebuilt, levels, record)
+with 3.3's 19 figures in ``runs/signoff.csv``, and ``signoff/pending`` is
+empty. In the same checkout the final DEFs of releases 3.2, 3.1, 3.0, 1.0
+and 2.1 rebuilt unchanged (1be1e790, a3109115, 9b6f9b93, 211ef19e,
+688777a5), and 3.3's is 847579a9. The record is ``runs/b12_gated.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure (sign-off)
+     - Release 3.3
+     - Release 3.1
+   * - power at TT on the workload
+     - 81.47 mW (goal at most 90)
+     - 115.03 mW
+   * - register files, clock network, sequential, combinational
+     - 63.56, 4.18, 7.04, 6.68 mW
+     - 97.49, 4.08, 6.95, 6.51 mW
+   * - setup, func, at SS / TT / FF
+     - +18.7 / +92.4 / +132.3 ps
+     - +11.5 / +87.0 / +130.2 ps
+   * - hold, func, at FF / TT / SS
+     - +3.5 / +6.2 / +11.1 ps
+     - +2.1 / +3.0 / +5.9 ps
+   * - setup / hold, shift
+     - +6,006.4 ps at SS / +3.5 ps at FF
+     - +5,908.6 / +2.1 ps
+   * - worst gate-enable class (final layout, flow timing on sign-off's
+       extraction)
+     - list store read, +105.0 ps; no port reaches a gate enable
+     - -
+   * - static IR drop, VDD / VSS
+     - 1.18% (8.3 mV) / 1.72% (12.0 mV)
+     - 1.61% / 2.48%
+   * - placed cells, routed utilization, SLVT
+     - 38,299, 50.1%, 3.95%
+     - 38,152, 50.0%, 3.15%
+   * - mean ``clk`` arrival at SS, first trunk buffer
+     - 288.3 ps, BUFx16f
+     - 313.6 ps, BUFx8
+   * - mutants, coverage of lines and branches
+     - 27 of 30 (20 of 20 control), 99.57% and 99.43%
+     - 27 of 30, 99.57% and 99.43%
+
+The release 3.1 power groups come from sign-off's power check alone on 3.1's
+final layout (a3109115), rebuilt in a development build.
+
+Closed in release 3.3: the register-port change in the RTL; the clock gates
+with their clock enables, benches, gate check and path classes; review rows
+G3-1 to G3-4; a trunk rule in the tree stage; the project's equivalence
+proof of the derivative's synthesis against its RTL (``make
+b12-gated-equiv``, in CI); and the planted case of the ECO stage's check for
+spares already in use (``make b12-eco1-apply-in-use``, release 3.2's table
+on 3.2's own final database, 44 pins refused). CI runs release 3.3 in a
+sixth lane: its function sign-off with mutants, benches and faults, the
+clock bench, duties, gate check, equivalence, flow through placement with
+the floorplan check and path classes, and the early check.
+
+Open items
+----------
+
+- Sign-off's rtl check passed, but 5 of its 25,547 compare points
+  (``u_csr.event_count[0]`` to ``[4]``) rest on random cycles: the RTL's
+  chain of additions and the netlist's full-adder tree share no inner points
+  within the check's solver limit, and a trial with ``patience = 4`` left
+  them so. The project's equivalence proof and sign-off's equiv check cover
+  those registers between them.
+- The project's equivalence proof takes the reference's reads past the end
+  of the five-entry vector arrays as any value (Tools notes in ``tools/``).
+  The jobs of releases 3.1 and 3.2 were not run again with it.
+- Hold at FF is +3.5 ps; the worst setup path stays ``lr_valid`` into the
+  line-buffer gate enables (+18.7 ps).
+- The clock bench runs on the RTL; the gate function of the final netlist is
+  judged by the gate check and by sign-off's power figure, not by a gate-level
+  clock bench.
+- The known limits of releases 1.x, 3.0 and 3.1 stand.

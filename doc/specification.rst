@@ -2318,3 +2318,49 @@ placement, with the same settings as release 3.1's. The revision cells read
 0x03. The floorplan check judges the islands, their mix, reach and ties and
 the revision on the placed and final layouts (``make b12-gated-check-floorplan
 b12-gated-check-final``).
+
+Status of release 3.3
+---------------------
+
+Release 3.3's sign-off configuration takes its own locked limits (the
+derivative's, with ``power_mw`` at most 90) and release 3.0's final DEF as
+the start of its frozen check, which keeps the ports, pin shapes, pin order
+and outline. Release 3.3 was signed off from a clean checkout of commit
+b792c3d: ``make signoff-b12-gated`` ended in SIGNOFF PASS and rebuilt the
+final DEFs of releases 3.0, 3.1 and 3.2 unchanged (run record of release
+3.3). Its figures are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - release 3.3
+     - release 3.1
+   * - power on the workload, TT
+     - 81.47 mW
+     - 115.0 mW
+   * - register files on the workload, TT
+     - 63.56 mW (63.5 mW expected)
+     - 97.5 mW
+   * - setup slack, func, SS
+     - +18.7 ps
+     - +11.5 ps
+   * - hold slack, func, FF
+     - +3.5 ps
+     - +2.1 ps
+   * - setup and hold slack, shift
+     - +6,006.4 ps at SS, +3.5 ps at FF
+     - +5,908.6 ps, +2.1 ps
+   * - static drop, VDD and VSS
+     - 1.18% and 1.72%
+     - 1.61% and 2.48%
+   * - placed cells without fill, taps and decaps
+     - 38,299, of them 731 spare cells and ties and 16 revision cells
+     - 38,152
+   * - utilization after the islands, routed
+     - 46.27%, 50.1%
+     - 46.30%, 50.0%
+   * - mean ``clk`` arrival at SS
+     - 288.3 ps
+     - 313.6 ps

@@ -5,7 +5,8 @@ line responses from the L2 return network, writes each line's 32-bit words into 
 line's element list names, and drains every completed 256-element vector to the vector register file at 16
 elements a cycle. It is built flat in ASAP7 on a seven-layer metal stack (M1 to M7) at 1.1 GHz at the slow
 corner, with 16 staging banks and 20 two-port 128x64 register-file macros. A 1.2 GHz speed grade
-(choshi_grc_1200) and a 12-bank derivative (choshi_grc_b12) are built beside it in folders of their own.
+(choshi_grc_1200) and a 12-bank derivative (choshi_grc_b12) are built beside it in folders of their own;
+the derivative's newest revision, release 3.3, gates the clock of every register-file port.
 
 ![routed layout](runs/closure.png)
 
@@ -55,6 +56,7 @@ off from, and the views are built by the make target named, with their read-back
 | 3.0 | choshi_grc_b12 | 12-bank derivative choshi_grc_b12 in an outline of its own | b9d6931 | SIGNOFF PASS, 29 checks | [runs/b12.rst](runs/b12.rst) | `make b12`, `build/b12/views` |
 | 3.1 | choshi_grc_b12_spares | 3.0 with 43 spare-cell islands and the revision in `ID[7:0]` | cd7e8e2 | SIGNOFF PASS, 29 checks | [runs/b12_spares.rst](runs/b12_spares.rst) | `make b12-spares`, `build/b12_spares/views` |
 | 3.2 | choshi_grc_b12_eco1 | metal-only ECO: 3.1 with writes to `ID`, `OCCUPANCY` and `CONFIG` refused and revision 0x02 | 1aa0cb0 | SIGNOFF PASS, 30 checks | [runs/b12_eco1.rst](runs/b12_eco1.rst) | `make b12-eco1-views`, `build/b12_eco1/views` |
+| 3.3 | choshi_grc_b12_gated | new base layers: 3.2's refusal in the RTL, revision 0x03, each of the 32 register-file port clocks gated (81.5 mW against 115.0) | b792c3d | SIGNOFF PASS, 30 checks | [runs/b12_gated.rst](runs/b12_gated.rst) | `make b12-gated`, `build/b12_gated/views` |
 
 [doc/integration.rst](doc/integration.rst) describes each view and what each release changes at the
 block's edge.
@@ -67,13 +69,13 @@ simulation and equivalence tools listed under [Tools](#tools).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in five lanes side by side: release 1.0 and 1.1's checks, release 1.0's flow through global placement, the speed grade, the derivative, and releases 3.1 and 3.2 |
+| `make ci` | the test command, in six lanes side by side: release 1.0 and 1.1's checks, release 1.0's flow through global placement, the speed grade, the derivative, releases 3.1 and 3.2, and release 3.3 |
 | `make bench`, `make bench-12` | the testbench with the simulator, at 16 banks and on a 12-bank copy |
 | `make model` | the two protocol models (needs the rumur package) |
 | `make place`, `make eco`, `make views` | the layout through placement, through routing and the ECO rounds, and the hand-off views with their read-back |
 | `make hold-buffers`, `make correlate` | the hold buffers of the final layout by class, and the flow's hold slack beside a sign-off run's |
 | `make signoff` | every level from a clean checkout to GDS, the views, the project's own checks, then the whole sign-off (`SIGNOFF_FLAGS=--record` records its figures) |
-| `make signoff-eco1`, `make signoff-1200`, `make signoff-b12`, `make signoff-b12-spares`, `make signoff-b12-eco1` | the same for releases 1.1, 2.1, 3.0, 3.1 and 3.2, each with its own configuration in `signoff/` |
+| `make signoff-eco1`, `make signoff-1200`, `make signoff-b12`, `make signoff-b12-spares`, `make signoff-b12-eco1`, `make signoff-b12-gated` | the same for releases 1.1, 2.1, 3.0, 3.1, 3.2 and 3.3, each with its own configuration in `signoff/` |
 | `make help` | every target, among them each release's own, which its section of [doc/releases.rst](doc/releases.rst) lists |
 
 `build/` holds every result and is rebuilt from the committed files. The technology derivation script is
