@@ -806,11 +806,13 @@ Specification (Next base-layer revision, release 3.3).
 Sign-off
 --------
 
-Release 3.3 was signed off from one clean checkout of commit b792c3d.
+Release 3.3 was signed off from one clean checkout of commit 112562e.
 ``make signoff-b12-gated SIGNOFF_FLAGS=--record``, first and alone, ended in
 SIGNOFF PASS (30 checks, not applicable: antenna, rebuilt, levels, record)
 with 3.3's 19 figures in ``runs/signoff.csv``, and ``signoff/pending`` is
-empty. In the same checkout the final DEFs of releases 3.2, 3.1, 3.0, 1.0
+empty. Its two faults were caught: the copy without the refusal by the bench,
+and the copy with every gate enable tied high by the rtl check. In the same
+checkout the final DEFs of releases 3.2, 3.1, 3.0, 1.0
 and 2.1 rebuilt unchanged (1be1e790, a3109115, 9b6f9b93, 211ef19e,
 688777a5), and 3.3's is 847579a9. The record is ``runs/b12_gated.rst``.
 

@@ -2326,7 +2326,7 @@ Release 3.3's sign-off configuration takes its own locked limits (the
 derivative's, with ``power_mw`` at most 90) and release 3.0's final DEF as
 the start of its frozen check, which keeps the ports, pin shapes, pin order
 and outline. Release 3.3 was signed off from a clean checkout of commit
-b792c3d: ``make signoff-b12-gated`` ended in SIGNOFF PASS and rebuilt the
+112562e: ``make signoff-b12-gated`` ended in SIGNOFF PASS and rebuilt the
 final DEFs of releases 3.0, 3.1 and 3.2 unchanged (run record of release
 3.3). Its figures are below.
 

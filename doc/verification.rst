@@ -847,6 +847,11 @@ with their own message (``make b12-gated-clock-faults``):
      - ``test=read_only,seed=1``
      - the locked bench's ``read_only refused write``
 
+A gate held open leaves the function at the ports unchanged, so no bench run
+of sign-off sees it. Sign-off's fault check plants the copy with every gate
+enable tied high, and its rtl check then finds the 32 gate latches of the
+final netlist different from the RTL (fault ``no_gating``).
+
 The gate check (``scripts/check_macro_gates.py`` with release 3.3's options)
 finds each of the 32 macro clock pins behind a gate of its own, reached
 through buffers only, whose enable is that port's clock enable, whose test

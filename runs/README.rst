@@ -125,7 +125,7 @@ commit af680b0, which holds the kept grid and the renamed tie nets and builds th
 (a3109115) as the second development run; its clean-checkout sign-off ran on
 commit cd7e8e2. Release 3.3's first full pass is the layout that commit 4eca598's files build (hold margin
 2), the second is commit b46aa7d's, whose final DEF (847579a9) the clean-checkout sign-off of commit
-b792c3d rebuilt byte for byte.
+b792c3d and 112562e rebuilt byte for byte.
 
 Bank count
 ----------

@@ -5,7 +5,7 @@ Release 3.3 is release 3.2's function built from RTL, with the clock of each of 
 behind a gate of its own, in ``build/b12_gated``. The design is in the choshi_grc Specification (Next
 base-layer revision, release 3.3). This record has the measured duties and power, the gate enables' slack,
 the clock tree beside releases 3.0 and 3.1, what failed on the way, and the clean-checkout sign-off. Every
-figure below is from the clean-checkout run of commit b792c3d unless it names another.
+figure below is from the clean-checkout run of commit 112562e unless it names another.
 
 .. image:: b12_gated.png
 
@@ -101,6 +101,9 @@ What failed on the way
 * The gate check at first took only buffers on the test-enable branch. The final netlist reaches ``scan_en``
   through a port buffer and pairs of repair inverters, so inverter pairs are taken, and an odd count fails
   (planted case ``test-enable-inverted``).
+* A clean-checkout run of commit b792c3d passed with the same figures and final DEF, with one fault
+  entry. The copy without the gates' function was then added as a second fault for sign-off's rtl check,
+  which a faults-only trial showed catching it, and the release run was repeated on commit 112562e.
 * The first clean-checkout run (commit 5efc541) stopped before sign-off: the ECO stage's in-use case named
   release 3.1's final database, which has a rule only in 3.1's own make call. The case now builds release
   3.2's layout first.
@@ -111,9 +114,9 @@ the per-macro power rests on the macro's typical Liberty, as for every release.
 Clean-checkout sign-off
 -----------------------
 
-A clean clone of commit b792c3d, with ``build/`` a link to an empty folder under ``/var/cache`` and the
+A clean clone of commit 112562e, with ``build/`` a link to an empty folder under ``/var/cache`` and the
 shared folder beside it, ran ``make signoff-b12-gated SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` first and
-alone in 38 min 55 s. The project's checks before it all passed: the floorplan check on the placed and
+alone in 43 min 1 s. The project's checks before it all passed: the floorplan check on the placed and
 final layouts (16 items, revision 0x03) with 8 planted faults, the spare list (0 in use, 645 free), the path
 classes at three stages and their fault, the gate check on the final netlist and 12 planted netlists, the
 GDS layers, SLVT 1,513 of 38,299 instances (3.95%), scan shift (16 chains), the four-state check, the views'
@@ -121,14 +124,14 @@ read-back and 8 view faults, the bench (13 runs) and its fault, the drain-enable
 runs) and its 4 faults, the duties, the bumps, and release 3.2's table refused on 3.2's own final database
 for 44 spare pins in use. Then::
 
-    PASS  frozen       4 of 4 items passed, 118 s
-    PASS  equiv        6 of 6 items passed, 133 s
-    PASS  slack        36 of 36 items passed, 137 s
-    PASS  rtl          7 of 7 items passed, 592 s
-    PASS  power        4 of 4 items passed, 670 s
-    PASS  ir           2 of 2 items passed, 887 s
-    PASS  mutants      2 of 2 items passed, 1168 s
-    PASS  faults       1 of 1 items passed, 566 s
+    PASS  frozen       4 of 4 items passed, 125 s
+    PASS  equiv        6 of 6 items passed, 466 s
+    PASS  slack        36 of 36 items passed, 150 s
+    PASS  rtl          7 of 7 items passed, 778 s
+    PASS  power        4 of 4 items passed, 712 s
+    PASS  ir           2 of 2 items passed, 957 s
+    PASS  mutants      2 of 2 items passed, 1112 s
+    PASS  faults       2 of 2 items passed, 878 s
     SIGNOFF PASS choshi_grc_b12_gated: 30 passed; not applicable: antenna, rebuilt, levels, record
 
 Excerpts of ``report.json``::
@@ -146,6 +149,8 @@ Excerpts of ``report.json``::
     ir       drop/VSS 1.7167 % (at most 3), 12 mV at clkbuf_leaf_0_clk (69.606, 12.42)
     power    total 81.47 mW on the run test=workload, mode func, corner TT
     faults   no_refusal caught by bench:run/test=registers
+    faults   no_gating caught by rtl:registers: 32 of 7393 registers' next states differ from the RTL:
+             u_list_store.u_regfile[0].u_read_gate.u_icg, ... and 27 more
     mutants  27 of 30 caught (3 others proved equivalent); control 20 of 20
 
 Sign-off's figures: setup +18.7 ps at SS (+92.4 at TT, +132.3 at FF) and hold +3.5 ps at FF (+6.2 at TT,
@@ -165,6 +170,6 @@ between them.
 
 In the same checkout the run built releases 3.0, 3.1 and 3.2 to their final DEFs (9b6f9b93, a3109115,
 1be1e790), each unchanged. Afterwards ``make build/final/choshi_grc.def g1200-layout`` in the same
-checkout rebuilt releases 1.0 and 2.1 in 4 min 45 s: 211ef19e and 688777a5, each unchanged. Release 3.3's
+checkout rebuilt releases 1.0 and 2.1 in 4 min 50 s: 211ef19e and 688777a5, each unchanged. Release 3.3's
 tree-stage rule and the changed path-class and ECO-check scripts therefore left every earlier final DEF as
 it was.

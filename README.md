@@ -56,7 +56,7 @@ off from, and the views are built by the make target named, with their read-back
 | 3.0 | choshi_grc_b12 | 12-bank derivative choshi_grc_b12 in an outline of its own | b9d6931 | SIGNOFF PASS, 29 checks | [runs/b12.rst](runs/b12.rst) | `make b12`, `build/b12/views` |
 | 3.1 | choshi_grc_b12_spares | 3.0 with 43 spare-cell islands and the revision in `ID[7:0]` | cd7e8e2 | SIGNOFF PASS, 29 checks | [runs/b12_spares.rst](runs/b12_spares.rst) | `make b12-spares`, `build/b12_spares/views` |
 | 3.2 | choshi_grc_b12_eco1 | metal-only ECO: 3.1 with writes to `ID`, `OCCUPANCY` and `CONFIG` refused and revision 0x02 | 1aa0cb0 | SIGNOFF PASS, 30 checks | [runs/b12_eco1.rst](runs/b12_eco1.rst) | `make b12-eco1-views`, `build/b12_eco1/views` |
-| 3.3 | choshi_grc_b12_gated | new base layers: 3.2's refusal in the RTL, revision 0x03, each of the 32 register-file port clocks gated (81.5 mW against 115.0) | b792c3d | SIGNOFF PASS, 30 checks | [runs/b12_gated.rst](runs/b12_gated.rst) | `make b12-gated`, `build/b12_gated/views` |
+| 3.3 | choshi_grc_b12_gated | new base layers: 3.2's refusal in the RTL, revision 0x03, each of the 32 register-file port clocks gated (81.5 mW against 115.0) | 112562e | SIGNOFF PASS, 30 checks | [runs/b12_gated.rst](runs/b12_gated.rst) | `make b12-gated`, `build/b12_gated/views` |
 
 [doc/integration.rst](doc/integration.rst) describes each view and what each release changes at the
 block's edge.
