@@ -173,3 +173,6 @@ In the same checkout the run built releases 3.0, 3.1 and 3.2 to their final DEFs
 checkout rebuilt releases 1.0 and 2.1 in 4 min 50 s: 211ef19e and 688777a5, each unchanged. Release 3.3's
 tree-stage rule and the changed path-class and ECO-check scripts therefore left every earlier final DEF as
 it was.
+
+CI: ``.ci/run`` on a clean clone of commit 887916c with an empty ``HOME`` passed 46 of 46 steps in 11 min
+46 s, six lanes, among them release 3.3's fourteen steps.
