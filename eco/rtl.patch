@@ -1,15 +1,15 @@
 --- a/rtl/grc_ahb_slave.sv
 +++ b/rtl/grc_ahb_slave.sv
-@@ -27,6 +27,8 @@
+@@ -28,6 +28,8 @@
    localparam logic [2:0] ERROR_FIRST  = 3'd3;
    localparam logic [2:0] ERROR_SECOND = 3'd4;
  
 +  localparam logic [5:0] LAST_REGISTER = 6'd10;
 +
-   // address phase, loaded even while the fabric reset is asserted
+   // address phase
    logic       phase_valid;
    logic [5:0] phase_address;
-@@ -79,7 +81,7 @@
+@@ -91,7 +93,7 @@
      end else begin
        case (state)
          IDLE: begin

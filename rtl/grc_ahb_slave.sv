@@ -1,6 +1,7 @@
 module grc_ahb_slave (
   input  logic        hclk,
   input  logic        reset,
+  input  logic        reset_n,
   input  logic        core_reset,
 
   input  logic        ahb_hsel,
@@ -27,14 +28,25 @@ module grc_ahb_slave (
   localparam logic [2:0] ERROR_FIRST  = 3'd3;
   localparam logic [2:0] ERROR_SECOND = 3'd4;
 
-  // address phase, loaded even while the fabric reset is asserted
+  // address phase
   logic       phase_valid;
   logic [5:0] phase_address;
   logic       phase_write;
+  logic       phase_fresh;
+
+  // An address phase taken while the reset is asserted, in the edges after the pin rises, is held and
+  // performed once the reset ends. One taken before the reset is dropped by it, also while HREADY stays low.
+  always_ff @(posedge hclk) begin
+    if (ahb_hready) begin
+      phase_valid <= ahb_hsel & ahb_htrans;
+      phase_fresh <= reset;
+    end else if (reset && !phase_fresh) begin
+      phase_valid <= 1'b0;
+    end
+  end
 
   always_ff @(posedge hclk) begin
     if (ahb_hready) begin
-      phase_valid   <= ahb_hsel & ahb_htrans;
       phase_address <= ahb_haddr;
       phase_write   <= ahb_hwrite;
     end
@@ -122,7 +134,8 @@ module grc_ahb_slave (
     end
   end
 
-  assign ahb_hreadyout = ~(phase_valid & (state != DONE) & (state != ERROR_SECOND));
+  // high from the fall of the reset pin to its rise, whatever HREADY does
+  assign ahb_hreadyout = ~reset_n | ~(phase_valid & (state != DONE) & (state != ERROR_SECOND));
   assign ahb_hresp     = (state == ERROR_FIRST) | (state == ERROR_SECOND);
 
 endmodule

@@ -6,6 +6,7 @@ module grc_intake #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         port_hold,
   input  logic         scan_enable,
 
   input  logic         lr_valid,
@@ -82,7 +83,7 @@ module grc_intake #(
   assign flush_next = flush & ~idle_sampled;
 
   // port handshake
-  assign accept       = lr_valid & ready_q;
+  assign accept       = lr_valid & lr_ready;
   assign push         = accept & ~flush;
   assign head_valid   = entry_valid[read_pointer];
   assign head_line_id = entry_line_id[read_pointer];
@@ -108,7 +109,7 @@ module grc_intake #(
     end
   end
 
-  assign lr_ready = ready_q;
+  assign lr_ready = ready_q & ~port_hold;
 
   // line buffer
   for (genvar entry = 0; entry < 2; entry++) begin : g_entry

@@ -7,6 +7,7 @@ module grc_list_store #(
 ) (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 port_hold,
   input  logic                 scan_enable,
 
   input  logic                 el_valid,
@@ -65,8 +66,8 @@ module grc_list_store #(
     end
   end
 
-  assign el_ready  = ready_q;
-  assign port_load = el_valid & ready_q;
+  assign el_ready  = ready_q & ~port_hold;
+  assign port_load = el_valid & el_ready;
 
   grc_clock_gate u_port_gate (
     .clk         (clk),

@@ -5,6 +5,7 @@ module grc_drain #(
 ) (
   input  logic                    clk,
   input  logic                    reset,
+  input  logic                    port_hold,
   input  logic                    scan_enable,
   input  logic                    drain_enable,
 
@@ -49,6 +50,7 @@ module grc_drain #(
   logic       held_last_pass;
 
   // output register
+  logic       beat_valid;
   logic       partial;
   logic       accept;
 
@@ -56,6 +58,9 @@ module grc_drain #(
   assign held_last_pass = held_pass == 1'(PASSES - 1);
   assign accept         = dr_valid & dr_ready;
   assign read_address   = row_address(current_vector, current_group, current_pass);
+
+  // the beat is not shown in the cycle before the core reset acts, so that none is taken at that edge
+  assign dr_valid = beat_valid & ~port_hold;
 
   // dr_ready is used as it arrives so that a beat moves every cycle. The next state is formed from
   // registers alone for dr_ready low and for dr_ready high, and kept as nets, so that dr_ready only
@@ -75,13 +80,13 @@ module grc_drain #(
     logic [3:0] held_group_next;
     logic       held_pass_next;
     logic [6:0] held_address_next;
-    logic       dr_valid_next;
+    logic       beat_valid_next;
     logic       partial_next;
     logic [2:0] dr_vector_id_next;
     logic [3:0] dr_group_next;
 
     // a cleared drain enable also stops the second pass of a half-loaded beat
-    assign output_load  = held_valid & drain_enable & (partial | ~dr_valid | 1'(ready));
+    assign output_load  = held_valid & drain_enable & (partial | ~beat_valid | 1'(ready));
     assign read_issue   = current_valid & (~held_valid | output_load);
     assign current_load = queue_valid & (~current_valid | (read_issue & current_last));
 
@@ -126,7 +131,7 @@ module grc_drain #(
 
     // output register
     always_comb begin
-      dr_valid_next     = (output_load & held_last_pass) | (dr_valid & ~1'(ready));
+      beat_valid_next   = (output_load & held_last_pass) | (beat_valid & ~1'(ready));
       partial_next      = partial;
       dr_vector_id_next = dr_vector_id;
       dr_group_next     = dr_group;
@@ -139,7 +144,7 @@ module grc_drain #(
 
     assign control_next = {current_valid_next, current_vector_next, current_group_next, current_pass_next,
                            held_valid_next, held_vector_next, held_group_next, held_pass_next,
-                           held_address_next, dr_valid_next, partial_next, dr_vector_id_next,
+                           held_address_next, beat_valid_next, partial_next, dr_vector_id_next,
                            dr_group_next};
   end
 
@@ -150,12 +155,12 @@ module grc_drain #(
     if (reset) begin
       {current_valid, current_vector, current_group, current_pass,
        held_valid, held_vector, held_group, held_pass, held_address,
-       dr_valid, partial, dr_vector_id, dr_group} <= 34'd0;
+       beat_valid, partial, dr_vector_id, dr_group} <= 34'd0;
     end else begin
       {current_valid, current_vector, current_group, current_pass,
        held_valid, held_vector, held_group, held_pass, held_address,
-       dr_valid, partial, dr_vector_id, dr_group} <= dr_ready ? g_ready[1].control_next
-                                                              : g_ready[0].control_next;
+       beat_valid, partial, dr_vector_id, dr_group} <= dr_ready ? g_ready[1].control_next
+                                                                : g_ready[0].control_next;
     end
   end
 

@@ -67,6 +67,7 @@ module choshi_grc #(
   // resets
   logic core_reset;
   logic fabric_reset;
+  logic port_hold;
 
   grc_reset_sync u_core_reset_sync (
     .clk       (clk),
@@ -81,6 +82,11 @@ module choshi_grc #(
     .test_mode (test_mode),
     .reset     (fabric_reset)
   );
+
+  // Held from the cycle in which the core reset is first asserted, so that ready and valid at the ports are
+  // already low at the edge at which it acts. In test mode the reset follows its pin and acts at the next
+  // edge, as before.
+  assign port_hold = core_reset & ~test_mode;
 
   // nets between units
   logic                          line_enable;
@@ -172,6 +178,7 @@ module choshi_grc #(
   ) u_intake (
     .clk                (clk),
     .reset              (core_reset),
+    .port_hold          (port_hold),
     .scan_enable        (scan_en),
     .lr_valid           (lr_valid),
     .lr_line_id         (lr_line_id),
@@ -211,6 +218,7 @@ module choshi_grc #(
   ) u_list_store (
     .clk                   (clk),
     .reset                 (core_reset),
+    .port_hold             (port_hold),
     .scan_enable           (scan_en),
     .el_valid              (el_valid),
     .el_line_id            (el_line_id),
@@ -355,6 +363,7 @@ module choshi_grc #(
   ) u_drain (
     .clk                (clk),
     .reset              (core_reset),
+    .port_hold          (port_hold),
     .scan_enable        (scan_en),
     .drain_enable       (drain_enable),
     .queue_valid        (queue_valid),
@@ -417,6 +426,7 @@ module choshi_grc #(
   grc_ahb_slave u_ahb_slave (
     .hclk            (hclk),
     .reset           (fabric_reset),
+    .reset_n         (hresetn),
     .core_reset      (core_reset),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr[7:2]),
