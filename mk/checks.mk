@@ -12,7 +12,7 @@ XCHECK_RTL     ?= rtl
 XCHECK_DIR     ?= $(CHECKS_DIR)/xcheck
 CHECK_THREADS  ?= 2
 
-.PHONY: check-floorplan check-gds check-vt check-faults check-views-faults
+.PHONY: check-floorplan check-gds check-vt check-faults check-views-faults xcheck-power-up
 
 OUTLINE_DEF    ?= $(BUILD)/pnr/4_scan_swap.def
 
@@ -53,10 +53,28 @@ $(XCHECK_FAULT_RTL): tests/cases/xcheck/unreset.sed $(wildcard rtl/*.sv rtl/mode
 	@if cmp -s rtl/grc_intake.sv $@/grc_intake.sv; then \
 	  echo "the unreset fault no longer applies to rtl/grc_intake.sv"; rm -rf $@; exit 1; fi
 
+# the register port alone on the bus from power-up, HREADY taken from HREADYOUT
+XCHECK_POWER_UP_DIR ?= $(CHECKS_DIR)/xcheck_power_up
+
+xcheck-power-up:
+	$(MAKE) --no-print-directory xcheck XCHECK_DIR=$(XCHECK_POWER_UP_DIR) XCHECK_ARGS=+power_up
+
+# RTL copy whose ahb_hreadyout lacks the reset pin's term and whose address phase holds while HREADY is low
+POWER_UP_FAULT_RTL := $(CHECKS_DIR)/faults/xcheck_power_up/rtl
+
+.PHONY: $(POWER_UP_FAULT_RTL)
+$(POWER_UP_FAULT_RTL): tests/cases/xcheck/unpinned_hreadyout.sed $(wildcard rtl/*.sv rtl/models/*.sv)
+	rm -rf $@
+	mkdir -p $(dir $@)
+	cp -r rtl $@
+	sed -i -f tests/cases/xcheck/unpinned_hreadyout.sed $@/grc_ahb_slave.sv
+	@if grep -Eq 'assign ahb_hreadyout .*~reset_n|reset && !phase_fresh' $@/grc_ahb_slave.sv; then \
+	  echo "the unpinned_hreadyout fault no longer applies to rtl/grc_ahb_slave.sv"; rm -rf $@; exit 1; fi
+
 FAULTS_DIR := $(CHECKS_DIR)/faults
 FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan/*.def))
 
-check-faults: $(XCHECK_FAULT_RTL)
+check-faults: $(XCHECK_FAULT_RTL) $(POWER_UP_FAULT_RTL)
 	@mkdir -p $(FAULTS_DIR)
 	@failed=0; total=0; \
 	python3 tests/faults/floorplan_cases.py --reference $(FAULTS_DIR)/floorplan_reference.def; \
@@ -70,7 +88,7 @@ check-faults: $(XCHECK_FAULT_RTL)
 	  scripts/expect_failure.sh floorplan/$$name $(FAULTS_DIR)/floorplan/$$name.log "^$$item +FAIL" \
 	    python3 scripts/check_floorplan.py $$case || failed=$$((failed + 1)); \
 	done; \
-	total=$$((total + 5)); \
+	total=$$((total + 6)); \
 	scripts/expect_failure.sh floorplan/settings-layers $(FAULTS_DIR)/floorplan/settings-layers.log "^settings +FAIL" \
 	  python3 scripts/check_floorplan.py $(FAULTS_DIR)/floorplan_reference.def --settings tests/cases/floorplan/settings-layers.tcl \
 	  || failed=$$((failed + 1)); \
@@ -80,6 +98,9 @@ check-faults: $(XCHECK_FAULT_RTL)
 	  python3 scripts/check_vt_share.py tests/cases/vt/slvt_share.v || failed=$$((failed + 1)); \
 	scripts/expect_failure.sh xcheck $(FAULTS_DIR)/xcheck.log "xcheck: FAIL, .*lr_ready" \
 	  $(MAKE) --no-print-directory xcheck XCHECK_RTL=$(XCHECK_FAULT_RTL) XCHECK_DIR=$(FAULTS_DIR)/xcheck/run \
+	  || failed=$$((failed + 1)); \
+	scripts/expect_failure.sh xcheck-power-up $(FAULTS_DIR)/xcheck_power_up.log "xcheck: FAIL, at power-up ahb_hreadyout not 1" \
+	  $(MAKE) --no-print-directory xcheck-power-up XCHECK_RTL=$(POWER_UP_FAULT_RTL) XCHECK_POWER_UP_DIR=$(FAULTS_DIR)/xcheck_power_up/run \
 	  || failed=$$((failed + 1)); \
 	scripts/expect_failure.sh scan-shift $(FAULTS_DIR)/scan-shift.log "scan_shift: FAIL" \
 	  $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=tests/cases/scan/clock_gate_test_enable.v SCAN_DIR=$(FAULTS_DIR)/scan \

@@ -68,9 +68,10 @@ module xcheck_tb #(
   always #(CORE_PERIOD_NS / 2) clk = ~clk;
   always #(FABRIC_PERIOD_NS / 2) hclk = ~hclk;
 
-  // single-slave fabric: HREADY follows HREADYOUT only in a data phase
+  // single-slave fabric: HREADY follows HREADYOUT only in a data phase, or from time zero in the power-up run
+  bit power_up = $test$plusargs("power_up");
   logic data_phase = 1'b0;
-  assign ahb_hready = data_phase ? ahb_hreadyout : 1'b1;
+  assign ahb_hready = (power_up || data_phase) ? ahb_hreadyout : 1'b1;
 
   // reset acts at the third edge after the pin falls
   int core_edges_in_reset = 0;
@@ -143,6 +144,7 @@ module xcheck_tb #(
   end
 
   logic [31:0] read_value;
+  logic transfer_response;
 
   task automatic ahb_transfer(input logic write, input logic [31:0] address, input logic [31:0] value);
     @(negedge hclk);
@@ -160,6 +162,7 @@ module xcheck_tb #(
       @(posedge hclk);
       if (ahb_hreadyout === 1'b1) begin
         transfers_done++;
+        transfer_response = ahb_hresp;
         if (!write) begin
           expect_known("ahb_hrdata", ahb_hrdata, $isunknown(ahb_hrdata));
           read_value = ahb_hrdata;
@@ -266,6 +269,10 @@ module xcheck_tb #(
     rst_n = 1'b1;
     @(negedge hclk);
     hresetn = 1'b1;
+    if (power_up) begin
+      power_up_run();
+      $finish;
+    end
     core_cycles(20);
 
     ahb_transfer(1'b0, 32'h00, 32'h0);
@@ -305,6 +312,80 @@ module xcheck_tb #(
              transfers_started);
     $finish;
   end
+
+  // power-up run
+  localparam int IDLE_CYCLES = 16;
+  int reset_edges = 0;
+  int idle_edges = 0;
+  int reset_misses = 0;
+  int idle_misses = 0;
+  int response_misses = 0;
+  string first_reset_miss = "";
+  string first_idle_miss = "";
+  string first_response_miss = "";
+
+  always @(posedge hclk) if (power_up) begin
+    if (hresetn !== 1'b1) begin
+      reset_edges++;
+      if (ahb_hreadyout !== 1'b1) begin
+        if (reset_misses == 0) first_reset_miss = $sformatf("%b at edge %0d", ahb_hreadyout, reset_edges);
+        if (reset_misses < REPORTS_PER_SIGNAL)
+          $error("xcheck: ahb_hreadyout %b at hclk edge %0d with hresetn low", ahb_hreadyout, reset_edges);
+        reset_misses++;
+      end
+    end else if (idle_edges < IDLE_CYCLES) begin
+      idle_edges++;
+      if (ahb_hreadyout !== 1'b1) begin
+        if (idle_misses == 0) first_idle_miss = $sformatf("%b at edge %0d", ahb_hreadyout, idle_edges);
+        if (idle_misses < REPORTS_PER_SIGNAL)
+          $error("xcheck: ahb_hreadyout %b at idle hclk edge %0d after hresetn rose", ahb_hreadyout, idle_edges);
+        idle_misses++;
+      end
+      if (ahb_hresp !== 1'b0) begin
+        if (response_misses == 0) first_response_miss = $sformatf("%b at edge %0d", ahb_hresp, idle_edges);
+        if (response_misses < REPORTS_PER_SIGNAL)
+          $error("xcheck: ahb_hresp %b at idle hclk edge %0d after hresetn rose", ahb_hresp, idle_edges);
+        response_misses++;
+      end
+    end
+  end
+
+  task automatic power_up_run();
+    string problems = "";
+    int done_before;
+
+    repeat (IDLE_CYCLES) @(posedge hclk);
+    done_before = transfers_done;
+    read_value = 'x;
+    transfer_response = 1'bx;
+    ahb_transfer(1'b0, 32'h00, 32'h0);
+
+    if (reset_misses != 0)
+      problems = {problems, $sformatf("; ahb_hreadyout not 1 at %0d of %0d hclk edges with hresetn low (first %s)",
+                                      reset_misses, reset_edges, first_reset_miss)};
+    if (idle_misses != 0)
+      problems = {problems, $sformatf("; ahb_hreadyout not 1 at %0d of %0d idle hclk edges after hresetn rose (first %s)",
+                                      idle_misses, idle_edges, first_idle_miss)};
+    if (response_misses != 0)
+      problems = {problems, $sformatf("; ahb_hresp not 0 at %0d of %0d idle hclk edges after hresetn rose (first %s)",
+                                      response_misses, idle_edges, first_response_miss)};
+    if (transfers_done == done_before)
+      problems = {problems, "; ID read not done in 400 hclk cycles"};
+    else if (transfer_response !== 1'b0)
+      problems = {problems, $sformatf("; ID read answered with ahb_hresp %b", transfer_response)};
+    else if ($isunknown(read_value))
+      problems = {problems, $sformatf("; ID read returned %h", read_value)};
+    if (unknowns != 0)
+      problems = {problems, $sformatf("; %0d unknown samples in %s", unknowns, names(reported))};
+
+    if (reset_edges < 8 || idle_edges != IDLE_CYCLES)
+      $error("xcheck: FAIL, power-up saw %0d hclk edges in reset and %0d idle ones", reset_edges, idle_edges);
+    else if (problems != "")
+      $error("xcheck: FAIL, at power-up%s", problems.substr(1, problems.len() - 1));
+    else
+      $display("xcheck: PASS, power-up with HREADY from HREADYOUT: ahb_hreadyout 1 at %0d hclk edges in reset and %0d idle ones, ahb_hresp 0, ID read %h with OKAY",
+               reset_edges, idle_edges, read_value);
+  endtask
 
   function automatic string names(int counts [string]);
     string result = "";
