@@ -316,14 +316,17 @@ Line response
 -------------
 
 A line is accepted at most once a cycle. ``lr_ready`` falls when the two-entry
-line buffer cannot take another line, which happens while the block replays
-a line with bank conflicts. The testbench must not depend on the exact cycle
-at which it falls. One line is accepted every cycle while the lines' elements
-fall in distinct banks and their lists are already stored.
+line buffer cannot take another line, which happens while the block replays a
+line with bank conflicts or while lines wait for their own list's write, so
+lines that come with their own lists are not taken at one a cycle. The
+testbench must not depend on the exact cycle at which it falls. One line is
+accepted every cycle while the lines' elements fall in distinct banks and
+their lists are already stored.
 
-A line is written only if its line ID has a valid list at the list read, one
-cycle after acceptance. A line accepted at the same edge as its own list
-waits one cycle for the list write and is then written normally.
+A line is written only if its line ID has a valid list at its list read, one
+cycle after acceptance unless the line waits in the line buffer. A line
+accepted at the same edge as its own list waits one cycle for the list write
+and is then written normally.
 
 Element list
 ------------
@@ -353,7 +356,10 @@ latency, the number of cycles from acceptance to ``lf_valid`` less one, is 5
 for a conflict-free line and must not exceed 6. Only lines whose list was
 valid at the list read give a credit, and credits come in the order in which
 the lines were accepted. The line's list-valid bit is cleared at the same
-edge, so a list for that line ID accepted at that edge or later is taken.
+edge, so a list for that line ID accepted at that edge or later is taken. A
+line that finds no valid list at its list read still takes one pass slot,
+which ``PASSES`` does not count, so a line queued behind it writes its last
+element one edge later than it otherwise would.
 
 ``vd_valid`` with ``vd_vector_id`` is high in the cycle after the edge that
 accepts group 15 of the vector. The vector is free from that edge, so a list
@@ -477,8 +483,13 @@ low from the edge after the write is performed in the core. A beat already
 valid on the drain port stays until it is accepted. The credits are not
 affected by ``CTRL``.
 
-``OCCUPANCY[15:12]`` does not count the vector that is being drained.
 ``OCCUPANCY[7:0]`` counts the list-valid bits that are set (0 to 128).
+``OCCUPANCY[15:12]`` does not count the vector that is being drained, that is,
+the one the drain has taken from the queue, also while the drain enable is
+clear. A vector enters the drain queue at the edge after the one at which it
+completes (the edge after its last write, or two edges after its closing list
+is accepted), so in one read ``OCCUPANCY[15:12]`` can lag ``OCCUPANCY[7:0]``
+by one edge.
 
 Error flags
 -----------
@@ -591,12 +602,14 @@ Where requests meet
    * - list for line ID *i* taken at edge *k*, line *i* accepted at edge *k*
      - The line waits one cycle for the list write and is written normally.
    * - line *i* accepted before its list
-     - The line is discarded with ``ERR[0]``. The list, when it comes, is
-       taken and stays valid until a line for *i* arrives.
+     - The line is discarded with ``ERR[0]``, unless its list is accepted
+       while the line still waits in the line buffer. The list, when it
+       comes, is taken and stays valid until a line for *i* arrives.
    * - list, not empty, for line ID *i* while *i* has a valid list
      - Dropped with ``ERR[1]``. Its records are not counted, the stored
        list of *i* is unchanged, and it still opens a free vector and
-       closes an open one with ``el_last``.
+       closes an open one with ``el_last``. A line of ID *i* whose list
+       read follows that list's acceptance waits one cycle.
    * - two lists for line ID *i* in consecutive cycles
      - The first is taken, the second is dropped with ``ERR[1]``.
    * - list for line ID *i* accepted at the edge of line *i*'s last write

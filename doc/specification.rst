@@ -141,7 +141,9 @@ meets the bound of six cycles.
 A line whose list-store read would fall on the edge at which the store writes
 the same entry waits one cycle in the line buffer, because a macro must never
 read and write one address in the same cycle. This happens only when a line
-is accepted at the same edge as its own list.
+is accepted at the same edge as its own list, or when a list, not empty, for
+its line ID was accepted at the edge before its list read, even one that is
+dropped.
 
 A line whose list-valid bit is clear at the list read is discarded with an
 error flag and returns no credit. A line that finds its list valid returns
@@ -150,7 +152,9 @@ is cleared at the same edge.
 
 The line buffer holds two lines. ``lr_ready`` comes straight from a
 flip-flop and falls when the buffer cannot take another line, which happens
-while the resolver replays a line with bank conflicts.
+while the resolver replays a line with bank conflicts or while lines wait for
+their own list's write, so lines that come with their own lists are not taken
+at one a cycle.
 
 Conflict resolver
 -----------------
@@ -163,7 +167,10 @@ whose busiest bank holds *P* records takes *P* passes, which load the pass
 registers at edges 3 to 2 + *P*. Its last element is written at edge 4 + *P*,
 and the last pass carries the last-pass flag. The next line's first pass
 follows in the cycle after the last pass of the line ahead, so lines whose
-elements fall in distinct banks are accepted at one a cycle.
+elements fall in distinct banks are accepted at one a cycle. A line that finds
+no valid list at its list read still takes one pass slot, which ``PASSES``
+does not count, so a line queued behind it writes its last element one edge
+later than it otherwise would.
 
 The pass registers carry everything the later stages need (row, offset and
 size per bank, and the line's vector ID, line ID and data), because the list
@@ -273,7 +280,7 @@ meets two rules sets both flags and counts twice.
      - Outcome
      - ``ERR`` bit
    * - line whose list is not valid at the list read
-     - discarded, no write, no credit, not counted in ``LINES``
+     - discarded, no write, no credit, counted in ``LINES``
      - 0
    * - list (not empty) for a line ID whose list is still valid
      - dropped, records not counted, no store write. It still acts on a
@@ -325,12 +332,13 @@ which is the first edge at which the registers load anything but their reset
 values.
 
 After the release edge the block is in the flush state, shown in
-``OCCUPANCY[24]``. In the flush state ``lr_ready`` is high and ``el_ready``
-is low. The input ``lr_idle`` is high while L2 and the return network hold
-no response for this core. It is first registered in a flip-flop that is
-reset with the core, and the flush ends at the first edge that finds this
-flip-flop at 1. Since the flip-flop still holds 0 when the release edge
-comes, the earliest end of the flush is the edge after the release edge.
+``OCCUPANCY[24]``. In the flush state ``lr_ready`` is high unless ``CTRL[0]``
+is clear, and ``el_ready`` is low. The input ``lr_idle`` is high while L2 and
+the return network hold no response for this core. It is first registered in a
+flip-flop that is reset with the core, and the flush ends at the first edge
+that finds this flip-flop at 1. Since the flip-flop still holds 0 when the
+release edge comes, the earliest end of the flush is the edge after the
+release edge.
 
 Every line accepted at an edge that finds the flush state set, including the
 edge that ends it, is discarded with no write, no credit and no error flag,
@@ -949,7 +957,7 @@ What stays
 Clocks and port budgets
 -----------------------
 
-Each core-port budget keeps its share of the period, rounded down to the
+Each core-port budget keeps its share of the period, rounded up to the
 picosecond. The line response port keeps 65% because the L2 return network's
 repeaters take that share of any period. The time left inside the block is
 the period less the budget and the 27 ps setup uncertainty.
@@ -980,7 +988,7 @@ the period less the budget and the 27 ps setup uncertainty.
      - 439 ps
    * - ``dr_*`` in and out
      - 450 ps
-     - 49.6%
+     - 49.5%
      - 413 ps
      - 393 ps
    * - ``lf_*``, ``vd_*`` out
@@ -990,7 +998,7 @@ the period less the budget and the 27 ps setup uncertainty.
      - 439 ps
    * - scan ports, ``rst_n``, ``hresetn`` in the functional mode
      - 450 ps
-     - 49.6%
+     - 49.5%
      - 413 ps
      - 393 ps
    * - ``ahb_*`` on ``hclk``
