@@ -135,8 +135,9 @@ from the mean arrival of ``hclk``, and every other port from that of
 ``dr_ready`` is used inside the block without a register, so it must reach
 the pin within its budget in each cycle, including the first cycle of a
 beat. ``lr_data`` and ``lr_line_id`` go straight into flip-flops beside their
-pins and ``lr_ready`` comes straight from one, because the L2 return
-network's repeaters use 65% of the period.
+pins and ``lr_ready`` comes from one (held low by the core reset's
+synchronizer), because the L2 return network's repeaters use 65% of the
+period.
 
 Resets
 ======
@@ -146,8 +147,9 @@ active low and asynchronous at the pins, and each is synchronized inside by
 two flip-flops on its clock. Each must be held low for at least 8 cycles
 of that clock with that clock running, since the synchronizer samples the
 pin and the flip-flops are reset synchronously. The core reset takes effect
-at the third ``clk`` edge after ``rst_n`` falls, and the ports behind it
-accept nothing from then until the reset ends.
+at the third ``clk`` edge after ``rst_n`` falls. ``lr_ready``, ``el_ready``
+and ``dr_valid`` are low from the cycle before that edge, so the line, list
+and drain ports accept nothing at that edge or after it until the reset ends.
 
 .. list-table::
    :header-rows: 1
@@ -191,14 +193,20 @@ stale line that arrives after the flush meets the new lists and is written
 into a new vector without a flag. ``lr_idle`` may stay high in normal
 operation, where the block ignores it.
 
-While ``hresetn`` is low the AHB-Lite bus must present idle transfers with
-HREADY high, as AHB-Lite requires of masters and interconnect during reset.
-An access whose data phase the reset interrupts then gets no response, though
-it may already have taken effect in the core, and it is not repeated. An
-access whose address phase comes in the few ``hclk`` cycles after
-``hresetn`` rises is held and performed once the internal reset has ended.
-While the core domain is in reset each access gets an ERROR response and has
-no effect, so software that resets the core alone must retry or wait.
+While ``hresetn`` is low the masters must present idle transfers, as AHB-Lite
+requires. AHB-Lite requires every slave to drive HREADYOUT high during reset,
+and this block drives ``ahb_hreadyout`` high from the fall of ``hresetn`` to
+its rise, whatever ``ahb_hready`` does. A bus that returns the block's own
+``ahb_hreadyout`` as ``ahb_hready`` (a single slave, or the multiplexor
+selecting this block) therefore needs nothing else. The pin holds
+``ahb_hreadyout`` high through logic, so it goes high at the fall of
+``hresetn`` and not at an ``hclk`` edge. An access whose data phase the reset
+interrupts ends with ``ahb_hreadyout`` high and no meaningful response, though
+it may already have taken effect in the core, and it is not performed after
+the reset. An access whose address phase comes in the few ``hclk`` cycles
+after ``hresetn`` rises is held and performed once the internal reset has
+ended. While the core domain is in reset each access gets an ERROR response
+and has no effect, so software that resets the core alone must retry or wait.
 
 Clocks
 ======

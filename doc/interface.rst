@@ -102,7 +102,7 @@ Each input is driven by BUFx4_ASAP7_75t_R and each output carries 5 fF.
      - out
      - south
      - clk
-     - 590 ps, from a flip-flop
+     - 590 ps, from a flip-flop held low by the core reset (see Handshakes)
    * - ``el_valid``
      - 1
      - in
@@ -276,7 +276,7 @@ Each input is driven by BUFx4_ASAP7_75t_R and each output carries 5 fF.
      - out
      - west
      - hclk
-     - 1.0 ns
+     - 1.0 ns, high while ``hresetn`` is low
    * - ``ahb_hrdata``
      - 32
      - out
@@ -297,13 +297,16 @@ Handshakes
 ==========
 
 A transfer on a valid and ready pair takes place at a rising edge of ``clk``
-at which both are high, and the edge is said to accept it. ``lr_ready`` and
-``el_ready`` come from flip-flops and never depend on ``lr_valid`` or
-``el_valid`` in the same cycle. The sender may change or drop its valid and
-data in any cycle, since only accepted transfers count.
+at which both are high, and the edge is said to accept it. ``lr_ready``,
+``el_ready`` and ``dr_valid`` come from flip-flops, held low by the core
+reset's synchronizer (a flip-flop on ``clk``) from the cycle before the core
+reset takes effect, so each is steady within a cycle and never depends on an
+input in the same cycle. The sender may change or drop its valid and data in
+any cycle, since only accepted transfers count.
 
 ``dr_valid``, once high, stays high with ``dr_data``, ``dr_elem_valid``,
-``dr_vector_id`` and ``dr_group`` unchanged until the beat is accepted.
+``dr_vector_id`` and ``dr_group`` unchanged until the beat is accepted or a
+core reset drops it (Resets seen at the ports).
 ``dr_ready`` is used without a register and may depend on ``dr_valid`` in the
 same cycle, within its budget. The drain sends a beat in each cycle in which
 ``dr_ready`` is high and a beat is available.
@@ -530,13 +533,14 @@ events are not counted.
 Access timing and responses
 ---------------------------
 
-The address phase is registered when ``ahb_hready`` is 1. ``ahb_hreadyout``
-is low from the cycle after a valid address phase until the access is done in
-the core and its acknowledge has returned, which takes fewer than 16 ``hclk``
-cycles. The read data is on ``ahb_hrdata`` in the cycle in which
-``ahb_hreadyout`` returns high after a read with an OKAY response. In every
-other cycle ``ahb_hrdata`` is undefined. A transfer that is not an access completes
-with no wait state. The response is OKAY, except for the accesses below.
+The address phase is registered when ``ahb_hready`` is 1. ``ahb_hreadyout`` is
+low from the cycle after a valid address phase until the access is done in the
+core and its acknowledge has returned, which takes fewer than 16 ``hclk``
+cycles, or until ``hresetn`` falls (Resets seen at the ports). The read data
+is on ``ahb_hrdata`` in the cycle in which ``ahb_hreadyout`` returns high
+after a read with an OKAY response. In every other cycle ``ahb_hrdata`` is
+undefined. A transfer that is not an access completes with no wait state. The
+response is OKAY, except for the accesses below.
 
 An access gets the two-cycle ERROR response when its address phase finds the
 core in reset (the core's internal reset, seen through a synchronizer in
@@ -564,11 +568,16 @@ change of its reset pin.
    * - Event
      - What the ports show
    * - ``rst_n`` falls
-     - At the third ``clk`` edge after the fall the core reset takes effect.
-       Each line, list and drain beat accepted at that edge or before it
-       and not yet finished is dropped and gets no credit. From that edge
-       ``lr_ready``, ``el_ready``, ``dr_valid``, ``lf_valid`` and
-       ``vd_valid`` are low and all registers hold their reset values.
+     - The core reset is asserted from the second ``clk`` edge after the
+       fall and takes effect at the third. From the cycle after the second
+       edge ``lr_ready``, ``el_ready`` and ``dr_valid`` are low, so no
+       line, list or drain beat is accepted at the third edge. Each line,
+       list and drain beat accepted at the second edge or before it and not
+       yet finished is dropped at the third edge and gets no credit. From
+       the third edge ``lr_ready``, ``el_ready``, ``dr_valid``, ``lf_valid``
+       and ``vd_valid`` are low and all registers hold their reset values.
+       With ``test_mode`` set the reset takes effect at the first edge after
+       the fall, and a transfer accepted at that edge is dropped as well.
    * - ``rst_n`` rises
      - The third ``clk`` edge after the rise is the release edge. From the
        cycle after it ``lr_ready`` is high and ``el_ready`` low (flush
@@ -580,15 +589,25 @@ change of its reset pin.
        that samples ``lr_idle`` high. From the cycle after it ``el_ready``
        is high and lines are written normally.
    * - ``hresetn`` falls
-     - At the third ``hclk`` edge after the fall the fabric reset takes
-       effect, and the AHB transfer state machine returns to idle. The core keeps
-       running, and an access that has reached it completes there with its
+     - ``ahb_hreadyout`` is high from the fall until ``hresetn`` rises,
+       whatever ``ahb_hready`` does, with ``test_mode`` set or not. At the
+       third ``hclk`` edge after the fall (with ``test_mode`` set, the
+       first) the fabric reset takes effect, and the AHB transfer state
+       machine returns to idle. An access in its data phase at the fall
+       ends on the bus with ``ahb_hreadyout`` high and is not performed
+       after the reset. Its read data and response are not meaningful, and
+       if its request has reached the core it completes there with its
        response lost. The line, list, drain and credit ports are not
-       affected.
+       affected. Masters must drive IDLE while ``hresetn`` is low, as
+       AHB-Lite requires. At power-up ``ahb_hreadyout`` is likewise high
+       while ``hresetn`` is low, whatever the registers power up with, and
+       with both resets applied no access is performed that a master did
+       not issue.
    * - ``hresetn`` rises
      - The fabric reset ends at the third ``hclk`` edge after the rise. An
-       address phase captured before that edge is held with
-       ``ahb_hreadyout`` low and performed once the reset has ended.
+       address phase taken at the first or second edge after the rise, while
+       the fabric reset is still asserted, is held with ``ahb_hreadyout``
+       low and performed once the reset has ended.
 
 Where requests meet
 ===================
@@ -685,10 +704,10 @@ Where requests meet
        reset, so no stale acknowledge from before the reset can complete
        it.
    * - AHB access in its data phase when ``hresetn`` falls
-     - With ``ahb_hready`` high during the reset, as AHB-Lite requires, the
-       captured phase is replaced by an idle one and the access is not
-       repeated. If ``ahb_hready`` stays low, ``ahb_hreadyout`` stays low
-       through the reset and the access is performed again after it.
+     - It ends on the bus with ``ahb_hreadyout`` high, whatever
+       ``ahb_hready`` does, and is not performed after the reset. Its read
+       data and response are not meaningful. If its request has reached the
+       core, it completes there and its response is lost.
 
 Requests to one address that the table does not name cannot meet. The line
 pipeline handles one line per pass in acceptance order, and the completion

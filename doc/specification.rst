@@ -150,11 +150,11 @@ error flag and returns no credit. A line that finds its list valid returns
 its line-free credit at its last write, and the list-valid bit of its line ID
 is cleared at the same edge.
 
-The line buffer holds two lines. ``lr_ready`` comes straight from a
-flip-flop and falls when the buffer cannot take another line, which happens
-while the resolver replays a line with bank conflicts or while lines wait for
-their own list's write, so lines that come with their own lists are not taken
-at one a cycle.
+The line buffer holds two lines. ``lr_ready`` comes from a flip-flop, which
+only the core reset's synchronizer can hold low (Core reset), and falls when
+the buffer cannot take another line, which happens while the resolver replays
+a line with bank conflicts or while lines wait for their own list's write, so
+lines that come with their own lists are not taken at one a cycle.
 
 Conflict resolver
 -----------------
@@ -255,14 +255,14 @@ Registers
 
 The AHB-Lite slave runs on ``hclk`` and passes each access to the register
 file in the core domain by a four-phase request and acknowledge through
-two-flop synchronizers. HREADYOUT stays low until the acknowledge returns.
-The address, write data and read data are held stable while the request
-stands, and register values are read in the core domain at that time. The
-fabric side raises a request only while the synchronized acknowledge is low,
-and the acknowledge synchronizer has no reset. The register map and the
-response rules are in the Interface Specification. From release 1.1 an
-access in IDLE whose ``phase_address`` is above the last register (0x28)
-goes to the ERROR states as an access in a core reset does, so it raises no
+two-flop synchronizers. HREADYOUT stays low until the acknowledge returns or
+``hresetn`` falls. The address, write data and read data are held stable while
+the request stands, and register values are read in the core domain at that
+time. The fabric side raises a request only while the synchronized acknowledge
+is low, and the acknowledge synchronizer has no reset. The register map and
+the response rules are in the Interface Specification. From release 1.1 an
+access in IDLE whose ``phase_address`` is above the last register (0x28) goes
+to the ERROR states as an access in a core reset does, so it raises no
 request.
 
 Error rules
@@ -315,17 +315,25 @@ cleared as well.
 Core reset
 ----------
 
-The synchronizer samples ``rst_n``, so the internal core reset takes effect
-at the third ``clk`` edge after ``rst_n`` falls. At that edge all registers
-take their reset values. Everything in flight is dropped, including transfers
-accepted at that edge or before it: lines in the buffer and the pipeline,
-lists not yet written, list-valid bits, vector states and counts, bitmaps,
-the drain queue and the beat on the drain port. No credit is sent for any of
-them. The register file returns to its reset values. The macros keep their
-contents, which are unreachable because no list-valid bit or bitmap bit
-survives.
+The synchronizer samples ``rst_n``, so the internal core reset is asserted
+from the second ``clk`` edge after ``rst_n`` falls and takes effect at the
+third. From the cycle in which it is first asserted, ``lr_ready``,
+``el_ready`` and ``dr_valid`` are low, so no line, list or drain beat is
+accepted at the third edge. Each of the three comes from flip-flops and is
+held low by the synchronizer's second stage, a flip-flop on ``clk``, so it is
+steady within a cycle and never depends on an input in the same cycle.
 
-From that edge until the internal reset ends, ``lr_ready``, ``el_ready``,
+At the third edge all registers take their reset values. Everything in
+flight is dropped, including transfers accepted at the second edge or before
+it: lines in the buffer and the pipeline, lists not yet written, list-valid
+bits, vector states and counts, bitmaps, the drain queue and the beat on the
+drain port. No credit is sent for any of them. The register file returns to
+its reset values. The macros keep their contents, which are unreachable
+because no list-valid bit or bitmap bit survives. With ``test_mode`` set the
+reset follows its pin and takes effect at the first ``clk`` edge after the
+fall, and a transfer accepted at that edge is dropped as well.
+
+From the third edge until the internal reset ends, ``lr_ready``, ``el_ready``,
 ``dr_valid``, ``lf_valid`` and ``vd_valid`` are low. The internal reset ends
 likewise at the third ``clk`` edge after ``rst_n`` rises (the release edge),
 which is the first edge at which the registers load anything but their reset
@@ -354,20 +362,31 @@ Fabric reset
 ------------
 
 The internal fabric reset takes effect and ends at the third ``hclk`` edge
-after ``hresetn`` falls and rises. It resets the AHB transfer state machine
-and the request, and leaves the core running. An access that had already
-reached the core completes there, and its response is lost.
+after ``hresetn`` falls and rises (with ``test_mode`` set it follows the
+pin). It returns the AHB transfer state machine to idle, resets the request
+and leaves the core running. An access that had already reached the core
+completes there, and its response is lost.
 
-The address-phase registers (valid, address, write and size) have no reset.
-They load whenever ``ahb_hready`` is 1, with valid set to ``ahb_hsel`` and
-``ahb_htrans[1]``. HREADYOUT is low while a captured phase is valid and not
-yet done. While the internal fabric reset is asserted the transfer state
-machine stays idle, so an address phase captured in the cycles after
-``hresetn`` rises, before the internal reset ends, keeps HREADYOUT low until
-the reset ends and is then performed. The acknowledge synchronizer has no
-reset, and the ``hclk`` copy of the core's reset state has none either, so
-the first access after a fabric reset sees neither a stale acknowledge nor a
-stale core reset.
+HREADYOUT is forced high by ``hresetn`` itself from the fall of the pin to its
+rise, whatever ``ahb_hready`` does and whatever the registers hold, in the
+functional and test modes alike and at power-up. An access in its data phase
+when ``hresetn`` falls therefore ends on the bus with HREADYOUT high, and its
+read data and response are not meaningful.
+
+The address and write registers of the address phase have no reset. They load
+whenever ``ahb_hready`` is 1, and so does the valid bit, with ``ahb_hsel`` and
+``ahb_htrans[1]``, beside a flag that marks a phase captured while the
+internal fabric reset is asserted. HREADYOUT is low while ``hresetn`` is high
+and a captured phase is valid and not yet done. Once the internal reset takes
+effect it clears the valid bit of a phase captured before it, also while
+``ahb_hready`` is low, so an access cut by the reset is not performed after
+it. A phase captured while the internal reset is asserted is kept, and the
+transfer state machine stays idle until the reset ends, so an address phase
+captured at the first or second ``hclk`` edge after ``hresetn`` rises keeps
+HREADYOUT low until the reset ends and is then performed. The acknowledge
+synchronizer has no reset, and the ``hclk`` copy of the core's reset state has
+none either, so the first access after a fabric reset sees neither a stale
+acknowledge nor a stale core reset.
 
 Register access during a core reset
 -----------------------------------
@@ -798,7 +817,7 @@ which the available time below must also cover.
      - 909 - 590 - 27 - *t*\ :sub:`su`
      - about 250 ps left for the wire from the pin, so the flip-flops sit
        beside their pins
-   * - ``lr_ready`` from its flip-flop
+   * - ``lr_ready`` from its flip-flop and the core reset's synchronizer
      - 909 - 590 - 27 = 292 ps
      - about 145 ps
    * - element-list inputs to the port register
@@ -1013,22 +1032,23 @@ The crossing bound is one period of ``clk``. The grade's constraints are in
 Reset pins
 ----------
 
-``rst_n`` and ``hresetn`` are asynchronous at the pins, and while
-``test_mode`` is 0 each reaches only the first stage of its synchronizer. The
-reset takes effect at the third edge of its clock after the pin falls (Core
-reset above) when the fall arrives within the pin's budget, 413 ps after the
-mean clock arrival. The first stage must then take the fall at the next edge,
-so the path from the pin to that stage needs what a synchronous input on the
-same budget needs: one period less the budget, the uncertainty and the
-setup time, with the clock latencies at both ends counted (393 ps at 833 ps
-for ``rst_n``, before the setup time). A fall that comes later is taken one
-edge later, which the synchronizer allows, so no hold is checked. The grade
-bounds each pin by one ``set_max_delay`` of one period to its first stage,
-with clock latencies counted, and cuts its hold. Release 1.x's constraints
-keep ``set_max_delay -ignore_clock_latency`` of one period from each pin,
-which drops the capture latency but keeps the reference register's, so
-those bounds are tighter than the pins need (Not checked, in the
-Integration Notes).
+``rst_n`` and ``hresetn`` are asynchronous at the pins. While ``test_mode`` is
+0, ``rst_n`` reaches only the first stage of its synchronizer, and ``hresetn``
+reaches the first stage of its own and the gate that holds ``ahb_hreadyout``
+high (Fabric reset above). The reset takes effect at the third edge of its
+clock after the pin falls (Core reset above) when the fall arrives within the
+pin's budget, 413 ps after the mean clock arrival. The first stage must then
+take the fall at the next edge, so the path from the pin to that stage needs
+what a synchronous input on the same budget needs: one period less the budget,
+the uncertainty and the setup time, with the clock latencies at both ends
+counted (393 ps at 833 ps for ``rst_n``, before the setup time). A fall that
+comes later is taken one edge later, which the synchronizer allows, so no hold
+is checked. The grade bounds each pin by one ``set_max_delay`` of one period
+to its first stage, with clock latencies counted, and cuts its hold. Release
+1.x's constraints keep ``set_max_delay -ignore_clock_latency`` of one period
+from each pin, which drops the capture latency but keeps the reference
+register's, so those bounds are tighter than the pins need (Not checked, in
+the Integration Notes).
 
 Changes to the RTL
 ------------------
