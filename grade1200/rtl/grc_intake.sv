@@ -83,7 +83,7 @@ module grc_intake #(
   assign flush_next = flush & ~idle_sampled;
 
   // port handshake
-  assign accept       = lr_valid & lr_ready;
+  assign accept       = lr_valid & ready_q;
   assign push         = accept & ~flush;
   assign head_valid   = entry_valid[read_pointer];
   assign head_line_id = entry_line_id[read_pointer];
@@ -109,6 +109,8 @@ module grc_intake #(
     end
   end
 
+  // The line buffer's gates take ready_q, since lr_valid reaches them late in its budget. While port_hold is
+  // high the core reset acts at the next edge and clears whatever they load.
   assign lr_ready = ready_q & ~port_hold;
 
   // line buffer
