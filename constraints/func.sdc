@@ -56,8 +56,9 @@ set_input_delay {*}$core -max 450 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$fabric -max 450 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
-# rst_n and hresetn are asynchronous at the pins and, while test_mode is 0, reach only the first stage of their
-# reset synchronizers: bound the wire to one period of the sampling clock and check no hold.
+# rst_n and hresetn are asynchronous at the pins. While test_mode is 0, rst_n reaches only the first stage of its
+# reset synchronizer, and hresetn that stage and ahb_hreadyout, which it holds high through logic. Bound each
+# path to one period of the sampling clock and check no hold.
 set_max_delay -ignore_clock_latency 909 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 2500 -from [get_ports hresetn]

@@ -57,9 +57,11 @@ set_input_delay {*}$core -max 450 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$fabric -max 450 [get_ports hresetn]
 set_input_delay {*}$fabric -min 0 [get_ports hresetn]
+# rst_n and hresetn are asynchronous at the pins and, while test_mode is 0, reach the first stage of their
 # reset synchronizers. A fall that comes within the pin's budget must be taken at the next edge, so the path
 # is bounded to one period with both clock latencies counted, as a synchronous input is timed. No hold is
-# checked, since a fall that misses an edge is taken one edge later.
+# checked, since a fall that misses an edge is taken one edge later. hresetn also holds ahb_hreadyout high
+# through logic, a path timed as a fabric input to a fabric output within their budgets.
 set_max_delay 909 -from [get_ports rst_n] -to [get_pins u_core_reset_sync.stage_first*/D]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 2500 -from [get_ports hresetn] -to [get_pins u_fabric_reset_sync.stage_first*/D]
