@@ -29,6 +29,9 @@ set sdc_file constraints/func.sdc
 set site asap7sc7p5t
 set utilization 0.46
 set aspect_ratio 1.5
+# The outline was fixed at RTL freeze by 46% of that netlist: core 192.888 x 129.060 um, die 197.208 x 133.380 um.
+# Later RTL keeps it, so rows, macro positions, bands and pins stay where they are.
+set fixed_core {192.888 129.060}
 set core_margin 2.16
 set drain_band 14.04
 set list_macro_lift 8.64

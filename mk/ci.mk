@@ -1,16 +1,17 @@
-# continuous integration steps, in six lanes that run side by side: the sign-off checks of release 1.x's
-# sources, the flow through global placement with the project's checks, the speed grade's sign-off checks
-# with its flow through placement and its floorplan check, the same for the 12-bank derivative, and for
-# its release 3.1 with spare cells, with release 3.2's patched bench, its planted faults and the ECO stage's
-# checks of planted change tables on 3.1's placed database, and for release 3.3 with its clock bench, gate
-# check, path classes and the equivalence proof of its synthesis
-CI_SIGNOFF_STEPS ?= signoff-function signoff-eco1-function
+# continuous integration steps, in six lanes that run side by side: release 1.2's sign-off checks with its
+# flow through global placement, the equivalence proof of that netlist, its early check and floorplan check;
+# the flow of the 16-bank RTL without release 1.1's patch through global placement with the project's checks;
+# the speed grade's sign-off checks with its flow through placement and its floorplan check; the same for the
+# 12-bank derivative; for its release 3.1 with spare cells, with release 3.2's patched bench and its planted
+# faults; and for release 3.4 with its clock bench, gate check, path classes and the equivalence proof of its
+# synthesis
+CI_SIGNOFF_STEPS ?= signoff-function signoff-eco1-function eco1-equiv eco1-early eco1-check-floorplan
 CI_FLOW_STEPS    ?= gplace equiv-placed early check-floorplan xcheck xcheck-power-up check-faults check-flow-faults
 CI_GRADE_STEPS   ?= signoff-1200-function g1200-benches g1200-bench-faults g1200-gate-check g1200-gate-check-faults g1200-check-floorplan
 CI_B12_STEPS     ?= signoff-b12-function b12-bench b12-bench-16 b12-drain-enable b12-bench-fault b12-check-faults \
                     b12-xcheck-refused b12-check-floorplan b12-early
 CI_B12S_STEPS    ?= signoff-b12-spares-function b12-spares-bench b12-spares-check-floorplan b12-spares-check-faults \
-                    b12-spares-early b12-eco1-bench b12-eco1-bench-fault b12-eco1-apply-faults-placed
+                    b12-spares-early b12-eco1-bench b12-eco1-bench-fault
 CI_B12G_STEPS    ?= signoff-b12-gated-function b12-gated-bench b12-gated-bench-fault b12-gated-clock-bench \
                     b12-gated-clock-faults b12-gated-duties b12-gated-gate-check b12-gated-gate-check-faults \
                     b12-gated-equiv b12-gated-check-floorplan b12-gated-check-faults b12-gated-classes-placed \

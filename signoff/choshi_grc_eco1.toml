@@ -10,36 +10,19 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# the ECO's layout, and the synthesis of the patched RTL that its netlist is proved equal to
+# release 1.2's layout, and the synthesis of the patched RTL that its netlist is proved equal to
 [files]
 synth = "build/eco1/synth/choshi_grc.synth.v"
 def = "build/eco1/final/choshi_grc.def"
 gds = "build/eco1/final/choshi_grc.gds"
 
-# Release 1.0's final layout, as make rebuilds it. Its DEF is read, since the database's schema is newer
-# than sign-off's reader. The fill that gives way to the new cells needs no except, because the placement
-# item leaves fill and decap cells out.
+# Release 1.0's flow on the same RTL without release 1.1's patch, as make rebuilds it (its DEF, since the
+# database's schema is newer than sign-off's reader). Release 1.2 is laid out anew on release 1.0's
+# interface: the same ports, pins, pin order and outline.
 [frozen]
 start = "build/final/choshi_grc.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 changes the register port's logic only: no port, pin, cell place or clock-tree cell may change"
-
-# The plan: eight logic cells (offset decode 2, refusal 3, next state of state[0], state[1] and request 3),
-# no fill added since each cell takes a run of fill of its own width, and no repair cell, since the
-# changed paths keep over 1.9 ns of setup and 20 ps of hold. The rerouted nets are the eight new ones and
-# the thirteen that gain or lose a pin: six address bits, phase_valid, state[0], the IDLE-or-WAIT term,
-# request, and the three old next-state nets.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 8
-
-[[goal]]
-figure = "nets_rerouted"
-max = 21
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 keeps release 1.0's interface, pin shapes, pin order and outline; the cells and wires inside change"
 
 # the new test must catch the patched copy losing the refusal
 [[fault]]
