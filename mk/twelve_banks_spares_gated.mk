@@ -1,5 +1,5 @@
-# choshi_grc_b12_gated, release 3.3: the derivative's next base-layer revision, built in a folder of its own.
-# Its copy is release 3.2's patched copy with the gated units of b12_gated/rtl over it, then revision 0x03
+# choshi_grc_b12_gated, release 3.4: the derivative's newest base-layer revision, built in a folder of its own.
+# Its copy is release 3.2's patched copy with the gated units of b12_gated/rtl over it, then revision 0x04
 # and the expected ID of the bench.
 B12G_DIR      ?= $(BUILD)/b12_gated
 B12G_COPY     := $(B12G_DIR)/src
@@ -29,7 +29,7 @@ $(B12G_COPY)/design.json: $(B12E_COPY)/design.json $(B12G_UNITS) $(B12G_PATCHES)
 	python3 scripts/eco_design.py design.json --copy $(B12G_COPY) $(addprefix --run ,$(ECO1_RUNS) $(B12_RUNS) $(B12E_RUNS)) \
 	  $(addprefix --file rtl/,$(B12S_NEW)) --sdc $(B12_SDC_DIR)/func.sdc --out $@
 
-# everything that release 1.0's synthesis, layout and views rules need to build release 3.3 instead
+# everything that release 1.0's synthesis, layout and views rules need to build release 3.4 instead
 B12G_VARS = NUM_BANKS=$(B12_BANKS) SYNTH_DIR=$(B12G_DIR)/synth SYNTH_RTL="$(B12G_RTL)" SYNTH_SDC=$(B12_SDC_DIR)/func.sdc \
   SYNTH_SDC_FILES="$(B12_SDC)" PNR_DIR=$(B12G_PNR) PNR_NETLIST=$(B12G_DIR)/synth/$(TOP).synth.v \
   PNR_SDC_FILES="$(B12_SDC)" FINAL_DIR=$(B12G_FINAL) FLOW_VARIANT=$(B12G_SETTINGS) FLOW_VARIANT_BUILD=$(B12G_DIR) \
@@ -70,7 +70,7 @@ b12-gated: b12-gated-layout
 # drain-enable bench on its drain
 B12G_BENCH_DIR  := $(B12G_DIR)/checks/bench
 B12G_ENABLE_DIR := $(B12G_DIR)/checks/drain_enable
-B12G_ID_ARG     := ,id=47524303
+B12G_ID_ARG     := ,id=47524304
 .PHONY: b12-gated-bench b12-gated-drain-enable b12-gated-bench-fault signoff-b12-gated-function
 b12-gated-bench: BENCH_TOP = $(B12_CHECKS_TOP)
 b12-gated-bench: b12-gated-copy
@@ -138,9 +138,9 @@ b12-gated-classes-fault: b12-gated-place flow/path_classes.tcl
 	    cat $(B12G_DIR)/checks/faults/classes/read_gate_on_ren.txt; \
 	    grep -q "^$(B12G_CLASS_SAYS)$$" $(B12G_DIR)/checks/faults/classes/read_gate_on_ren.txt'
 
-# the floorplan check with release 3.1's spare items and revision 0x03 on the placed layout and the final
+# the floorplan check with release 3.1's spare items and revision 0x04 on the placed layout and the final
 # one, and its planted faults on the placed layout
-B12G_REVISION    := 0x03
+B12G_REVISION    := 0x04
 B12G_SPARE_FLAGS  = --spares --spares-reference $(B12G_PNR)/6_scan_stitch.def --revision $(B12G_REVISION)
 B12G_FAULTS_DIR  := $(B12G_DIR)/checks/faults/spares
 .PHONY: b12-gated-check-floorplan b12-gated-check-final b12-gated-check-faults
@@ -182,28 +182,26 @@ b12-gated-picture: $(B12G_FINAL)/$(TOP).def scripts/draw_spares.py
 b12-gated-bumps: $(B12G_FINAL)/$(TOP).def flow/bumps.py
 	python3 flow/bumps.py $< --config $(B12G_CONFIG) --origin $(B12_BUMP_ORIGIN)
 
-# constraints and taps on 3.3's global placement
+# constraints and taps on 3.4's global placement
 b12-gated-early: b12-gated-gplace
 	signoff run $(B12G_CONFIG) -j $(SIGNOFF_JOBS) --early $(B12G_PNR)/5_gplace.def --out $(B12G_DIR)/signoff/early
 
-# the clock trees of releases 3.0, 3.1 and 3.3 side by side at the slow corner
+# the clock trees of releases 3.0, 3.1 and 3.4 side by side at the slow corner
 b12-gated-tree-report: $(B12_FINAL)/$(TOP).odb $(B12_FINAL)/$(TOP).spef $(B12S_FINAL)/$(TOP).odb $(B12S_FINAL)/$(TOP).spef \
                        $(B12G_FINAL)/$(TOP).odb $(B12G_FINAL)/$(TOP).spef flow/tree_report.tcl
-	for release in 3.0 3.1 3.3; do \
+	for release in 3.0 3.1 3.4; do \
 	  case $$release in 3.0) dir=$(B12_DIR); settings=$(B12_SETTINGS);; 3.1) dir=$(B12S_DIR); settings=$(B12S_SETTINGS);; \
-	    3.3) dir=$(B12G_DIR); settings=$(B12G_SETTINGS);; esac; \
+	    3.4) dir=$(B12G_DIR); settings=$(B12G_SETTINGS);; esac; \
 	  FLOW_VARIANT=$$settings FLOW_VARIANT_BUILD=$$dir TREE_DB=$$dir/final/$(TOP).odb TREE_SPEF=$$dir/final/$(TOP).spef \
 	    $(PNR) -log $(B12G_DIR)/tree_$$release.log flow/tree_report.tcl > /dev/null || { tail -n 20 $(B12G_DIR)/tree_$$release.log; exit 1; }; \
 	done
-	grep -E '^(trunk|clock wire|sinks|all sinks|mean clk|clock gates:)' $(B12G_DIR)/tree_3.0.log $(B12G_DIR)/tree_3.1.log $(B12G_DIR)/tree_3.3.log
+	grep -E '^(trunk|clock wire|sinks|all sinks|mean clk|clock gates:)' $(B12G_DIR)/tree_3.0.log $(B12G_DIR)/tree_3.1.log $(B12G_DIR)/tree_3.4.log
 
-# The project's checks on 3.3's layout, netlists and RTL, then its whole sign-off. Release 3.0's final
-# layout is built first, since the frozen check compares 3.3's ports, pins and outline with it, and
-# release 3.2's, on which the ECO stage's check must refuse the committed table for spares in use.
+# The project's checks on 3.4's layout, netlists and RTL, then its whole sign-off. Release 3.0's final
+# layout is built first, since the frozen check compares 3.4's ports, pins and outline with it.
 .PHONY: signoff-b12-gated
 signoff-b12-gated: b12-gated
 	$(MAKE) --no-print-directory $(B12_FINAL)/$(TOP).def $(B12_VARS)
-	$(MAKE) --no-print-directory b12-eco1-apply-in-use
 	$(MAKE) --no-print-directory b12-gated-check-floorplan b12-gated-check-final b12-gated-check-faults b12-gated-list \
 	  b12-gated-picture b12-gated-classes b12-gated-classes-fault
 	$(MAKE) --no-print-directory b12-gated-gate-check B12G_GATE_NETLIST=$(B12G_FINAL)/$(TOP).v

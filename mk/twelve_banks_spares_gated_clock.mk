@@ -1,4 +1,4 @@
-# release 3.3's clock bench: the gated copy under its bench, with every macro clock pin judged at every clk
+# the gated derivative's clock bench: the gated copy under its bench, with every macro clock pin judged at every clk
 # edge against its port enable, its clock enable and scan_en. The last run holds scan_en high for 400 edges
 # and ends there.
 B12G_CLOCK_TOP   := macro_clock_tb

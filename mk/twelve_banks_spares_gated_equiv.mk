@@ -1,4 +1,4 @@
-# Release 3.3 against its RTL. At 12 banks the five-entry vector arrays are read with three-bit IDs, and the
+# The gated derivative against its RTL. At 12 banks the five-entry vector arrays are read with three-bit IDs, and the
 # RTL leaves those reads x. The proof has to take them as any value, or it must match every value also in
 # states that no reset leads to, and it ends undecided.
 .PHONY: b12-gated-equiv

@@ -1,4 +1,4 @@
-# release 3.3's register-file clocks: the 2.1 rules, and the staging read gates open on the drain's read
+# the gated derivative's register-file clocks: the 2.1 rules, and the staging read gates open on the drain's read
 # clock enable, every gate's SE on scan_en and its CLK on the tree of clk. B12G_GATE_NETLIST can name
 # the final netlist instead.
 B12G_GATE_SYNTH       = $(B12G_DIR)/synth/$(TOP).synth.v
