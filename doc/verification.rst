@@ -37,15 +37,19 @@ Runs
      - Each error of the outcome table, each followed by traffic that must
        complete, with ``ERR`` and ``ERR_COUNT`` checked and cleared.
    * - ``test=core_reset``
-     - Core reset in mid-traffic, ports held low from the reset edge, AHB
-       ERROR during the reset, stale lines flushed until ``lr_idle``, a
+     - Core reset in mid-traffic, ``lr_ready``, ``el_ready`` and
+       ``dr_valid`` low from the cycle before the edge at which the reset
+       acts and every port low from that edge, AHB ERROR during the reset, stale lines flushed until ``lr_idle``, a
        transfer in the first cycle after the reset ends, a vector that
        reuses the old IDs.
    * - ``test=fabric_reset`` (seed 4)
      - Fabric reset in mid-access with the core running, a read one to four
        edges after ``hresetn`` rises checked for its own data, a write whose
        address phase falls on the first edge after the rise, and a fabric
-       reset in test mode during a data phase.
+       reset during a data phase in test mode and in the functional mode with
+       the bus returning ``ahb_hreadyout`` as ``ahb_hready``: HREADYOUT must
+       be high while ``hresetn`` is low (from the third edge in the
+       functional mode) and the cut access must not be taken up after it.
    * - ``test=registers``
      - Reset values, every access type of every register, unmapped
        addresses, the port enables of ``CTRL``, ERROR during the core reset.
@@ -105,6 +109,10 @@ check (make target)          what it holds
                              placed design
 ``xcheck``                   no control output unknown after reset, in a
                              four-state simulation of the RTL
+``xcheck-power-up``          the register port from power-up with HREADY taken
+                             from HREADYOUT: HREADYOUT 1 at every edge with
+                             ``hresetn`` low and 16 idle edges after it, HRESP
+                             0, then a read of ``ID`` with OKAY and known data
 ``scan-shift``               every chain of the final netlist shifts, with its
                              length and inversion, in shift mode at 10 ns
 ``check-vt``                 SLVT share of the final netlist
@@ -775,7 +783,9 @@ yet to the RTL itself.
 Release 3.2 (on the layout)
 ---------------------------
 
-On release 3.2's layout (the clean-checkout sign-off run of commit 1aa0cb0):
+On release 3.2's layout (the clean-checkout sign-off run of commit 1aa0cb0).
+The ECO stage and the targets named here run at that commit, since later
+layouts no longer start from release 3.1's database:
 
 * sign-off's gate simulation of the final netlist under 3.2's locked bench
   (24 of 24 items) and its bench, coverage and mutant checks on the patched
@@ -792,8 +802,7 @@ On release 3.2's layout (the clean-checkout sign-off run of commit 1aa0cb0):
   synthesis of the patched RTL;
 * the planted tables of ``tests/cases/b12_eco1_table``: seven fail the ECO
   stage's checks on 3.1's final database with the message each names
-  (``make b12-eco1-apply-faults``; CI runs the same on 3.1's placed
-  database), one fails the floorplan check on 3.2's final layout (``make
+  (``make b12-eco1-apply-faults``), one fails the floorplan check on 3.2's final layout (``make
   b12-eco1-check-table-faults``) and one the draft's equivalence (``make
   b12-eco1-equiv-faults``: NOT-EQUIVALENT);
 * the mask comparison with its planted M7 shape (``make
