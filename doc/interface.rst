@@ -760,9 +760,10 @@ are release 1.x's. The latency from a vector's completion to its first beat
 is not specified, and in this grade it is one cycle shorter than in release
 1.x. A beat is loaded when it is shown, from the output register or straight
 from the staging macros, and at 16 banks the drain outputs hold their values
-while ``dr_valid`` is low, as in release 1.x. At the edge at which a core
-reset takes effect they may change, since the pins then show the macros'
-last read data.
+while ``dr_valid`` is low, as in release 1.x. In the cycle in which a core
+reset is first asserted, with ``dr_valid`` held low, and at the edge at
+which it takes effect they may change, since the pins then show what the
+drain last loaded or the macros' last read data.
 
 Release 2.1 of the grade gates the clock of each register-file port by that
 port's enable inside the block. Nothing changes at the pins: every port,

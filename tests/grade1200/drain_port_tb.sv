@@ -205,8 +205,9 @@ module drain_port_check (
     effect = low_edges == 3 || (test_mode === 1'b1 && low_edges == 1);
 
     // Each sample shows the state left by the edge before it. The edge at which the core reset takes
-    // effect may change every output.
-    checked = armed && sampled && !previous_effect;
+    // effect may change every output, and in the functional mode so may the edge before it, after which
+    // dr_valid is held low while the pins show what the drain loaded.
+    checked = armed && sampled && !previous_effect && !(effect && test_mode !== 1'b1);
     taken = previous_valid === 1'b1 && previous_ready === 1'b1;
     new_beat = dr_valid === 1'b1 && (previous_valid !== 1'b1 || taken);
     changed = dr_data !== previous_data || dr_elem_valid !== previous_elem_valid
