@@ -137,9 +137,9 @@ CASES = {
     "spare_reach-strip": lambda lines: remove_cells(remove_cells(lines, "spare_30_"), "spare_31_"),
     "spare_ties-reconnected": lambda lines: move_member(lines, member("spare_10_nand2_a", "A"), logic_net(lines)),
     "spare_ties-unfixed": lambda lines: set_status(lines, "spare_12_inv_x1", "PLACED"),
-    # bit 2 reads low in every revision so far (0x01 to 0x03)
-    "revision-net-moved": lambda lines: readers_onto(lines, member("u_csr.u_revision.g_bit[2].u_low", "L"),
-                                                     member("u_csr.u_revision.g_bit[2].u_high", "H")),
+    # bit 3 reads low in every revision so far (0x01 to 0x04)
+    "revision-net-moved": lambda lines: readers_onto(lines, member("u_csr.u_revision.g_bit[3].u_low", "L"),
+                                                     member("u_csr.u_revision.g_bit[3].u_high", "H")),
     "revision-removed": lambda lines: remove_cells(lines, "u_csr.u_revision.g_bit[4].u_high"),
 }
 
