@@ -862,9 +862,10 @@ Release 1.1 functional ECO
 
 Release 1.1 refuses an access to an offset that holds no register with the
 ERROR response. Release 1.0 had been handed off, so the change is made as a
-functional ECO on release 1.0's routed database. Release 1.0's RTL, bench and
-layout scripts stay as they are, and ``make signoff`` still rebuilds and
-signs off release 1.0.
+functional ECO on release 1.0's routed database. Release 1.0's bench and
+layout scripts stay as they are. The ECO's stage runs at release 1.1's
+sign-off commit d098989, since release 1.2 lays the patched copy out anew
+(Reset entry at the ports, releases 1.2, 2.2 and 3.4).
 
 Patches
 -------
@@ -2392,3 +2393,51 @@ final DEFs of releases 3.0, 3.1 and 3.2 unchanged (run record of release
    * - mean ``clk`` arrival at SS
      - 288.3 ps
      - 313.6 ps
+
+Reset entry at the ports (releases 1.2, 2.2 and 3.4)
+=====================================================
+
+Releases 1.2, 2.2 and 3.4 are the current releases of the block, the speed
+grade and the derivative. Each is its predecessor (1.1, 2.1 and 3.3) with
+the port behaviour at a reset that the Interface Specification (Resets seen
+at the ports) gives. No other function changes.
+
+Design
+------
+
+The core reset's synchronizer keeps two stages, and its first stage feeds
+only its second. In the functional mode ``port_hold`` is the second stage's
+output, so it is high from the cycle in which the core reset is first
+asserted, and the intake, the list store and the drain each gate their
+ready or valid flip-flop with it. The port shows nothing at the edge at which
+the reset acts, and the value stays a function of two flip-flops of
+``clk``. The line buffer's clock gates take the intake's flip-flop before
+that gate, since ``lr_valid`` reaches them late in its budget, and whatever
+they load at the reset's edge is cleared by the reset. The drain's output
+register is ``beat_valid`` inside the unit, and the speed grade gates the
+multiplexed ``dr_valid`` of its two-entry drain. In test mode ``port_hold``
+is low and the ports behave as before.
+
+The register slave drives ``ahb_hreadyout`` high while ``hresetn`` is low,
+through logic from the pin, so no synchronizer stage feeds logic on the
+fabric side either. The address phase's valid bit is cleared at an edge
+with ``ahb_hready`` low while the fabric reset is asserted, unless the phase
+was taken while the reset was asserted. A phase taken at the first or second
+edge after the pin rises is therefore held and performed, and one cut by the
+reset is dropped whatever ``ahb_hready`` does.
+
+Layouts
+-------
+
+Release 1.2 lays out release 1.1's patched copy anew with release 1.0's
+settings in ``build/eco1``, and release 1.1's ECO stage runs at its own
+sign-off commit. The 16-bank outline is the one fixed at RTL freeze (core
+192.888 x 129.060 um), which the flow now takes as a fixed figure, because
+46% of the mended netlist would give a smaller die. Release 2.2 and release
+3.4 are new layouts of the grade and of the gated derivative by their own
+flows. Release 3.4 reads revision 0x04 (``ID`` 0x47524304). Release 3.2's
+metal-only stage runs at its sign-off commit 1aa0cb0, since release 3.4 does
+not start from release 3.1's database. Each configuration keeps its frozen
+check of ports, pin shapes, pin order and outline: release 1.2 and release
+2.2 against release 1.0's flow, and release 3.4 against release 3.0's.
+
