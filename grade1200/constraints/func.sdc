@@ -64,11 +64,12 @@ set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 # reset synchronizers. A change that comes within the port budget must be taken at the next edge, so that
 # the reset takes effect at the third edge: the path is bounded to one period with both clock latencies
 # counted, as a synchronous input is timed. No hold is checked, since a change that misses an edge is
-# taken one edge later. hresetn also holds ahb_hreadyout high through logic, a path timed as a fabric input
-# to a fabric output within their budgets.
+# taken one edge later. hresetn also holds ahb_hreadyout high through logic, and that path is bounded
+# to one fabric period in the same way.
 set_max_delay 833 -from [get_ports rst_n] -to [get_pins u_core_reset_sync.stage_first*/D]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 2500 -from [get_ports hresetn] -to [get_pins u_fabric_reset_sync.stage_first*/D]
+set_max_delay 2500 -from [get_ports hresetn] -to [get_ports ahb_hreadyout]
 set_false_path -hold -from [get_ports hresetn]
 
 set crossing_bound 833
