@@ -12,7 +12,7 @@ XCHECK_RTL     ?= rtl
 XCHECK_DIR     ?= $(CHECKS_DIR)/xcheck
 CHECK_THREADS  ?= 2
 
-.PHONY: check-floorplan check-gds check-vt check-faults check-views-faults xcheck-power-up
+.PHONY: check-floorplan check-gds check-vt check-faults check-views-faults xcheck-power-up xcheck-power-up-test-mode
 
 OUTLINE_DEF    ?= $(BUILD)/pnr/4_scan_swap.def
 
@@ -59,6 +59,12 @@ XCHECK_POWER_UP_DIR ?= $(CHECKS_DIR)/xcheck_power_up
 xcheck-power-up:
 	$(MAKE) --no-print-directory xcheck XCHECK_DIR=$(XCHECK_POWER_UP_DIR) XCHECK_ARGS=+power_up
 
+# the same with test_mode set until hresetn rises
+XCHECK_TEST_MODE_DIR ?= $(CHECKS_DIR)/xcheck_power_up_test_mode
+
+xcheck-power-up-test-mode:
+	$(MAKE) --no-print-directory xcheck XCHECK_DIR=$(XCHECK_TEST_MODE_DIR) XCHECK_ARGS="+power_up +test_mode_reset"
+
 # RTL copy whose ahb_hreadyout lacks the reset pin's term and whose address phase holds while HREADY is low
 POWER_UP_FAULT_RTL := $(CHECKS_DIR)/faults/xcheck_power_up/rtl
 
@@ -71,10 +77,23 @@ $(POWER_UP_FAULT_RTL): tests/cases/xcheck/unpinned_hreadyout.sed $(wildcard rtl/
 	@if grep -Eq 'assign ahb_hreadyout .*~reset_n|reset && !phase_fresh' $@/grc_ahb_slave.sv; then \
 	  echo "the unpinned_hreadyout fault no longer applies to rtl/grc_ahb_slave.sv"; rm -rf $@; exit 1; fi
 
+# RTL copy whose reset synchronizers ignore the pin in test mode. The run catches it at the core's ports,
+# because the transfer state machine leaves an unknown state for idle at the first edge without a reset.
+BYPASS_FAULT_RTL := $(CHECKS_DIR)/faults/xcheck_power_up_test_mode/rtl
+
+.PHONY: $(BYPASS_FAULT_RTL)
+$(BYPASS_FAULT_RTL): tests/cases/xcheck/unpinned_bypass.sed $(wildcard rtl/*.sv rtl/models/*.sv)
+	rm -rf $@
+	mkdir -p $(dir $@)
+	cp -r rtl $@
+	sed -i -f tests/cases/xcheck/unpinned_bypass.sed $@/grc_reset_sync.sv
+	@if cmp -s rtl/grc_reset_sync.sv $@/grc_reset_sync.sv; then \
+	  echo "the unpinned_bypass fault no longer applies to rtl/grc_reset_sync.sv"; rm -rf $@; exit 1; fi
+
 FAULTS_DIR := $(CHECKS_DIR)/faults
 FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan/*.def))
 
-check-faults: $(XCHECK_FAULT_RTL) $(POWER_UP_FAULT_RTL)
+check-faults: $(XCHECK_FAULT_RTL) $(POWER_UP_FAULT_RTL) $(BYPASS_FAULT_RTL)
 	@mkdir -p $(FAULTS_DIR)
 	@failed=0; total=0; \
 	python3 tests/faults/floorplan_cases.py --reference $(FAULTS_DIR)/floorplan_reference.def; \
@@ -88,7 +107,7 @@ check-faults: $(XCHECK_FAULT_RTL) $(POWER_UP_FAULT_RTL)
 	  scripts/expect_failure.sh floorplan/$$name $(FAULTS_DIR)/floorplan/$$name.log "^$$item +FAIL" \
 	    python3 scripts/check_floorplan.py $$case || failed=$$((failed + 1)); \
 	done; \
-	total=$$((total + 6)); \
+	total=$$((total + 7)); \
 	scripts/expect_failure.sh floorplan/settings-layers $(FAULTS_DIR)/floorplan/settings-layers.log "^settings +FAIL" \
 	  python3 scripts/check_floorplan.py $(FAULTS_DIR)/floorplan_reference.def --settings tests/cases/floorplan/settings-layers.tcl \
 	  || failed=$$((failed + 1)); \
@@ -102,6 +121,10 @@ check-faults: $(XCHECK_FAULT_RTL) $(POWER_UP_FAULT_RTL)
 	scripts/expect_failure.sh xcheck-power-up $(FAULTS_DIR)/xcheck_power_up.log "xcheck: FAIL, at power-up ahb_hreadyout not 1" \
 	  $(MAKE) --no-print-directory xcheck-power-up XCHECK_RTL=$(POWER_UP_FAULT_RTL) XCHECK_POWER_UP_DIR=$(FAULTS_DIR)/xcheck_power_up/run \
 	  || failed=$$((failed + 1)); \
+	scripts/expect_failure.sh xcheck-power-up-test-mode $(FAULTS_DIR)/xcheck_power_up_test_mode.log \
+	  "xcheck: FAIL, at power-up .*unknown samples in .*lr_ready" \
+	  $(MAKE) --no-print-directory xcheck-power-up-test-mode XCHECK_RTL=$(BYPASS_FAULT_RTL) \
+	    XCHECK_TEST_MODE_DIR=$(FAULTS_DIR)/xcheck_power_up_test_mode/run || failed=$$((failed + 1)); \
 	scripts/expect_failure.sh scan-shift $(FAULTS_DIR)/scan-shift.log "scan_shift: FAIL" \
 	  $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=tests/cases/scan/clock_gate_test_enable.v SCAN_DIR=$(FAULTS_DIR)/scan \
 	  || failed=$$((failed + 1)); \

@@ -6,7 +6,7 @@
 # faults; and for release 3.4 with its clock bench, gate check, path classes and the equivalence proof of its
 # synthesis
 CI_SIGNOFF_STEPS ?= signoff-function signoff-eco1-function eco1-equiv eco1-early eco1-check-floorplan
-CI_FLOW_STEPS    ?= gplace equiv-placed early check-floorplan xcheck xcheck-power-up check-faults check-flow-faults
+CI_FLOW_STEPS    ?= gplace equiv-placed early check-floorplan xcheck xcheck-power-up xcheck-power-up-test-mode check-faults check-flow-faults
 CI_GRADE_STEPS   ?= signoff-1200-function g1200-benches g1200-bench-faults g1200-gate-check g1200-gate-check-faults g1200-check-floorplan
 CI_B12_STEPS     ?= signoff-b12-function b12-bench b12-bench-16 b12-drain-enable b12-bench-fault b12-check-faults \
                     b12-xcheck-refused b12-check-floorplan b12-early

@@ -13,7 +13,7 @@ module xcheck_tb #(
   logic rst_n = 1'b0;
   logic hresetn = 1'b0;
   logic scan_en = 1'b0;
-  logic test_mode = 1'b0;
+  logic test_mode = $test$plusargs("test_mode_reset");
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
 
@@ -269,6 +269,9 @@ module xcheck_tb #(
     rst_n = 1'b1;
     @(negedge hclk);
     hresetn = 1'b1;
+    // test_mode falls with hresetn, so each reset then ends as in the functional mode, at the third edge after
+    // its pin rose
+    test_mode = 1'b0;
     if (power_up) begin
       power_up_run();
       $finish;
@@ -320,9 +323,17 @@ module xcheck_tb #(
   int reset_misses = 0;
   int idle_misses = 0;
   int response_misses = 0;
+  int reset_response_checks = 0;
+  int reset_response_misses = 0;
   string first_reset_miss = "";
   string first_idle_miss = "";
   string first_response_miss = "";
+  string first_reset_response_miss = "";
+
+  // the fabric reset acts at the first hclk edge in test mode and at the third in the functional mode
+  bit test_mode_reset = $test$plusargs("test_mode_reset");
+  int response_from_edge = test_mode_reset ? 1 : 3;
+  string reset_mode = test_mode_reset ? "in test mode" : "in the functional mode";
 
   always @(posedge hclk) if (power_up) begin
     if (hresetn !== 1'b1) begin
@@ -350,6 +361,21 @@ module xcheck_tb #(
     end
   end
 
+  // ahb_hresp is sampled a quarter period after the edge, so that the edge's own update is seen
+  always @(posedge hclk) if (power_up && hresetn !== 1'b1) begin
+    #(FABRIC_PERIOD_NS / 4);
+    if (reset_edges >= response_from_edge) begin
+      reset_response_checks++;
+      if (ahb_hresp !== 1'b0) begin
+        if (reset_response_misses == 0)
+          first_reset_response_miss = $sformatf("%b at edge %0d", ahb_hresp, reset_edges);
+        if (reset_response_misses < REPORTS_PER_SIGNAL)
+          $error("xcheck: ahb_hresp %b at hclk edge %0d with hresetn low %s", ahb_hresp, reset_edges, reset_mode);
+        reset_response_misses++;
+      end
+    end
+  end
+
   task automatic power_up_run();
     string problems = "";
     int done_before;
@@ -363,6 +389,10 @@ module xcheck_tb #(
     if (reset_misses != 0)
       problems = {problems, $sformatf("; ahb_hreadyout not 1 at %0d of %0d hclk edges with hresetn low (first %s)",
                                       reset_misses, reset_edges, first_reset_miss)};
+    if (reset_response_misses != 0)
+      problems = {problems, $sformatf("; ahb_hresp not 0 at %0d of %0d hclk edges from edge %0d with hresetn low %s (first %s)",
+                                      reset_response_misses, reset_response_checks, response_from_edge, reset_mode,
+                                      first_reset_response_miss)};
     if (idle_misses != 0)
       problems = {problems, $sformatf("; ahb_hreadyout not 1 at %0d of %0d idle hclk edges after hresetn rose (first %s)",
                                       idle_misses, idle_edges, first_idle_miss)};
@@ -383,8 +413,8 @@ module xcheck_tb #(
     else if (problems != "")
       $error("xcheck: FAIL, at power-up%s", problems.substr(1, problems.len() - 1));
     else
-      $display("xcheck: PASS, power-up with HREADY from HREADYOUT: ahb_hreadyout 1 at %0d hclk edges in reset and %0d idle ones, ahb_hresp 0, ID read %h with OKAY",
-               reset_edges, idle_edges, read_value);
+      $display("xcheck: PASS, power-up %s with HREADY from HREADYOUT: ahb_hreadyout 1 at %0d hclk edges in reset and %0d idle ones, ahb_hresp 0 from reset edge %0d and at the idle ones, ID read %h with OKAY",
+               reset_mode, reset_edges, idle_edges, response_from_edge, read_value);
   endtask
 
   function automatic string names(int counts [string]);
