@@ -77,8 +77,7 @@ $(POWER_UP_FAULT_RTL): tests/cases/xcheck/unpinned_hreadyout.sed $(wildcard rtl/
 	@if grep -Eq 'assign ahb_hreadyout .*~reset_n|reset && !phase_fresh' $@/grc_ahb_slave.sv; then \
 	  echo "the unpinned_hreadyout fault no longer applies to rtl/grc_ahb_slave.sv"; rm -rf $@; exit 1; fi
 
-# RTL copy whose reset synchronizers ignore the pin in test mode. The run catches it at the core's ports,
-# because the transfer state machine leaves an unknown state for idle at the first edge without a reset.
+# RTL copy whose reset synchronizers ignore the pin in test mode, judged at the core's ports
 BYPASS_FAULT_RTL := $(CHECKS_DIR)/faults/xcheck_power_up_test_mode/rtl
 
 .PHONY: $(BYPASS_FAULT_RTL)
@@ -90,10 +89,23 @@ $(BYPASS_FAULT_RTL): tests/cases/xcheck/unpinned_bypass.sed $(wildcard rtl/*.sv 
 	@if cmp -s rtl/grc_reset_sync.sv $@/grc_reset_sync.sv; then \
 	  echo "the unpinned_bypass fault no longer applies to rtl/grc_reset_sync.sv"; rm -rf $@; exit 1; fi
 
+# RTL copy whose fabric reset synchronizer alone has test_mode tied low, so the fabric reset ignores its pin in
+# test mode while the core reset still follows its own
+FABRIC_BYPASS_FAULT_RTL := $(CHECKS_DIR)/faults/xcheck_power_up_test_mode_fabric/rtl
+
+.PHONY: $(FABRIC_BYPASS_FAULT_RTL)
+$(FABRIC_BYPASS_FAULT_RTL): tests/cases/xcheck/unpinned_fabric_bypass.sed $(wildcard rtl/*.sv rtl/models/*.sv)
+	rm -rf $@
+	mkdir -p $(dir $@)
+	cp -r rtl $@
+	sed -i -f tests/cases/xcheck/unpinned_fabric_bypass.sed $@/choshi_grc.sv
+	@if [ "$$(diff rtl/choshi_grc.sv $@/choshi_grc.sv | grep -c '^>')" -ne 1 ]; then \
+	  echo "the unpinned_fabric_bypass fault no longer changes exactly one line of rtl/choshi_grc.sv"; rm -rf $@; exit 1; fi
+
 FAULTS_DIR := $(CHECKS_DIR)/faults
 FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan/*.def))
 
-check-faults: $(XCHECK_FAULT_RTL) $(POWER_UP_FAULT_RTL) $(BYPASS_FAULT_RTL)
+check-faults: $(XCHECK_FAULT_RTL) $(POWER_UP_FAULT_RTL) $(BYPASS_FAULT_RTL) $(FABRIC_BYPASS_FAULT_RTL)
 	@mkdir -p $(FAULTS_DIR)
 	@failed=0; total=0; \
 	python3 tests/faults/floorplan_cases.py --reference $(FAULTS_DIR)/floorplan_reference.def; \
@@ -107,7 +119,7 @@ check-faults: $(XCHECK_FAULT_RTL) $(POWER_UP_FAULT_RTL) $(BYPASS_FAULT_RTL)
 	  scripts/expect_failure.sh floorplan/$$name $(FAULTS_DIR)/floorplan/$$name.log "^$$item +FAIL" \
 	    python3 scripts/check_floorplan.py $$case || failed=$$((failed + 1)); \
 	done; \
-	total=$$((total + 7)); \
+	total=$$((total + 8)); \
 	scripts/expect_failure.sh floorplan/settings-layers $(FAULTS_DIR)/floorplan/settings-layers.log "^settings +FAIL" \
 	  python3 scripts/check_floorplan.py $(FAULTS_DIR)/floorplan_reference.def --settings tests/cases/floorplan/settings-layers.tcl \
 	  || failed=$$((failed + 1)); \
@@ -125,6 +137,10 @@ check-faults: $(XCHECK_FAULT_RTL) $(POWER_UP_FAULT_RTL) $(BYPASS_FAULT_RTL)
 	  "xcheck: FAIL, at power-up .*unknown samples in .*lr_ready" \
 	  $(MAKE) --no-print-directory xcheck-power-up-test-mode XCHECK_RTL=$(BYPASS_FAULT_RTL) \
 	    XCHECK_TEST_MODE_DIR=$(FAULTS_DIR)/xcheck_power_up_test_mode/run || failed=$$((failed + 1)); \
+	scripts/expect_failure.sh xcheck-power-up-test-mode-fabric $(FAULTS_DIR)/xcheck_power_up_test_mode_fabric.log \
+	  "xcheck: FAIL, at power-up .*request to the core not 0 .*in test mode" \
+	  $(MAKE) --no-print-directory xcheck-power-up-test-mode XCHECK_RTL=$(FABRIC_BYPASS_FAULT_RTL) \
+	    XCHECK_TEST_MODE_DIR=$(FAULTS_DIR)/xcheck_power_up_test_mode_fabric/run || failed=$$((failed + 1)); \
 	scripts/expect_failure.sh scan-shift $(FAULTS_DIR)/scan-shift.log "scan_shift: FAIL" \
 	  $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=tests/cases/scan/clock_gate_test_enable.v SCAN_DIR=$(FAULTS_DIR)/scan \
 	  || failed=$$((failed + 1)); \

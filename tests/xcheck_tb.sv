@@ -323,12 +323,14 @@ module xcheck_tb #(
   int reset_misses = 0;
   int idle_misses = 0;
   int response_misses = 0;
-  int reset_response_checks = 0;
+  int reset_checks = 0;
   int reset_response_misses = 0;
+  int request_misses = 0;
   string first_reset_miss = "";
   string first_idle_miss = "";
   string first_response_miss = "";
   string first_reset_response_miss = "";
+  string first_request_miss = "";
 
   // the fabric reset acts at the first hclk edge in test mode and at the third in the functional mode
   bit test_mode_reset = $test$plusargs("test_mode_reset");
@@ -361,17 +363,26 @@ module xcheck_tb #(
     end
   end
 
-  // ahb_hresp is sampled a quarter period after the edge, so that the edge's own update is seen
+  // ahb_hresp and the request to the core are sampled a quarter period after the edge, so that the edge's
+  // own update is seen
   always @(posedge hclk) if (power_up && hresetn !== 1'b1) begin
     #(FABRIC_PERIOD_NS / 4);
     if (reset_edges >= response_from_edge) begin
-      reset_response_checks++;
+      reset_checks++;
       if (ahb_hresp !== 1'b0) begin
         if (reset_response_misses == 0)
           first_reset_response_miss = $sformatf("%b at edge %0d", ahb_hresp, reset_edges);
         if (reset_response_misses < REPORTS_PER_SIGNAL)
           $error("xcheck: ahb_hresp %b at hclk edge %0d with hresetn low %s", ahb_hresp, reset_edges, reset_mode);
         reset_response_misses++;
+      end
+      if (dut.u_ahb_slave.request !== 1'b0) begin
+        if (request_misses == 0)
+          first_request_miss = $sformatf("%b at edge %0d", dut.u_ahb_slave.request, reset_edges);
+        if (request_misses < REPORTS_PER_SIGNAL)
+          $error("xcheck: request to the core %b at hclk edge %0d with hresetn low %s", dut.u_ahb_slave.request,
+                 reset_edges, reset_mode);
+        request_misses++;
       end
     end
   end
@@ -391,8 +402,11 @@ module xcheck_tb #(
                                       reset_misses, reset_edges, first_reset_miss)};
     if (reset_response_misses != 0)
       problems = {problems, $sformatf("; ahb_hresp not 0 at %0d of %0d hclk edges from edge %0d with hresetn low %s (first %s)",
-                                      reset_response_misses, reset_response_checks, response_from_edge, reset_mode,
+                                      reset_response_misses, reset_checks, response_from_edge, reset_mode,
                                       first_reset_response_miss)};
+    if (request_misses != 0)
+      problems = {problems, $sformatf("; request to the core not 0 at %0d of %0d hclk edges from edge %0d with hresetn low %s (first %s)",
+                                      request_misses, reset_checks, response_from_edge, reset_mode, first_request_miss)};
     if (idle_misses != 0)
       problems = {problems, $sformatf("; ahb_hreadyout not 1 at %0d of %0d idle hclk edges after hresetn rose (first %s)",
                                       idle_misses, idle_edges, first_idle_miss)};
@@ -413,7 +427,7 @@ module xcheck_tb #(
     else if (problems != "")
       $error("xcheck: FAIL, at power-up%s", problems.substr(1, problems.len() - 1));
     else
-      $display("xcheck: PASS, power-up %s with HREADY from HREADYOUT: ahb_hreadyout 1 at %0d hclk edges in reset and %0d idle ones, ahb_hresp 0 from reset edge %0d and at the idle ones, ID read %h with OKAY",
+      $display("xcheck: PASS, power-up %s with HREADY from HREADYOUT: ahb_hreadyout 1 at %0d hclk edges in reset and %0d idle ones, ahb_hresp 0 and no request to the core from reset edge %0d, ahb_hresp 0 at the idle ones, ID read %h with OKAY",
                reset_mode, reset_edges, idle_edges, response_from_edge, read_value);
   endtask
 
