@@ -112,7 +112,11 @@ check (make target)          what it holds
 ``xcheck-power-up``          the register port from power-up with HREADY taken
                              from HREADYOUT: HREADYOUT 1 at every edge with
                              ``hresetn`` low and 16 idle edges after it, HRESP
-                             0, then a read of ``ID`` with OKAY and known data
+                             0 and no request to the core from the third edge
+                             in reset, then a read of ``ID`` with OKAY and
+                             known data; ``xcheck-power-up-test-mode`` runs it
+                             with ``test_mode`` set through the reset, with
+                             HRESP 0 and no request from the first edge
 ``scan-shift``               every chain of the final netlist shifts, with its
                              length and inversion, in shift mode at 10 ns
 ``check-vt``                 SLVT share of the final netlist
