@@ -423,7 +423,8 @@ The plan for release 3.1 (spare-cell islands and revision cells in the
 derivative) and release 3.2 (a change in metal alone on 3.1's layout) was
 reviewed against the requirements, the two levels' draft limits and the
 project as built, by reading and arithmetic. Three findings came from that
-review. The design carries every fix.
+review. The design carries every fix. The make targets of the table that
+build or check release 3.2's ECO run at its sign-off commit 1aa0cb0.
 
 .. list-table::
    :header-rows: 1
@@ -493,7 +494,8 @@ Review of the metal-only ECO on the routed database
 Once release 3.1 was signed off with the ECO's draft, the application of the
 table to 3.1's routed database was reviewed against the plan, the draft, the
 RTL patch, 3.1's run record and flow, and release 1.1's ECO stage, by reading
-alone. Four findings came from that review. The plan now also holds M6, V6
+alone. Four findings came from that review. The make targets of its table
+that build or check the ECO run at release 3.2's sign-off commit 1aa0cb0. The plan now also holds M6, V6
 and M7 (the upper grid and the long routes), so that a revision of the part
 orders masks up to M5 and V5 only. The design carries every fix.
 

@@ -1055,7 +1055,7 @@ change.
 Views
 -----
 
-``make b12-eco1-views`` writes release 3.2's views into
+At commit 1aa0cb0 ``make b12-eco1-views`` writes release 3.2's views into
 ``build/b12_eco1/views/`` from the ECO's final database, in the same set and
 the same way as release 3.1's (Views, above), and reads them back; ``make
 b12-eco1-list`` writes ``spare_cells.tsv`` beside them, each spare cell
@@ -1090,8 +1090,8 @@ Release 3.1's own spare-cell list stays as it was.
 Masks
 -----
 
-``make b12-eco1-masks`` compares release 3.1's and 3.2's GDS layer by layer
-(each layer flattened and compared by XOR, labels by text and place) and
+At the same commit ``make b12-eco1-masks`` compares release 3.1's and 3.2's
+GDS layer by layer (each layer flattened and compared by XOR, labels by text and place) and
 writes ``build/b12_eco1/masks.tsv``. A metal-only revision of the part
 orders the masks of the layers that differ:
 
@@ -1192,3 +1192,24 @@ The block draws 81.5 mW at TT on the workload against release 3.2's
 supply and bump plan of release 3.0 holds with more margin. Timing at the
 ports is unchanged in kind: the port budgets are release 3.0's, and the
 mean ``clk`` arrival at SS is 288.3 ps (release 3.2: 314 ps).
+
+Releases 1.2, 2.2 and 3.4
+=========================
+
+Releases 1.2, 2.2 and 3.4 replace releases 1.1, 2.1 and 3.3 with the port
+behaviour at a reset given under Resets. Each keeps its predecessor's ports,
+pin shapes, pin order, outline, bumps, clocks and port budgets, and its
+frozen check against release 1.0's flow (1.2 and 2.2) or release 3.0's (3.4)
+finds no change. Their views are built by ``make eco1-views`` into
+``build/eco1/views``, by ``make grade-1200`` into ``build/g1200/views`` and
+by ``make b12-gated`` into ``build/b12_gated/views``, each with its
+read-back.
+
+Two things differ at the edge. The timing models give ``ahb_hreadyout`` an
+arc from ``hresetn``, since the pin holds it high through logic, and that
+path is bounded to one ``hclk`` period in the constraints of both modes.
+``lr_ready``, ``el_ready`` and ``dr_valid`` each leave through a gate that
+the core reset's synchronizer holds, still from flip-flops of ``clk``, within
+release 1.x's budgets (the grade's for 2.2). Release 3.4's ``ID`` reads
+0x47524304 (revision 0x04), and its spare and revision cells are listed by
+``make b12-gated-list`` as release 3.3's were.

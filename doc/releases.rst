@@ -3,11 +3,13 @@ choshi_grc Releases
 ====================
 
 choshi_grc is released as three parts built from one repository. The block
-itself (releases 1.0 and 1.1) runs at 1.1 GHz with 16 staging banks. The
-speed grade ``choshi_grc_1200`` (releases 2.0 and 2.1) runs at 1.2 GHz in the
-same outline and pin map. The derivative ``choshi_grc_b12`` (releases 3.0,
-3.1, 3.2 and 3.3) has 12 staging banks and an outline of its own. Every part is
-built beside the others into a build folder of its own.
+itself (releases 1.0, 1.1 and 1.2) runs at 1.1 GHz with 16 staging banks.
+The speed grade ``choshi_grc_1200`` (releases 2.0, 2.1 and 2.2) runs at
+1.2 GHz in the same outline and pin map. The derivative ``choshi_grc_b12``
+(releases 3.0 to 3.4) has 12 staging banks and an outline of its own. Every
+part is built beside the others into a build folder of its own. Releases
+1.2, 2.2 and 3.4 are the current ones, and the sources of the earlier
+releases are those of their sign-off commits.
 
 Every release was signed off from a clean checkout of the commit named in
 its section, and its figures come from that sign-off run unless another run
@@ -75,9 +77,9 @@ release 1.0's routed database. The RTL and bench changes are patches in
 ``eco/`` that make applies to a copy, and ``flow/eco1_patch.tcl`` adds eight
 cells into the fill beside the register slave and reroutes only the 21 nets
 whose pins changed. No cell moved, and the pins, outline and clock tree are
-release 1.0's. Release 1.0's RTL, bench and layout scripts are unchanged, and
-``make signoff`` still builds and signs off release 1.0. The integration
-notes say what release 1.1 changes at the block's edge.
+release 1.0's. The ECO stage and the commands below run at commit d098989.
+From release 1.2 on, ``make eco1`` lays the patched copy out anew. The
+integration notes say what release 1.1 changes at the block's edge.
 
 .. list-table::
    :header-rows: 1
@@ -646,7 +648,8 @@ Release 3.2
 
 Release 3.2 (``choshi_grc_b12_eco1``) is release 3.1 changed in metal and
 vias alone. The change table ``b12_eco1/eco_draft.tsv`` is applied to
-release 3.1's routed database in wires and vias. It uses 14 spare cells of
+release 3.1's routed database in wires and vias, by the commands below at
+commit 1aa0cb0. It uses 14 spare cells of
 islands ``spare_15`` and ``spare_09`` and rewires three register data pins
 and two revision readers, so that writes to ``ID``, ``OCCUPANCY`` and
 ``CONFIG`` are refused with an AHB ERROR and ``ID`` reads 0x47524302
@@ -887,3 +890,255 @@ Open items
   judged by the gate check and by sign-off's power figure, not by a gate-level
   clock bench.
 - The known limits of releases 1.x, 3.0 and 3.1 stand.
+
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with the ports' behaviour at a reset that the
+Interface Specification gives (Resets seen at the ports): ``lr_ready``,
+``el_ready`` and ``dr_valid`` are low from the cycle in which the core reset
+is first asserted, and ``ahb_hreadyout`` is high while ``hresetn`` is low,
+with an access cut by the fabric reset not taken up after it. The design is
+in the choshi_grc Specification (Reset entry at the ports, releases 1.2, 2.2
+and 3.4). Release 1.1's patched copy is laid out anew with release 1.0's
+settings and outline in ``build/eco1``, so release 1.1's ECO stage is not
+part of the build. The pins, pin order and outline are release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - Action
+   * - ``make eco1-copy``, ``make eco1-synth``, ``make eco1-place``,
+       ``make eco1-layout``, ``make eco1-views``
+     - the patched copy, its synthesis, the layout through placement and
+       through the ECO rounds into ``build/eco1``, and the views with their
+       read-back
+   * - ``make eco1-equiv``, ``make eco1-early``, ``make eco1-check-floorplan``
+     - the netlist of global placement proved equal to the patched RTL,
+       sign-off's early check on that placement, and the floorplan check
+   * - ``make signoff-eco1``
+     - release 1.0's flow for the frozen check, release 1.2's layout, views
+       and project checks, then its whole sign-off
+       (``signoff/choshi_grc_eco1.toml``)
+
+Sign-off
+--------
+
+Release 1.2 was signed off from one clean checkout of commit 6dff75c.
+``make signoff-eco1 SIGNOFF_FLAGS=--record``, first and alone, ended in
+SIGNOFF PASS in 26 min 49 s (30 checks, not applicable: antenna, rebuilt,
+levels, record) with its figures in ``runs/signoff.csv``, and
+``signoff/pending`` is empty. The frozen check against release 1.0's flow
+found no change to the ports, pins, pin order and outline, and the fault
+without the refusal was caught by the register test. The project's own
+checks passed in the same run. The final DEF is 9be749b7, the same as the
+development build's. The record is ``runs/reset_entry.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off)
+     - Release 1.2
+     - Release 1.1
+   * - setup, func, at SS / TT / FF
+     - +14.4 / +91.0 / +133.8 ps
+     - +10.1 ps at SS
+   * - hold, func, at FF / TT / SS
+     - +2.1 / +7.6 / +17.0 ps
+     - +1.9 ps at FF
+   * - setup and hold, shift
+     - +3,358.8 ps at SS, +2.1 ps at FF
+     -
+   * - static drop, VDD and VSS
+     - 2.09% and 2.28%
+     - 2.09% and 2.28%
+   * - power at TT on the workload
+     - 144.41 mW (121.70 mW in the macros)
+     - 144.22 mW
+   * - placed cells without fill, taps and decaps
+     - 41,704 (1,122 hold buffers)
+     - 43,000
+   * - utilization after the scan swap, routed
+     - 45.64%, 49.1%
+     - release 1.0's (45.8%, 49.4%) and eight cells
+   * - SLVT share
+     - 3.56%
+     - 3.16%
+   * - coverage of lines and branches; mutants caught (all, control)
+     - 99.14%, 98.84%; 29 of 30, 19 of 20
+     -
+
+Open items
+----------
+
+- Sign-off's mutant draw leaves two changes uncaught by the locked bench.
+  ``finish`` of the register slave stuck at 1 loads ``ahb_hrdata`` in every
+  cycle, which the Interface Specification leaves undefined outside the
+  cycle that ends a read, so no test can see it. The bypass of the reset
+  synchronizers ignoring the pin changes nothing at the ports in the bench's
+  test-mode cases, since the pin itself holds ``ahb_hreadyout`` high; the
+  project's four-state run in test mode catches the same change on a planted
+  copy.
+- Hold at FF is +2.1 ps, and setup at SS +14.4 ps on the line port's path
+  into the line buffer's gate enables.
+- The known limits of release 1.x stand: typical-only register-file timing,
+  the DRC deck on sampled windows and LVS without device extraction.
+
+Release 2.2
+===========
+
+Release 2.2 is release 2.1 with the same reset behaviour at the ports as
+release 1.2, in the grade's own intake, list store and drain. The grade's
+drain gates its multiplexed ``dr_valid`` with the core reset's hold, and
+its pins may change in that cycle, as the Interface Specification says for
+the edge at which the reset acts. The grade is laid out anew by its own flow
+in ``build/g1200``. Ports, pins, pin order and outline are release 1.0's, as
+in release 2.1.
+
+The commands are release 2.1's (``make grade-1200``, ``make g1200-benches``,
+``make g1200-bench-faults``, ``make g1200-gate-check`` and ``make
+signoff-1200``).
+
+Sign-off
+--------
+
+Release 2.2 was signed off from one clean checkout of commit c99bb61.
+``make signoff-1200 SIGNOFF_FLAGS=--record``, first and alone, ended in
+SIGNOFF PASS in 28 min 32 s (29 checks, not applicable: antenna, rebuilt,
+levels, faults, record) with its figures in ``runs/signoff.csv``, and
+``signoff/pending`` is empty. The frozen check against release 1.0's flow
+found no change. The project's own checks passed in the same run, among them
+the grade's three benches and their planted faults and the gate check of
+the final netlist. The final DEF is 12d1d3e2, the same as the development
+build's. The record is ``runs/reset_entry.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off)
+     - Release 2.2
+     - Release 2.1
+   * - setup, func, at SS / TT / FF
+     - +19.1 / +93.5 / +131.6 ps
+     - +4.1 ps at SS
+   * - hold, func, at FF / TT / SS
+     - +2.0 / +4.0 / +8.0 ps
+     - +2.1 ps at FF
+   * - setup and hold, shift
+     - +3,763.5 ps at SS, +2.0 ps at FF
+     -
+   * - static drop, VDD and VSS
+     - 1.71% and 1.63%
+     - 1.70% and 1.53%
+   * - power at TT on the workload
+     - 105.96 mW (80.38 mW in the register files, 5.99 mW in the clock
+       network)
+     - 104.9 mW (80.5, 5.4 mW)
+   * - placed cells without fill, taps and decaps
+     - 43,624 (1,197 hold buffers)
+     - 44,329 (1,473)
+   * - utilization after the scan swap, routed
+     - 46.51%, 50.2%
+     - 46.6%, 49.9%
+   * - SLVT share
+     - 6.51%
+     - 3.79%
+   * - coverage of lines and branches; mutants caught (all, control)
+     - 99.15%, 98.84%; 29 of 30, 19 of 20
+     -
+
+Open items
+----------
+
+- Sign-off's mutant draw leaves the same two changes uncaught as in release
+  1.2 (Release 1.2, Open items).
+- Hold at FF is +2.0 ps. Power is within its goal of 115 mW.
+- The known limits of release 2.1 stand.
+
+Release 3.4
+===========
+
+Release 3.4 (``choshi_grc_b12_gated``) is the derivative's next base-layer
+revision: release 3.3 with the same reset behaviour at the ports as release
+1.2, in the derivative's own drain and list store, and revision 0x04
+(``ID`` 0x47524304). It is laid out anew by release 3.3's flow in
+``build/b12_gated``, with release 3.0's ports, pins, pin order, outline,
+bands, macro places and bumps and release 3.1's spare islands and revision
+cells, every spare free. Release 3.2's metal-only stage runs at its sign-off
+commit, since no later layout starts from release 3.1's database.
+
+The commands are release 3.3's, with the floorplan check and its planted
+cases expecting revision 0x04.
+
+Sign-off
+--------
+
+Release 3.4 was signed off from one clean checkout of commit 32c2eff.
+``make signoff-b12-gated SIGNOFF_FLAGS=--record``, first and alone, ended in
+SIGNOFF PASS in 42 min 52 s (30 checks, not applicable: antenna, rebuilt,
+levels, record) with its figures in ``runs/signoff.csv``, and
+``signoff/pending`` is empty. Both faults were caught: the copy without the
+refusal by the register test, and the copy with every gate enable tied high
+by the rtl check (32 gate latches differ). The frozen check against release
+3.0's flow found no change. The project's own checks passed in the same run:
+the floorplan check on the placed and final layouts (16 items, revision
+0x04) and its 8 planted cases, the spare list (645 free, 0 in use), the path
+classes (no port into a gate enable) and their fault, the gate check and its
+netlists, the benches, the clock bench and its faults, and the duties. The
+final DEF is 4adb0d76, the same as the development build's. The record is
+``runs/reset_entry.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off)
+     - Release 3.4
+     - Release 3.3
+   * - setup, func, at SS / TT / FF
+     - +11.4 / +88.4 / +129.2 ps
+     - +18.7 / +92.4 / +132.3 ps
+   * - hold, func, at FF / TT / SS
+     - +4.4 / +11.9 / +19.1 ps
+     - +3.5 / +6.2 / +11.1 ps
+   * - setup and hold, shift
+     - +3,815.0 ps at SS, +4.4 ps at FF
+     - +6,006.4 ps, +3.5 ps
+   * - static drop, VDD and VSS
+     - 1.42% and 1.97%
+     - 1.18% and 1.72%
+   * - power at TT on the workload (goal at most 90 mW)
+     - 81.08 mW
+     - 81.47 mW
+   * - register files, clock network, sequential, combinational
+     - 63.55, 3.97, 6.93, 6.63 mW
+     - 63.56, 4.18, 7.04, 6.68 mW
+   * - placed cells without fill, taps and decaps; routed utilization
+     - 38,332; 50.1%
+     - 38,299; 50.1%
+   * - mean ``clk`` arrival at SS
+     - 306.4 ps
+     - 288.3 ps
+   * - coverage of lines and branches; mutants caught (all, control)
+     - 99.15%, 98.88%; 27 of 30, 19 of 20
+     - 27 of 30, 20 of 20
+
+The duties on the workload are release 3.3's (staging read clock enable
+84.1%, write 49.5%, list read and write 55.1%).
+
+Open items
+----------
+
+- Setup at SS is +11.4 ps, 7.3 ps below release 3.3's on the same line-port
+  path, with a mean ``clk`` arrival 18.1 ps later in the new tree.
+- Sign-off's mutant draw leaves the two 12-bank survivors of release 3.0,
+  release 1.x's in ``grc_ahb_slave``, and the fabric synchronizer's bypass
+  ignoring its pin in test mode, which the project's test-mode power-up run
+  catches on a planted copy (Release 1.2, Open items).
+- The open items of release 3.3 stand: the rtl check's five
+  ``u_csr.event_count`` points on random cycles, the clock bench on the RTL
+  alone, and the known limits of releases 1.x, 3.0 and 3.1.

@@ -2441,3 +2441,12 @@ not start from release 3.1's database. Each configuration keeps its frozen
 check of ports, pin shapes, pin order and outline: release 1.2 and release
 2.2 against release 1.0's flow, and release 3.4 against release 3.0's.
 
+
+Status
+------
+
+Release 1.2 was signed off from a clean checkout of commit 6dff75c, release
+2.2 of commit c99bb61 and release 3.4 of commit 32c2eff. Each run of its
+``make signoff-*`` target ended in SIGNOFF PASS with its frozen check and
+the project's own checks passed (choshi_grc Releases, Releases 1.2, 2.2 and
+3.4).

@@ -887,7 +887,40 @@ netlist against the synthesis prove those registers between them.
 Release 3.2's ECO stage check now has a planted case of its own for spares
 already in use: release 3.2's committed table against 3.2's own final
 database must be refused for spares in use (``make b12-eco1-apply-in-use``,
-run in the release run of 3.3, which builds that database).
+run in the release run of 3.3 at commit 112562e, which builds that
+database).
+
+Releases 1.2, 2.2 and 3.4 (reset entry)
+=======================================
+
+The locked bench's monitor fails a port that is ready or valid in the cycle
+before the edge at which the core reset acts, and its fabric-reset test runs
+the bus with HREADY returning HREADYOUT through the reset in both modes. On
+the RTL before the mend three runs fail (``test=core_reset``,
+``test=registers`` and ``test=fabric_reset``, run record of releases 1.2,
+2.2 and 3.4). On the mended RTL the bench passes 14 of 14 runs for release
+1.2 and for the grade and 16 of 16 for release 3.4, and in the release
+sign-offs gate simulation, coverage and mutants pass with it. The grade's
+three benches, its planted faults, the derivative's checkers, clock bench and
+their faults pass as well. The grade's drain-port checker skips the sample of
+the cycle in which ``dr_valid`` is held low, as it skips the reset's edge.
+
+The project's four-state bench adds two power-up runs with HREADY taken from
+HREADYOUT (``make xcheck-power-up`` and ``make xcheck-power-up-test-mode``).
+Three planted copies fail them: the slave without the pin's term in
+``ahb_hreadyout`` and without the clear of a cut phase, both synchronizers
+ignoring the pin in test mode, and the fabric synchronizer alone doing so
+(``make check-faults``).
+
+Sign-off's mutant draw leaves two of 30 changes uncaught on releases 1.2 and
+2.2. The register slave's ``finish`` stuck at 1 loads ``ahb_hrdata`` in
+every cycle, which the Interface Specification leaves undefined outside the
+cycle that ends a read, so no bench can see it. The fabric synchronizer's
+bypass ignoring the pin in test mode changes nothing at the ports in the
+locked bench, since the pin itself holds ``ahb_hreadyout`` high and the
+state machine leaves an unknown state for idle at the next edge; the
+test-mode power-up run catches it on a planted copy through the request to
+the core.
 
 Not run
 =======

@@ -104,6 +104,14 @@ release 3.2, clean checkout  sign-off          +10.5     0          +2.1        
 (``b12_gated.rst``)
 release 3.3, clean checkout  sign-off          +18.7     0          +3.5                     0      SIGNOFF PASS, 81.47 mW;
 (``b12_gated.rst``)                                                                                 38,299 cells, 50.1%
+1.2, accept on lr_ready      ECO after route   -28.3     -358       +2.1                            hold gate on lr_valid's path
+(``reset_entry.rst``)                                                                               to the buffer gates
+1.2, accept on ready_q       ECO after route   +12.8     0          +2.1                            kept
+(``reset_entry.rst``)
+release 1.2, clean checkout  sign-off          +14.4     0          +2.1                     0      SIGNOFF PASS, 144.41 mW;
+(``reset_entry.rst``)                                                                               41,704 cells, 49.1%
+release 2.2, clean checkout  sign-off          +19.1     0          +2.0                     0      SIGNOFF PASS, 105.96 mW;
+(``reset_entry.rst``)                                                                               43,624 cells, 50.2%
 ============================ ================= ========= ========== ======== =============== ====== ============================
 
 The trial synthesis ran on the RTL of commit ff9c562 and the placement runs on the RTL before the timing

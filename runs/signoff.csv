@@ -20,19 +20,19 @@ choshi_grc_1200,bench_cycles,3507
 choshi_grc_1200,bench_drain_cycles,16
 choshi_grc_1200,bench_line_rate_pct,100
 choshi_grc_1200,bench_write_latency_cycles,5
-choshi_grc_1200,cell_area_um2,6758.72
+choshi_grc_1200,cell_area_um2,6813.99
 choshi_grc_1200,core_area_um2,24894.1
 choshi_grc_1200,die_area_um2,26303.6
-choshi_grc_1200,excepted_endpoints,7014
-choshi_grc_1200,exceptions,18
-choshi_grc_1200,hold_slack_ns,0.002077
+choshi_grc_1200,excepted_endpoints,7028
+choshi_grc_1200,exceptions,19
+choshi_grc_1200,hold_slack_ns,0.002008
 choshi_grc_1200,max_delays_ns,13.333
 choshi_grc_1200,period_ns,0.833
-choshi_grc_1200,power_mw,104.948
-choshi_grc_1200,setup_slack_ns,0.004099
-choshi_grc_1200,synth_cells,35837
-choshi_grc_1200,timed_endpoints,39130
-choshi_grc_1200,wire_length_um,508116
+choshi_grc_1200,power_mw,105.964
+choshi_grc_1200,setup_slack_ns,0.019143
+choshi_grc_1200,synth_cells,35116
+choshi_grc_1200,timed_endpoints,39137
+choshi_grc_1200,wire_length_um,523867
 choshi_grc_b12,bench_cycles,5205
 choshi_grc_b12,bench_drain_cycles,31
 choshi_grc_b12,bench_drain_period_cycles,32
@@ -77,19 +77,19 @@ choshi_grc_b12_gated,bench_drain_period_cycles,32
 choshi_grc_b12_gated,bench_line_accept_pct,100
 choshi_grc_b12_gated,bench_line_rate_pct,72
 choshi_grc_b12_gated,bench_write_latency_cycles,5
-choshi_grc_b12_gated,cell_area_um2,5917.63
+choshi_grc_b12_gated,cell_area_um2,5914.25
 choshi_grc_b12_gated,core_area_um2,20901.5
 choshi_grc_b12_gated,die_area_um2,22194.6
-choshi_grc_b12_gated,excepted_endpoints,5738
-choshi_grc_b12_gated,exceptions,18
-choshi_grc_b12_gated,hold_slack_ns,0.00351
+choshi_grc_b12_gated,excepted_endpoints,5752
+choshi_grc_b12_gated,exceptions,19
+choshi_grc_b12_gated,hold_slack_ns,0.00439
 choshi_grc_b12_gated,max_delays_ns,13.409
 choshi_grc_b12_gated,period_ns,0.909
-choshi_grc_b12_gated,power_mw,81.4658
-choshi_grc_b12_gated,setup_slack_ns,0.018741
-choshi_grc_b12_gated,synth_cells,29954
-choshi_grc_b12_gated,timed_endpoints,34744
-choshi_grc_b12_gated,wire_length_um,464411
+choshi_grc_b12_gated,power_mw,81.0765
+choshi_grc_b12_gated,setup_slack_ns,0.011368
+choshi_grc_b12_gated,synth_cells,30025
+choshi_grc_b12_gated,timed_endpoints,34751
+choshi_grc_b12_gated,wire_length_um,458053
 choshi_grc_b12_spares,bench_cycles,5205
 choshi_grc_b12_spares,bench_drain_cycles,31
 choshi_grc_b12_spares,bench_drain_period_cycles,32
@@ -113,16 +113,16 @@ choshi_grc_eco1,bench_cycles,3467
 choshi_grc_eco1,bench_drain_cycles,16
 choshi_grc_eco1,bench_line_rate_pct,100
 choshi_grc_eco1,bench_write_latency_cycles,5
-choshi_grc_eco1,cell_area_um2,6615.94
+choshi_grc_eco1,cell_area_um2,6550.46
 choshi_grc_eco1,core_area_um2,24894.1
 choshi_grc_eco1,die_area_um2,26303.6
-choshi_grc_eco1,excepted_endpoints,6988
+choshi_grc_eco1,excepted_endpoints,7012
 choshi_grc_eco1,exceptions,18
-choshi_grc_eco1,hold_slack_ns,0.001892
+choshi_grc_eco1,hold_slack_ns,0.002147
 choshi_grc_eco1,max_delays_ns,13.409
 choshi_grc_eco1,period_ns,0.909
-choshi_grc_eco1,power_mw,144.221
-choshi_grc_eco1,setup_slack_ns,0.01013
-choshi_grc_eco1,synth_cells,33274
-choshi_grc_eco1,timed_endpoints,38900
-choshi_grc_eco1,wire_length_um,519614
+choshi_grc_eco1,power_mw,144.411
+choshi_grc_eco1,setup_slack_ns,0.014392
+choshi_grc_eco1,synth_cells,33092
+choshi_grc_eco1,timed_endpoints,38904
+choshi_grc_eco1,wire_length_um,531733
