@@ -132,6 +132,10 @@ enables. Release 3.4 loses 7.3 ps of setup against 3.3 with a mean ``clk`` arriv
 against 288.3 ps); the tree was not traced further. Release 2.2 gains 15.0 ps against 2.1. Power moves by
 less than 1.0% in each.
 
+CI: ``.ci/run`` on a clean clone of commit eb5545b with an empty ``HOME`` passed 50 of 50 steps in 13 min
+18 s, among them release 1.2's equivalence proof at global placement, early check and floorplan check, and
+the four-state power-up runs with their planted copies.
+
 Not run or left open: the configurations of releases 1.0, 3.0 and 3.1 were built as the frozen checks'
 starts but not signed off on the current sources; release 3.2's configuration needs its ECO stage, which
 runs at its own commit. The mutants that survive are listed in the releases document.
